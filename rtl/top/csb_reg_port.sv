@@ -76,7 +76,9 @@ module csb_reg_port (
   logic respond;
   logic refuse;
 
-  assign refuse = state != IDLE && state != RESPOND && !ready_seen;
+  // Both synchronizers restart together after a reset, so once the acknowledge is seen low the
+  // ready flag is current too. An access in the first cycle after a reset is then decided correctly.
+  assign refuse = (state == DRAIN && !ack_seen && !ready_seen) || (state == REQUEST && !ready_seen);
   assign respond = state == REQUEST && ready_seen && ack_seen;
 
   always_ff @(posedge clk) begin
