@@ -1,8 +1,8 @@
 // Pending-transaction table. Each entry holds one open request: its line, agent, transaction,
 // opcode, the agents with a snoop outstanding and an age. Stage I looks entries up by line index
 // and agent, stage R reads the one it matched, and stage X writes at most one update a cycle.
-// An entry older than the age limit is retired only in a cycle without a message in X, and never
-// while a message in I or R matches it.
+// An entry becomes due when it is the age limit times 256 cycles old. It is retired only in a cycle
+// without a message in X, and never while a message in I or R matches it.
 module csb_pending_table #(
   parameter int PENDING_DEPTH = 16
 ) (
@@ -53,10 +53,9 @@ module csb_pending_table #(
   logic [2:0]               opcode    [PENDING_DEPTH];
   logic [7:0]               snoops    [PENDING_DEPTH];
   logic [7:0]               remaining [PENDING_DEPTH];
+  logic [7:0]               phase     [PENDING_DEPTH];
 
   logic [7:0]               prescaler;
-  logic                     tick;
-  logic                     ageing_on;
   logic [PENDING_DEPTH-1:0] alloc_select;
   logic [PENDING_DEPTH-1:0] free_select;
   logic [PENDING_DEPTH-1:0] candidate;
@@ -119,8 +118,11 @@ module csb_pending_table #(
     logic [5:0] stored_txn;
     logic [2:0] stored_opcode;
     logic [7:0] stored_snoops;
+    logic [7:0] stored_phase;
 
+    // The entry's age passes a multiple of 256 cycles when the prescaler comes back to this phase
     always_ff @(posedge content_clk) begin
+      stored_phase <= prescaler - 8'd1;
       stored_line <= alloc_line;
       stored_agent <= alloc_agent;
       stored_txn <= alloc_txn;
@@ -136,27 +138,21 @@ module csb_pending_table #(
     assign txn[k] = stored_txn;
     assign opcode[k] = stored_opcode;
     assign snoops[k] = stored_snoops;
+    assign phase[k] = stored_phase;
 
-    // Age counts down from the limit once every 256 cycles, and the entry is due one tick after
-    // it reaches zero, so that no entry retires before it is the limit times 256 cycles old.
+    // Remaining age in units of 256 cycles; a limit of 0 never makes the entry due
     always_ff @(posedge clk) begin
       if (alloc_select[k]) begin
         remaining[k] <= age_limit;
         due[k] <= 1'b0;
-      end else if (tick && valid[k]) begin
-        if (remaining[k] == 8'd0) begin
-          due[k] <= ageing_on;
-        end else begin
-          remaining[k] <= remaining[k] - 8'd1;
-        end
+      end else if (valid[k] && (prescaler == phase[k]) && (remaining[k] != 8'd0)) begin
+        remaining[k] <= remaining[k] - 8'd1;
+        due[k] <= (remaining[k] == 8'd1);
       end
     end
   end
 
-  // Age tick
-  assign tick = (prescaler == 8'hFF);
-  assign ageing_on = (age_limit != 8'd0);
-
+  // Age prescaler
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prescaler <= 8'd0;

@@ -43,8 +43,8 @@ module csb_slice #(
   logic [29:0] m0_message;
   logic [29:0] m1_message;
 
-  assign m0_message = {m0_data[41:32], m0_data[20:12], m0_data[10:0]};
-  assign m1_message = {m1_data[41:32], m1_data[20:12], m1_data[10:0]};
+  assign m0_message = {m0_data[47:38], m0_data[20:12], m0_data[10:0]};
+  assign m1_message = {m1_data[47:38], m1_data[20:12], m1_data[10:0]};
 
   // Scan chains are stitched after synthesis
   assign scan_out = 8'd0;
