@@ -1,0 +1,72 @@
+# Flow settings by stage, for both levels
+
+# Run
+NUM_THREADS ?= 8
+BUILD_DIR ?= build
+export NUM_THREADS
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+export SITE := asap7sc7p5t
+export TAP_CELL := TAPCELL_ASAP7_75t_L
+export SRAM_DATA_MASTER := fakeram_256x128
+export SRAM_STATE_MASTER := fakeregfile_128x64
+MACRO_LEFS := $(PLATFORM_DIR)/lef/$(SRAM_DATA_MASTER).lef $(PLATFORM_DIR)/lef/$(SRAM_STATE_MASTER).lef
+MACRO_LIBS := $(KIT_LIB_DIR)/$(SRAM_DATA_MASTER).lib $(KIT_LIB_DIR)/$(SRAM_STATE_MASTER).lib
+
+# Threshold voltages: the first gives the flops and clock buffers. RVT is loaded only for the port
+# driver that the constraints name, and is never placed.
+VT_LIST ?= LVT
+VT_TAG = $(patsubst %VT,%,$(1))
+CELL_LEFS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call VT_TAG,$(vt))_1x_220121a.lef)
+LIB_NAMES = asap7sc7p5t_AO_$(1)_$(2)_nldm_211120 asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122 \
+            asap7sc7p5t_OA_$(1)_$(2)_nldm_211120 asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120 \
+            asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123
+CORNER_LIBS = $(foreach vt,$(VT_LIST),$(addprefix $(BUILD_DIR)/lib/,$(addsuffix .lib,$(call LIB_NAMES,$(vt),$(1))))) \
+              $(BUILD_DIR)/lib/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib
+SLOW_LIBS = $(call CORNER_LIBS,SS)
+FAST_LIBS = $(call CORNER_LIBS,FF)
+TYPICAL_LIBS = $(call CORNER_LIBS,TT)
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+
+# Synthesis: flops map to DFFHQN, whose scan twin is SDFH
+export SYNTH_PERIOD := 1176
+export ABC_DRIVER_CELL := BUFx2_ASAP7_75t_L
+export ABC_LOAD_FF := 3.898
+export TIEHI_CELL := TIEHIx1_ASAP7_75t_L
+export TIELO_CELL := TIELOx1_ASAP7_75t_L
+export BUFFER_CELL := BUFx2_ASAP7_75t_L
+
+# Scan
+export SCAN_CHAINS := 8
+export SCAN_SWAP := DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+export SCAN_END_EXCLUDE := *sync.stage1*
+
+# Floorplan: slice
+export SLICE_UTILIZATION := 0.52
+export SLICE_ASPECT := 1.303
+export SLICE_DATA_CHANNEL := 10.0
+export SLICE_MACRO_HALO := 1.0
+export SLICE_STATE_GAP := 20.0
+export SLICE_STATE_EAST := 12.0
+export SLICE_PIN_LAYERS := M4 M6
+
+# Floorplan: top
+export TOP_WIDTH := 286.0
+export TOP_STRIP := 14.0
+export TOP_CHANNEL := 12.0
+export TOP_SPINE := 40.0
+export TOP_SOUTH_PINS := pins/emuwren_csb.south.txt
+export TOP_SOUTH_PIN_LAYERS := M5 M7
+export TOP_WEST_PIN_LAYERS := M4 M6
+
+# Rows next to macros keep this distance so that their taps stay in the row
+export MACRO_ROW_HALO := 1.08
+
+# Placement
+export PLACE_DENSITY_SLICE := 0.62
+export PLACE_DENSITY_TOP := 0.55

@@ -1,0 +1,155 @@
+# Physical flow through placement for csb_slice and emuwren_csb
+
+include flow/settings.mk
+
+SLICE := csb_slice
+TOP := emuwren_csb
+SLICE_DIR := $(BUILD_DIR)/$(SLICE)
+TOP_DIR := $(BUILD_DIR)/$(TOP)
+
+SLICE_RTL = $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv))
+TOP_RTL = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) rtl/slice/$(SLICE).sv
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+OPENROAD_PYTHON := openroad -python -no_splash -exit -threads $(NUM_THREADS)
+
+.PHONY: slice-synth slice-floorplan slice-place slice-views top-synth top-floorplan top-place ci-place FORCE
+FORCE:
+
+# A stage's stamp holds a hash of its scripts, its settings and the stamp of the stage before it. It is
+# rewritten only when that hash changes, so make restarts from the first stage whose inputs changed.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Kit Liberty, unpacked at run time
+$(BUILD_DIR)/lib/%.lib: $(KIT_LIB_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	zcat $< > $@
+$(BUILD_DIR)/lib/%.lib: $(KIT_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Session environment of one level
+level_env = DESIGN=$(1) STAGE_DIR=$(2) \
+  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(3)" \
+  LIBS="$(SLOW_LIBS) $(MACRO_LIBS) $(4)" SDC_FILE=constraints/$(1).func.sdc
+
+SYNTH_SETTINGS = $(VT_LIST) $(DONT_USE_CELLS) $(SYNTH_PERIOD) $(ABC_DRIVER_CELL) $(ABC_LOAD_FF)
+FLOORPLAN_SETTINGS = $(SCAN_SWAP) $(SLICE_UTILIZATION) $(SLICE_ASPECT) $(SLICE_DATA_CHANNEL) \
+  $(SLICE_MACRO_HALO) $(SLICE_STATE_GAP) $(SLICE_STATE_EAST) $(SLICE_PIN_LAYERS) $(MACRO_ROW_HALO) \
+  $(TOP_WIDTH) $(TOP_STRIP) $(TOP_CHANNEL) $(TOP_SPINE) $(TOP_SOUTH_PIN_LAYERS) $(TOP_WEST_PIN_LAYERS)
+PLACE_SETTINGS = $(SCAN_CHAINS) $(SCAN_END_EXCLUDE) $(PLACE_DENSITY_SLICE) $(PLACE_DENSITY_TOP) $(NUM_THREADS)
+
+# ---------------------------------------------------------------- slice
+
+$(SLICE_DIR)/1_synth/stamp: FORCE
+	$(call stamp,$(SLICE_RTL) flow/synth.tcl,$(SYNTH_SETTINGS))
+
+$(SLICE_DIR)/1_synth/synth.v: $(SLICE_DIR)/1_synth/stamp $(SLOW_LIBS)
+	DESIGN=$(SLICE) STAGE_DIR=$(@D) VERILOG_FILES="$(SLICE_RTL)" SYNTH_BLACKBOXES="" SYNTH_KEEP_MODULES="" \
+	  SYNTH_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	  yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+	@grep -E "Number of cells|Chip area" $(@D)/synth_stat.txt | tail -2
+
+$(SLICE_DIR)/2_floorplan/stamp: FORCE
+	$(call stamp,$(SLICE_DIR)/1_synth/stamp flow/open.tcl flow/scan_swap.py flow/floorplan_slice.tcl \
+	  flow/pdn_slice.tcl constraints/$(SLICE).func.sdc,$(FLOORPLAN_SETTINGS))
+
+$(SLICE_DIR)/2_floorplan/2_floorplan.odb: $(SLICE_DIR)/2_floorplan/stamp $(SLICE_DIR)/1_synth/synth.v
+	$(call level_env,$(SLICE),$(@D)) NETLIST=$(SLICE_DIR)/1_synth/synth.v OUTPUT_DB=$(@D)/2_1_scan.odb \
+	  $(OPENROAD_PYTHON) flow/scan_swap.py > $(@D)/2_1_scan.log 2>&1
+	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$(@D)/2_1_scan.odb OUTPUT_DB=$@ \
+	  $(OPENROAD) -log $(@D)/2_2_floorplan.log flow/floorplan_slice.tcl
+
+$(SLICE_DIR)/3_place/stamp: FORCE
+	$(call stamp,$(SLICE_DIR)/2_floorplan/stamp flow/open.tcl flow/global_place.tcl flow/scan_stitch.py \
+	  flow/place.tcl flow/image.tcl,$(PLACE_SETTINGS))
+
+$(SLICE_DIR)/3_place/3_1_global.odb: $(SLICE_DIR)/3_place/stamp $(SLICE_DIR)/2_floorplan/2_floorplan.odb
+	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$(SLICE_DIR)/2_floorplan/2_floorplan.odb OUTPUT_DB=$@ \
+	  PLACE_DENSITY=$(PLACE_DENSITY_SLICE) $(OPENROAD) -log $(@D)/3_1_global.log flow/global_place.tcl
+
+$(SLICE_DIR)/3_place/3_2_scan.odb: $(SLICE_DIR)/3_place/3_1_global.odb
+	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$< OUTPUT_DB=$@ SCAN_FIRST=0 \
+	  $(OPENROAD_PYTHON) flow/scan_stitch.py > $(@D)/3_2_scan.log 2>&1
+
+$(SLICE_DIR)/3_place/3_place.odb: $(SLICE_DIR)/3_place/3_2_scan.odb
+	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$< OUTPUT_DB=$@ \
+	  $(OPENROAD) -log $(@D)/3_3_place.log flow/place.tcl
+	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$@ IMAGE=$(@D)/$(SLICE).png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit -log $(@D)/3_4_image.log flow/image.tcl
+
+# Abstract of the placed slice: LEF, and a Liberty view per corner, each written in a session of its own
+SLICE_VIEWS := $(SLICE_DIR)/views/$(SLICE).lef $(foreach corner,SS TT FF,$(SLICE_DIR)/views/$(SLICE)_$(corner).lib)
+
+$(SLICE_DIR)/views/$(SLICE).lef: $(SLICE_DIR)/3_place/3_place.odb flow/abstract.tcl
+	@mkdir -p $(@D)
+	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$< VIEW=lef OUTPUT=$@ \
+	  $(OPENROAD) -log $(@D)/lef.log flow/abstract.tcl
+
+$(SLICE_DIR)/views/$(SLICE)_SS.lib: CORNER_LIBS = $(SLOW_LIBS)
+$(SLICE_DIR)/views/$(SLICE)_TT.lib: CORNER_LIBS = $(TYPICAL_LIBS)
+$(SLICE_DIR)/views/$(SLICE)_FF.lib: CORNER_LIBS = $(FAST_LIBS)
+$(SLICE_DIR)/views/$(SLICE)_%.lib: $(SLICE_DIR)/3_place/3_place.odb flow/abstract.tcl $(TYPICAL_LIBS) $(FAST_LIBS)
+	@mkdir -p $(@D)
+	$(call level_env,$(SLICE),$(@D)) LIBS="$(CORNER_LIBS) $(MACRO_LIBS)" INPUT_DB=$< VIEW=liberty \
+	  CORNER=$* OUTPUT=$@ $(OPENROAD) -log $(@D)/liberty_$*.log flow/abstract.tcl
+
+slice-synth: $(SLICE_DIR)/1_synth/synth.v
+slice-floorplan: $(SLICE_DIR)/2_floorplan/2_floorplan.odb
+slice-place: $(SLICE_DIR)/3_place/3_place.odb
+slice-views: $(SLICE_VIEWS)
+
+# Global placement and scan chains of the slice, with the checks that gate a landing
+ci-place: $(SLICE_DIR)/3_place/3_2_scan.odb
+	$(call level_env,$(SLICE),$(SLICE_DIR)/3_place) INPUT_DB=$< \
+	  $(OPENROAD) -log $(SLICE_DIR)/3_place/ci_checks.log flow/ci_checks.tcl
+
+# ---------------------------------------------------------------- top
+
+TOP_MACRO_LEFS = $(SLICE_DIR)/views/$(SLICE).lef
+TOP_MACRO_LIBS = $(SLICE_DIR)/views/$(SLICE)_SS.lib
+
+$(TOP_DIR)/1_synth/stamp: FORCE
+	$(call stamp,$(TOP_RTL) flow/synth.tcl,$(SYNTH_SETTINGS))
+
+$(TOP_DIR)/1_synth/synth.v: $(TOP_DIR)/1_synth/stamp $(SLOW_LIBS)
+	DESIGN=$(TOP) STAGE_DIR=$(@D) VERILOG_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES="$(SLICE)" SYNTH_KEEP_MODULES="" \
+	  SYNTH_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	  yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+	@grep -E "Number of cells|Chip area" $(@D)/synth_stat.txt | tail -2
+
+$(TOP_DIR)/2_floorplan/stamp: FORCE
+	$(call stamp,$(TOP_DIR)/1_synth/stamp $(SLICE_DIR)/3_place/stamp flow/open.tcl flow/scan_swap.py \
+	  flow/floorplan_top.tcl flow/pdn_top.tcl $(TOP_SOUTH_PINS) constraints/$(TOP).func.sdc,$(FLOORPLAN_SETTINGS))
+
+$(TOP_DIR)/2_floorplan/2_floorplan.odb: $(TOP_DIR)/2_floorplan/stamp $(TOP_DIR)/1_synth/synth.v $(SLICE_VIEWS)
+	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS)) NETLIST=$(TOP_DIR)/1_synth/synth.v \
+	  OUTPUT_DB=$(@D)/2_1_scan.odb $(OPENROAD_PYTHON) flow/scan_swap.py > $(@D)/2_1_scan.log 2>&1
+	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS)) INPUT_DB=$(@D)/2_1_scan.odb OUTPUT_DB=$@ \
+	  $(OPENROAD) -log $(@D)/2_2_floorplan.log flow/floorplan_top.tcl
+
+$(TOP_DIR)/3_place/stamp: FORCE
+	$(call stamp,$(TOP_DIR)/2_floorplan/stamp flow/open.tcl flow/global_place.tcl flow/scan_stitch.py \
+	  flow/place.tcl flow/image.tcl,$(PLACE_SETTINGS))
+
+$(TOP_DIR)/3_place/3_1_global.odb: $(TOP_DIR)/3_place/stamp $(TOP_DIR)/2_floorplan/2_floorplan.odb
+	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS)) INPUT_DB=$(TOP_DIR)/2_floorplan/2_floorplan.odb \
+	  OUTPUT_DB=$@ PLACE_DENSITY=$(PLACE_DENSITY_TOP) $(OPENROAD) -log $(@D)/3_1_global.log flow/global_place.tcl
+
+$(TOP_DIR)/3_place/3_2_scan.odb: $(TOP_DIR)/3_place/3_1_global.odb
+	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS)) INPUT_DB=$< OUTPUT_DB=$@ \
+	  SCAN_FIRST=32 $(OPENROAD_PYTHON) flow/scan_stitch.py > $(@D)/3_2_scan.log 2>&1
+
+$(TOP_DIR)/3_place/3_place.odb: $(TOP_DIR)/3_place/3_2_scan.odb
+	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS)) INPUT_DB=$< OUTPUT_DB=$@ \
+	  $(OPENROAD) -log $(@D)/3_3_place.log flow/place.tcl
+	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS)) INPUT_DB=$@ IMAGE=$(@D)/$(TOP).png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -log $(@D)/3_4_image.log flow/image.tcl
+
+top-synth: $(TOP_DIR)/1_synth/synth.v
+top-floorplan: $(TOP_DIR)/2_floorplan/2_floorplan.odb
+top-place: $(TOP_DIR)/3_place/3_place.odb
