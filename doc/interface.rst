@@ -269,7 +269,7 @@ The 1024 lines of the window are spread over four slices by the hash
 
 ``slice = line[1:0] ^ line[3:2] ^ line[5:4] ^ line[7:6] ^ line[9:8]``
 
-and each slice keeps 256 lines at ``index = line[9:2]``. The mapping is one to one. Line 5, for example,
+and each slice keeps 256 lines at ``index = line[9:2]``. The mapping is one to one. Line 4, for example,
 goes to slice 1 at index 1, and line 0x3FF to slice 3 at index 0xFF.
 
 Line state
