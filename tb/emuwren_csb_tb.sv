@@ -1,0 +1,2533 @@
+// Self-checking top-level testbench of emuwren_csb
+module emuwren_csb_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Opcodes, record kinds, data kinds
+  localparam int RD_SHARED = 1;
+  localparam int RD_UNIQUE = 2;
+  localparam int UPGRADE = 3;
+  localparam int WRITEBACK = 4;
+  localparam int EVICT = 5;
+  localparam int SNP_SHARED = 8;
+  localparam int SNP_INVAL = 9;
+  localparam int SNP_RESP = 10;
+  localparam int COMP = 11;
+
+  localparam int UNEXPECTED_MESSAGE = 1;
+  localparam int ILLEGAL_REQUEST = 2;
+  localparam int REQUEST_WHILE_OPEN = 3;
+  localparam int NO_ENTRY = 4;
+  localparam int BAD_SNOOP = 5;
+  localparam int BAD_RESPONSE = 6;
+  localparam int EARLY_COMPLETION = 7;
+  localparam int BAD_GRANT = 8;
+  localparam int NO_COMPLETION = 9;
+  localparam int DATA_MISMATCH = 10;
+  localparam int UNEXPECTED_DATA = 11;
+
+  localparam int READ_DATA = 1;
+  localparam int WRITEBACK_DATA = 2;
+  localparam int SNOOP_DATA = 3;
+  localparam int CANCELLED_DATA = 4;
+
+  localparam int STATE_I = 0;
+  localparam int STATE_S = 1;
+  localparam int STATE_M = 2;
+
+  localparam int GRANT_NONE = 0;
+  localparam int GRANT_S = 1;
+  localparam int GRANT_M = 2;
+  localparam int GRANT_CANCELLED = 3;
+
+  // Register map
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CONTROL = 12'h004;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] WINDOW_BASE = 12'h00C;
+  localparam logic [11:0] AGE_LIMIT = 12'h010;
+  localparam logic [11:0] MSG_DISCARDED = 12'h014;
+  localparam logic [11:0] DATA_DISCARDED = 12'h018;
+  localparam logic [11:0] RECORD_COUNT = 12'h01C;
+  localparam logic [11:0] LOG_COUNT = 12'h020;
+  localparam logic [11:0] LOG = 12'h100;
+  localparam logic [11:0] SLICE_BASE = 12'h400;
+  localparam logic [11:0] SLICE_STATUS = 12'h00;
+  localparam logic [11:0] MSG_COUNT = 12'h04;
+  localparam logic [11:0] DATA_COUNT = 12'h08;
+  localparam logic [11:0] RECORD_MADE = 12'h0C;
+  localparam logic [11:0] RECORD_DROPPED = 12'h10;
+  localparam logic [11:0] SLICE_CONTROL = 12'h14;
+  localparam logic [11:0] SLICE_AGE_LIMIT = 12'h18;
+  localparam logic [31:0] ID_VALUE = 32'h4353_4231;
+
+  localparam int CREDITS = 5;
+  localparam int PENDING_DEPTH = 16;
+  localparam int MAX_OBSERVED = 1 << 17;
+  localparam logic [15:0] TRACE_MARK = 16'hC5B0;
+
+  // Ports
+  logic         clk_core = 1'b0;
+  logic         clk_reg = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic         rst_reg_n = 1'b0;
+  logic         m0_launch = 1'b0;
+  logic         m1_launch = 1'b0;
+  logic         d_launch = 1'b0;
+  logic         tr_m0_valid;
+  logic [127:0] tr_m0_data = '0;
+  logic         tr_m0_credit;
+  logic         tr_m1_valid;
+  logic [127:0] tr_m1_data = '0;
+  logic         tr_m1_credit;
+  logic         tr_d_valid;
+  logic [255:0] tr_d_data = '0;
+  logic [31:0]  tr_d_tag = '0;
+  logic         tr_d_credit;
+  logic         tr_ready;
+  logic         rpt_valid;
+  logic [127:0] rpt_data;
+  logic         reg_req = 1'b0;
+  logic         reg_write = 1'b0;
+  logic [11:2]  reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic         reg_error;
+  logic [31:0]  reg_rdata;
+  logic         scan_en = 1'b0;
+  logic [39:0]  scan_in = '0;
+  logic [39:0]  scan_out;
+
+  // The sender drops valid as soon as the link goes down, without waiting for an edge
+  assign tr_m0_valid = m0_launch & tr_ready;
+  assign tr_m1_valid = m1_launch & tr_ready;
+  assign tr_d_valid = d_launch & tr_ready;
+
+  emuwren_csb dut (
+    .clk_core     (clk_core),
+    .clk_reg      (clk_reg),
+    .rst_core_n   (rst_core_n),
+    .rst_reg_n    (rst_reg_n),
+    .tr_m0_valid  (tr_m0_valid),
+    .tr_m0_data   (tr_m0_data),
+    .tr_m0_credit (tr_m0_credit),
+    .tr_m1_valid  (tr_m1_valid),
+    .tr_m1_data   (tr_m1_data),
+    .tr_m1_credit (tr_m1_credit),
+    .tr_d_valid   (tr_d_valid),
+    .tr_d_data    (tr_d_data),
+    .tr_d_tag     (tr_d_tag),
+    .tr_d_credit  (tr_d_credit),
+    .tr_ready     (tr_ready),
+    .rpt_valid    (rpt_valid),
+    .rpt_data     (rpt_data),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_error    (reg_error),
+    .reg_rdata    (reg_rdata),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // Clocks
+  real period_ns = 1.176;
+  string test_name = "smoke";
+  int seed = 1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // The register clock starts at an odd phase so that its edges never line up with the core clock
+  initial begin
+    #1.37;
+    forever begin
+      #2.5;
+      clk_reg = ~clk_reg;
+    end
+  end
+
+  // Failures
+  int failures = 0;
+  bit checks_on = 1'b0;
+
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL at cycle %0d: %s", cycle, message);
+    if (failures >= 20) begin
+      $display("BENCH FAIL: too many failures");
+      $finish;
+    end
+  endfunction
+
+  // Line hash
+  function automatic int slice_of(int line);
+    logic [9:0] l;
+    l = line[9:0];
+    return int'(l[1:0] ^ l[3:2] ^ l[5:4] ^ l[7:6] ^ l[9:8]);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Sender: queues in observation order, credits and the ordering contract
+  // ---------------------------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [127:0] bits;
+    int           seq;
+    int           after;
+  } queued_message_t;
+
+  typedef struct packed {
+    logic [31:0]  tag;
+    logic [255:0] data;
+  } beat_t;
+
+  queued_message_t ch0_queue[$];
+  queued_message_t ch1_queue[$];
+  beat_t           beat_queue[$];
+  beat_t           beat_expected[$];
+  int              expected_order0[$];
+  int              expected_order1[$];
+
+  // Observation log, indexed by the sequence number carried in the trace metadata
+  bit     observed_channel [MAX_OBSERVED];
+  int     observed_serial  [MAX_OBSERVED];
+  int     observed_depend  [MAX_OBSERVED];
+  longint observed_sent    [MAX_OBSERVED];
+  int     observed_count = 0;
+  int     observed_on_channel [2] = '{0, 0};
+  int     last_channel1_on_line [1024];
+
+  longint cycle = 0;
+  bit     sender_on = 1'b0;
+  bit     link_up = 1'b0;
+  int     credits [3] = '{0, 0, 0};
+  int     sent_on_channel [2] = '{0, 0};
+  int     idle_percent [3] = '{0, 0, 0};
+  bit     hold_channel [3] = '{1'b0, 1'b0, 1'b0};
+  longint ready_cycle = -1;
+
+  // Monitor state
+  int     monitor_credits [3] = '{0, 0, 0};
+  longint launch_cycles0[$];
+  longint launch_cycles1[$];
+  longint launch_cycles2[$];
+  bit     strict_loop = 1'b0;
+  int     loop_exact [3] = '{0, 0, 0};
+  int     loop_late [3] = '{0, 0, 0};
+  int     pins_sent [3] = '{0, 0, 0};
+  int     pins_credits [3] = '{0, 0, 0};
+  longint last_credit_cycle [3] = '{-1, -1, -1};
+
+  // Records
+  typedef struct packed {
+    logic [127:0] value;
+    logic [127:0] mask;
+    bit           droppable;
+    int           group;
+  } expected_record_t;
+
+  expected_record_t expected_records[$];
+  logic [127:0]     log_copy[$];
+  int               records_seen = 0;
+  int               records_by_slice [4] = '{0, 0, 0, 0};
+  int               group_seen [64];
+  longint           group_cycle [64];
+  longint           first_record_cycle = -1;
+  longint           last_record_cycle = -1;
+  int               record_cycles = 0;
+
+  function automatic string describe_record(logic [127:0] r);
+    return $sformatf("kind %0d slice %0d line %0d agent %0d target %0d txn %0d opcode %0d state %0d owner %0d sharers %h snoops %h result %0d data %0d word %h observed %h",
+                     r[3:0], r[5:4], r[15:6], r[18:16], r[21:19], r[27:22], r[31:28], r[33:32], r[36:34],
+                     r[44:37], r[52:45], r[54:53], r[55], r[63:32], r[95:64]);
+  endfunction
+
+  function automatic void take_record(logic [127:0] r, longint when);
+    int found;
+    records_seen++;
+    records_by_slice[r[5:4]]++;
+    if (log_copy.size() < 12) log_copy.push_back(r);
+    if (first_record_cycle < 0) first_record_cycle = when;
+    last_record_cycle = when;
+    record_cycles++;
+    found = -1;
+    for (int i = 0; i < expected_records.size(); i++) begin
+      if (((r ^ expected_records[i].value) & expected_records[i].mask) == '0) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("unexpected record: %s", describe_record(r)));
+    end else begin
+      if (expected_records[found].group >= 0) begin
+        group_seen[expected_records[found].group]++;
+        group_cycle[expected_records[found].group] = when;
+      end
+      expected_records.delete(found);
+    end
+  endfunction
+
+  // Core-clock process: monitor of the pins, credit loops, then the sender's choice for this cycle
+  always @(posedge clk_core) begin
+    longint sampled;
+    bit     ready_now;
+    bit     credit_now [3];
+    bit     valid_now [3];
+    bit     send0;
+    bit     send1;
+    bit     send2;
+    int     channel1_sent_before;
+    int     seq;
+    longint launch;
+    int     delta;
+
+    cycle = cycle + 1;
+    sampled = cycle - 1;
+    ready_now = tr_ready;
+    credit_now[0] = tr_m0_credit;
+    credit_now[1] = tr_m1_credit;
+    credit_now[2] = tr_d_credit;
+    valid_now[0] = tr_m0_valid;
+    valid_now[1] = tr_m1_valid;
+    valid_now[2] = tr_d_valid;
+
+    if (checks_on) begin
+      // Link state and credit loops
+      if (!ready_now) begin
+        if (link_up) begin
+          launch_cycles0.delete();
+          launch_cycles1.delete();
+          launch_cycles2.delete();
+        end
+        link_up = 1'b0;
+        for (int c = 0; c < 3; c++) begin
+          credits[c] = 0;
+          monitor_credits[c] = 0;
+        end
+      end else if (!link_up) begin
+        link_up = 1'b1;
+        ready_cycle = sampled;
+        for (int c = 0; c < 3; c++) begin
+          credits[c] = CREDITS;
+          monitor_credits[c] = CREDITS;
+          if (credit_now[c]) fail($sformatf("channel %0d: credit pulse in the first cycle of tr_ready", c));
+        end
+      end else begin
+        for (int c = 0; c < 3; c++) begin
+          if (credit_now[c]) begin
+            pins_credits[c]++;
+            last_credit_cycle[c] = sampled;
+            if (c == 0) launch = launch_cycles0.size() > 0 ? launch_cycles0.pop_front() : -1;
+            else if (c == 1) launch = launch_cycles1.size() > 0 ? launch_cycles1.pop_front() : -1;
+            else launch = launch_cycles2.size() > 0 ? launch_cycles2.pop_front() : -1;
+            if (launch < 0) begin
+              fail($sformatf("channel %0d: credit pulse with no beat outstanding", c));
+            end else begin
+              delta = int'(sampled - launch);
+              if (c == 2) begin
+                if (delta != 1) fail($sformatf("data channel: credit %0d cycles after its beat, expected 1", delta));
+              end else begin
+                if (delta < 3) fail($sformatf("channel %0d: credit %0d cycles after its message, earliest is 3", c, delta));
+                if (delta == 3) loop_exact[c]++;
+                else loop_late[c]++;
+                if (strict_loop && delta != 3) fail($sformatf("channel %0d: credit %0d cycles after its message while unthrottled, expected 3", c, delta));
+              end
+            end
+            monitor_credits[c]++;
+            if (monitor_credits[c] > CREDITS) fail($sformatf("channel %0d: more than %0d credits returned", c, CREDITS));
+            credits[c]++;
+          end
+        end
+      end
+
+      // Messages and beats on the pins, against the contract
+      for (int c = 0; c < 3; c++) begin
+        if (valid_now[c]) begin
+          pins_sent[c]++;
+          if (monitor_credits[c] <= 0) fail($sformatf("channel %0d: valid without a credit", c));
+          monitor_credits[c]--;
+          if (c == 0) launch_cycles0.push_back(sampled);
+          else if (c == 1) launch_cycles1.push_back(sampled);
+          else launch_cycles2.push_back(sampled);
+        end
+      end
+      if (valid_now[0]) begin
+        seq = int'(tr_m0_data[111:80]);
+        if (tr_m0_data[127:112] != TRACE_MARK || expected_order0.size() == 0 || expected_order0[0] != seq) begin
+          fail($sformatf("rule 1: channel 0 sent message %0d out of observation order", seq));
+        end else begin
+          void'(expected_order0.pop_front());
+          if (observed_depend[seq] >= 0) begin
+            if (observed_sent[observed_depend[seq]] < 0 || observed_sent[observed_depend[seq]] >= sampled)
+              fail($sformatf("rule 3: channel 0 message %0d sent before channel 1 message %0d of its line", seq, observed_depend[seq]));
+          end
+          observed_sent[seq] = sampled;
+        end
+      end
+      if (valid_now[1]) begin
+        seq = int'(tr_m1_data[111:80]);
+        if (tr_m1_data[127:112] != TRACE_MARK || expected_order1.size() == 0 || expected_order1[0] != seq) begin
+          fail($sformatf("rule 1: channel 1 sent message %0d out of observation order", seq));
+        end else begin
+          void'(expected_order1.pop_front());
+          if (observed_depend[seq] >= 0) begin
+            if (observed_sent[observed_depend[seq]] < 0 || observed_sent[observed_depend[seq]] > sampled)
+              fail($sformatf("rule 2: channel 1 message %0d sent before its request %0d", seq, observed_depend[seq]));
+          end
+          observed_sent[seq] = sampled;
+        end
+      end
+      if (valid_now[2]) begin
+        if (beat_expected.size() == 0 || beat_expected[0].tag != tr_d_tag || beat_expected[0].data != tr_d_data)
+          fail("rule 5: data beat out of observation order");
+        else
+          void'(beat_expected.pop_front());
+      end
+
+      // Records
+      if (rpt_valid) take_record(rpt_data, sampled);
+    end
+
+    // Sender
+    send0 = 1'b0;
+    send1 = 1'b0;
+    send2 = 1'b0;
+    channel1_sent_before = sent_on_channel[1];
+    if (sender_on && link_up) begin
+      if (ch0_queue.size() > 0 && credits[0] > 0 && !hold_channel[0] && $urandom_range(99) >= idle_percent[0]
+          && ch0_queue[0].after <= channel1_sent_before) begin
+        send0 = 1'b1;
+        tr_m0_data <= ch0_queue[0].bits;
+        void'(ch0_queue.pop_front());
+        credits[0]--;
+        sent_on_channel[0]++;
+      end
+      if (ch1_queue.size() > 0 && credits[1] > 0 && !hold_channel[1] && $urandom_range(99) >= idle_percent[1]
+          && ch1_queue[0].after <= sent_on_channel[0]) begin
+        send1 = 1'b1;
+        tr_m1_data <= ch1_queue[0].bits;
+        void'(ch1_queue.pop_front());
+        credits[1]--;
+        sent_on_channel[1]++;
+      end
+      if (beat_queue.size() > 0 && credits[2] > 0 && !hold_channel[2] && $urandom_range(99) >= idle_percent[2]) begin
+        send2 = 1'b1;
+        tr_d_tag <= beat_queue[0].tag;
+        tr_d_data <= beat_queue[0].data;
+        void'(beat_queue.pop_front());
+        credits[2]--;
+      end
+    end
+    if (!send0) tr_m0_data <= {$urandom, $urandom, $urandom, $urandom};
+    if (!send1) tr_m1_data <= {$urandom, $urandom, $urandom, $urandom};
+    if (!send2) tr_d_tag <= $urandom;
+    m0_launch <= send0;
+    m1_launch <= send1;
+    d_launch <= send2;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Register port
+  // ---------------------------------------------------------------------------------------------
+
+  bit reg_checks_on = 1'b0;
+  int reg_latency = 0;
+
+  // Handshake monitor
+  logic        reg_ack_seen = 1'b0;
+  logic        reg_error_seen = 1'b0;
+  logic [31:0] reg_rdata_seen = '0;
+  logic        reg_req_seen = 1'b0;
+
+  always @(posedge clk_reg) begin
+    if (reg_checks_on && rst_reg_n) begin
+      if (reg_ack && !reg_ack_seen && !reg_req_seen) fail("reg_ack rose without reg_req");
+      if (reg_ack && reg_ack_seen && (reg_error != reg_error_seen || reg_rdata != reg_rdata_seen))
+        fail("reg_error or reg_rdata changed while reg_ack was high");
+      if (!reg_ack && reg_ack_seen && reg_req_seen) fail("reg_ack fell while reg_req was high");
+    end
+    reg_ack_seen <= reg_ack;
+    reg_error_seen <= reg_error;
+    reg_rdata_seen <= reg_rdata;
+    reg_req_seen <= reg_req;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Interconnect model: agents, home and the line state that the checker must hold
+  // ---------------------------------------------------------------------------------------------
+
+  logic [31:0]  window_base = 32'h0000_1234;
+  bit           checker_active = 1'b0;
+
+  logic [1:0]   home_state   [1024];
+  logic [2:0]   home_owner   [1024];
+  logic [7:0]   home_sharers [1024];
+  logic [511:0] home_memory  [1024];
+  logic [7:0]   home_snooping[1024];
+  int           line_active  [1024];
+
+  logic [7:0]   txn_open     [1024];
+  logic [7:0]   txn_started  [1024];
+  logic [5:0]   txn_number   [1024][8];
+  logic [3:0]   txn_opcode   [1024][8];
+  int           txn_request  [1024][8];
+  logic [7:0]   txn_to_snoop [1024][8];
+  logic [7:0]   txn_snoops   [1024][8];
+  logic [5:0]   agent_txn_next [8];
+
+  int           open_entries [4] = '{0, 0, 0, 0};
+  int           messages_checked [4] = '{0, 0, 0, 0};
+  int           beats_handled [4] = '{0, 0, 0, 0};
+  int           messages_discarded = 0;
+  int           beats_discarded = 0;
+
+  int           completion_order_line[$];
+  int           completion_order_agent[$];
+  bit           workload_mode = 1'b0;
+
+  // ---------------------------------------------------------------------------------------------
+  // Sequences
+  // ---------------------------------------------------------------------------------------------
+
+  // ---------------------------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------------------------
+
+  // Resets
+  bit  traffic_stop = 1'b0;
+  bit  traffic_running = 1'b0;
+  int  link_drops = 0;
+
+  always @(posedge clk_core) begin
+    if (checks_on && link_up && !tr_ready) link_drops <= link_drops + 1;
+  end
+
+  // Bench procedures live in a class, because Verilator would otherwise inline every call
+  // of every task into the test sequence and the build would not fit in memory.
+  class bench_procedures;
+
+    function automatic int slice_line(int slice, int n);
+      int count;
+      count = 0;
+      for (int line = 0; line < 1024; line++) begin
+        if (slice_of(line) == slice) begin
+          if (count == n) return line;
+          count++;
+        end
+      end
+      return -1;
+    endfunction
+
+    function automatic logic [511:0] random_line_data();
+      logic [511:0] value;
+      for (int i = 0; i < 16; i++) value[32*i +: 32] = $urandom;
+      return value;
+    endfunction
+
+    function automatic int send_message(bit channel, logic [127:0] bits, int line, int cause);
+      queued_message_t entry;
+      int seq;
+      int depend;
+      if (observed_count >= MAX_OBSERVED) begin
+        fail("observation log full");
+        return -1;
+      end
+      seq = observed_count;
+      observed_count++;
+      bits[127:112] = TRACE_MARK;
+      bits[111:80] = seq;
+      entry.bits = bits;
+      entry.seq = seq;
+      observed_channel[seq] = channel;
+      observed_sent[seq] = -1;
+      observed_serial[seq] = observed_on_channel[channel];
+      observed_on_channel[channel]++;
+      if (channel == 1'b0) begin
+        depend = (line >= 0) ? last_channel1_on_line[line] : -1;
+        entry.after = (depend >= 0) ? observed_serial[depend] + 1 : 0;
+        ch0_queue.push_back(entry);
+        expected_order0.push_back(seq);
+      end else begin
+        depend = cause;
+        entry.after = (depend >= 0) ? observed_serial[depend] + 1 : 0;
+        if (line >= 0) last_channel1_on_line[line] = seq;
+        ch1_queue.push_back(entry);
+        expected_order1.push_back(seq);
+      end
+      observed_depend[seq] = depend;
+      return seq;
+    endfunction
+
+    function automatic void send_beat(logic [31:0] tag, logic [255:0] data);
+      beat_t beat;
+      beat.tag = tag;
+      beat.data = data;
+      beat_queue.push_back(beat);
+      beat_expected.push_back(beat);
+    endfunction
+
+    function automatic void clear_sender();
+      ch0_queue.delete();
+      ch1_queue.delete();
+      beat_queue.delete();
+      beat_expected.delete();
+      expected_order0.delete();
+      expected_order1.delete();
+      for (int line = 0; line < 1024; line++) last_channel1_on_line[line] = -1;
+    endfunction
+
+    function automatic bit sender_empty();
+      return ch0_queue.size() == 0 && ch1_queue.size() == 0 && beat_queue.size() == 0;
+    endfunction
+
+    function automatic void expect_record(logic [127:0] value, logic [127:0] mask, bit droppable, int group);
+      expected_record_t entry;
+      entry.value = value;
+      entry.mask = mask;
+      entry.droppable = droppable;
+      entry.group = group;
+      expected_records.push_back(entry);
+    endfunction
+
+    function automatic void clear_record_tracking();
+      log_copy.delete();
+      records_seen = 0;
+      for (int s = 0; s < 4; s++) records_by_slice[s] = 0;
+      first_record_cycle = -1;
+      last_record_cycle = -1;
+      record_cycles = 0;
+    endfunction
+
+    task automatic core_cycles(int count);
+      repeat (count) @(posedge clk_core);
+    endtask
+
+    task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error);
+      int waited;
+      @(posedge clk_reg);
+      reg_req <= 1'b1;
+      reg_write <= write;
+      reg_addr <= address[11:2];
+      reg_wdata <= wdata;
+      waited = 0;
+      do begin
+        @(posedge clk_reg);
+        waited++;
+      end while (!reg_ack && waited < 400);
+      if (!reg_ack) fail($sformatf("register %s %h: no reg_ack", write ? "write" : "read", address));
+      reg_latency = waited;
+      rdata = reg_rdata;
+      error = reg_error;
+      reg_req <= 1'b0;
+      waited = 0;
+      do begin
+        @(posedge clk_reg);
+        waited++;
+      end while (reg_ack && waited < 400);
+      if (reg_ack) fail($sformatf("register %h: reg_ack stays high", address));
+      reg_write <= $urandom;
+      reg_addr <= $urandom;
+      reg_wdata <= $urandom;
+    endtask
+
+    task automatic reg_read(input logic [11:0] address, output logic [31:0] rdata);
+      bit error;
+      reg_access(1'b0, address, $urandom, rdata, error);
+      if (error) fail($sformatf("read of %h ended with reg_error", address));
+    endtask
+
+    task automatic reg_write_ok(input logic [11:0] address, input logic [31:0] wdata);
+      bit error;
+      logic [31:0] rdata;
+      reg_access(1'b1, address, wdata, rdata, error);
+      if (error) fail($sformatf("write of %h to %h ended with reg_error", wdata, address));
+    endtask
+
+    task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask, input string what);
+      logic [31:0] value;
+      reg_read(address, value);
+      if ((value & mask) != (expected & mask))
+        fail($sformatf("%s (%h) reads %h, expected %h under mask %h", what, address, value, expected, mask));
+    endtask
+
+    task automatic reg_expect_error(input bit write, input logic [11:0] address, input logic [31:0] wdata, input string what);
+      bit error;
+      logic [31:0] rdata;
+      reg_access(write, address, wdata, rdata, error);
+      if (!error) fail($sformatf("%s (%s %h) ended without reg_error", what, write ? "write" : "read", address));
+    endtask
+
+    function automatic void reset_model();
+      for (int line = 0; line < 1024; line++) begin
+        home_state[line] = STATE_I;
+        home_owner[line] = 0;
+        home_sharers[line] = 0;
+        home_memory[line] = random_line_data();
+        home_snooping[line] = 0;
+        line_active[line] = -1;
+        txn_open[line] = 0;
+        txn_started[line] = 0;
+        for (int a = 0; a < 8; a++) begin
+          txn_to_snoop[line][a] = 0;
+          txn_snoops[line][a] = 0;
+          txn_request[line][a] = -1;
+          txn_number[line][a] = 0;
+          txn_opcode[line][a] = 0;
+        end
+      end
+      for (int s = 0; s < 4; s++) begin
+        open_entries[s] = 0;
+        messages_checked[s] = 0;
+        beats_handled[s] = 0;
+      end
+      completion_order_line.delete();
+      completion_order_agent.delete();
+    endfunction
+
+    function automatic logic [127:0] build_message(int opcode, int agent, int target, int txn, int result,
+                                                   int data_flag, int line, logic [31:0] base);
+      logic [127:0] m;
+      m = {$urandom, $urandom, $urandom, $urandom};
+      m[3:0] = opcode[3:0];
+      m[6:4] = agent[2:0];
+      m[10:8] = target[2:0];
+      m[17:12] = txn[5:0];
+      m[19:18] = result[1:0];
+      m[20] = data_flag[0];
+      m[79:48] = base;
+      m[47:38] = line[9:0];
+      return m;
+    endfunction
+
+    function automatic logic [31:0] build_tag(int kind, int beat, int agent, int txn, int line, logic [31:0] base);
+      logic [31:0] tag;
+      tag[2:0] = kind[2:0];
+      tag[3] = beat[0];
+      tag[6:4] = agent[2:0];
+      tag[12:7] = txn[5:0];
+      tag[31:13] = {base[8:0], line[9:0]};
+      return tag;
+    endfunction
+
+    function automatic void count_message(int line);
+      if (checker_active) messages_checked[slice_of(line)]++;
+    endfunction
+
+    function automatic void send_line_data(int kind, int agent, int txn, int line, logic [511:0] value);
+      send_beat(build_tag(kind, 0, agent, txn, line, window_base), value[255:0]);
+      send_beat(build_tag(kind, 1, agent, txn, line, window_base), value[511:256]);
+      if (checker_active) beats_handled[slice_of(line)] += 2;
+    endfunction
+
+    function automatic bit agent_holds(int line, int agent);
+      return (home_state[line] == STATE_M && home_owner[line] == agent) ||
+             (home_state[line] == STATE_S && home_sharers[line][agent]);
+    endfunction
+
+    function automatic bit request_is_legal(int line, int agent, int opcode);
+      if (txn_open[line][agent]) return 1'b0;
+      case (opcode)
+        RD_SHARED, RD_UNIQUE: return !agent_holds(line, agent);
+        UPGRADE, EVICT: return home_state[line] == STATE_S && home_sharers[line][agent];
+        WRITEBACK: return home_state[line] == STATE_M && home_owner[line] == agent;
+        default: return 1'b0;
+      endcase
+    endfunction
+
+    // A request of an agent that the home is snooping, or will snoop, on that line could be traced
+    // after the snoop response that the rules let overtake it, so the agents wait for those snoops.
+    function automatic bit agent_may_request(int line, int agent);
+      return !txn_open[line][agent] && !home_snooping[line][agent];
+    endfunction
+
+    function automatic int issue_request(int line, int agent, int opcode);
+      int seq;
+      logic [5:0] txn;
+      if (!request_is_legal(line, agent, opcode) || !agent_may_request(line, agent)) begin
+        fail($sformatf("bench: illegal request %0d of agent %0d on line %0d", opcode, agent, line));
+        return -1;
+      end
+      txn = agent_txn_next[agent];
+      agent_txn_next[agent] = agent_txn_next[agent] + 1;
+      seq = send_message(1'b0, build_message(opcode, agent, $urandom, txn, $urandom, $urandom, line, window_base), line, -1);
+      count_message(line);
+      txn_open[line][agent] = 1'b1;
+      txn_started[line][agent] = 1'b0;
+      txn_number[line][agent] = txn;
+      txn_opcode[line][agent] = opcode[3:0];
+      txn_request[line][agent] = seq;
+      txn_to_snoop[line][agent] = 0;
+      txn_snoops[line][agent] = 0;
+      open_entries[slice_of(line)]++;
+      completion_order_line.push_back(line);
+      completion_order_agent.push_back(agent);
+      return seq;
+    endfunction
+
+    function automatic logic [7:0] snoop_targets(int line, int agent);
+      logic [7:0] holders;
+      holders = (home_state[line] == STATE_M) ? (8'b1 << home_owner[line]) :
+                (home_state[line] == STATE_S) ? home_sharers[line] : 8'b0;
+      case (txn_opcode[line][agent])
+        RD_SHARED: return (home_state[line] == STATE_M) ? holders : 8'b0;
+        RD_UNIQUE, UPGRADE: return holders & ~(8'b1 << agent);
+        default: return 8'b0;
+      endcase
+    endfunction
+
+    // The home may start a transaction only if no agent that it snoops has a request on the line
+    // that was observed after this one.
+    function automatic bit may_start(int line, int agent);
+      logic [7:0] targets;
+      if (!txn_open[line][agent] || txn_started[line][agent]) return 1'b0;
+      targets = snoop_targets(line, agent);
+      for (int t = 0; t < 8; t++) begin
+        if (targets[t] && txn_open[line][t] && txn_request[line][t] > txn_request[line][agent]) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    function automatic void start_transaction(int line, int agent);
+      line_active[line] = agent;
+      txn_started[line][agent] = 1'b1;
+      txn_to_snoop[line][agent] = snoop_targets(line, agent);
+      home_snooping[line] = home_snooping[line] | txn_to_snoop[line][agent];
+    endfunction
+
+    function automatic void send_snoop(int line, int agent, int target);
+      int opcode;
+      opcode = (txn_opcode[line][agent] == RD_SHARED) ? SNP_SHARED : SNP_INVAL;
+      void'(send_message(1'b1, build_message(opcode, agent, target, txn_number[line][agent], $urandom, $urandom, line, window_base),
+                         line, txn_request[line][agent]));
+      count_message(line);
+      txn_to_snoop[line][agent][target] = 1'b0;
+      txn_snoops[line][agent][target] = 1'b1;
+    endfunction
+
+    function automatic void send_response(int line, int agent, int target);
+      bit is_owner;
+      int result;
+      logic [511:0] value;
+      is_owner = home_state[line] == STATE_M && home_owner[line] == target;
+      result = STATE_I;
+      if (txn_opcode[line][agent] == RD_SHARED && !(txn_open[line][target] && txn_opcode[line][target] == WRITEBACK))
+        result = $urandom_range(1);
+      void'(send_message(1'b1, build_message(SNP_RESP, agent, target, txn_number[line][agent], result, is_owner, line, window_base),
+                         line, txn_request[line][agent]));
+      count_message(line);
+      if (is_owner) begin
+        value = random_line_data();
+        home_memory[line] = value;
+        send_line_data(SNOOP_DATA, target, txn_number[line][agent], line, value);
+        if (result == STATE_S) begin
+          home_state[line] = STATE_S;
+          home_sharers[line] = 8'b1 << target;
+        end else begin
+          home_state[line] = STATE_I;
+          home_sharers[line] = 0;
+        end
+      end else begin
+        home_sharers[line][target] = 1'b0;
+        if (home_sharers[line] == 0) home_state[line] = STATE_I;
+      end
+      txn_snoops[line][agent][target] = 1'b0;
+      home_snooping[line][target] = 1'b0;
+    endfunction
+
+    function automatic void close_transaction(int line, int agent);
+      txn_open[line][agent] = 1'b0;
+      txn_started[line][agent] = 1'b0;
+      txn_request[line][agent] = -1;
+      if (line_active[line] == agent) line_active[line] = -1;
+      open_entries[slice_of(line)]--;
+    endfunction
+
+    function automatic void send_completion(int line, int agent);
+      int grant;
+      int data_flag;
+      bit holds;
+      int txn;
+      logic [511:0] value;
+      holds = agent_holds(line, agent);
+      txn = txn_number[line][agent];
+      data_flag = 0;
+      case (txn_opcode[line][agent])
+        RD_SHARED: begin
+          grant = GRANT_S;
+          data_flag = 1;
+        end
+        RD_UNIQUE: begin
+          grant = GRANT_M;
+          data_flag = 1;
+        end
+        UPGRADE: begin
+          grant = GRANT_M;
+          data_flag = !holds;
+        end
+        WRITEBACK: grant = (home_state[line] == STATE_M && home_owner[line] == agent) ? GRANT_NONE : GRANT_CANCELLED;
+        default: grant = GRANT_NONE;
+      endcase
+      if (txn_opcode[line][agent] == WRITEBACK) begin
+        if (grant == GRANT_NONE) begin
+          value = random_line_data();
+          home_memory[line] = value;
+          send_line_data(WRITEBACK_DATA, agent, txn, line, value);
+        end else begin
+          send_line_data(CANCELLED_DATA, agent, txn, line, random_line_data());
+        end
+      end
+      void'(send_message(1'b1, build_message(COMP, agent, $urandom, txn, grant, data_flag, line, window_base),
+                         line, txn_request[line][agent]));
+      count_message(line);
+      if (data_flag) send_line_data(READ_DATA, agent, txn, line, home_memory[line]);
+      case (txn_opcode[line][agent])
+        RD_SHARED: begin
+          if (home_state[line] == STATE_M) fail("bench: shared grant on a line in M");
+          home_state[line] = STATE_S;
+          home_sharers[line][agent] = 1'b1;
+        end
+        RD_UNIQUE, UPGRADE: begin
+          home_state[line] = STATE_M;
+          home_owner[line] = agent;
+          home_sharers[line] = 0;
+        end
+        WRITEBACK: begin
+          if (grant == GRANT_NONE) begin
+            home_state[line] = STATE_I;
+            home_sharers[line] = 0;
+          end
+        end
+        EVICT: begin
+          if (home_state[line] == STATE_S && home_sharers[line][agent]) begin
+            home_sharers[line][agent] = 1'b0;
+            if (home_sharers[line] == 0) home_state[line] = STATE_I;
+          end
+        end
+        default: ;
+      endcase
+      close_transaction(line, agent);
+    endfunction
+
+    // One step of the home on a line: start a transaction, a snoop, a response or the completion
+    function automatic bit home_step(int line, bit oldest_first);
+      int agent;
+      int choices [$];
+      int target;
+      logic [7:0] waiting;
+      agent = line_active[line];
+      if (agent < 0) begin
+        for (int a = 0; a < 8; a++) if (may_start(line, a)) choices.push_back(a);
+        if (choices.size() == 0) return 1'b0;
+        agent = choices[0];
+        if (oldest_first) begin
+          foreach (choices[i]) if (txn_request[line][choices[i]] < txn_request[line][agent]) agent = choices[i];
+        end else begin
+          agent = choices[$urandom_range(choices.size() - 1)];
+        end
+        start_transaction(line, agent);
+      end
+      waiting = txn_to_snoop[line][agent];
+      if (waiting != 0 && (txn_snoops[line][agent] == 0 || $urandom_range(1) == 0)) begin
+        do target = $urandom_range(7); while (!waiting[target]);
+        send_snoop(line, agent, target);
+      end else if (txn_snoops[line][agent] != 0) begin
+        do target = $urandom_range(7); while (!txn_snoops[line][agent][target]);
+        send_response(line, agent, target);
+      end else begin
+        send_completion(line, agent);
+      end
+      return 1'b1;
+    endfunction
+
+    function automatic bit line_has_work(int line);
+      return txn_open[line] != 0;
+    endfunction
+
+    task automatic complete_line(int line);
+      int steps;
+      steps = 0;
+      while (line_has_work(line) && steps < 200) begin
+        if (!home_step(line, 1'b1)) break;
+        steps++;
+      end
+    endtask
+
+    // Random legal request on one of the lines; returns 0 when none was found
+    function automatic bit random_request(int lines[$], bit snoop_free);
+      int line;
+      int agent;
+      int opcode;
+      for (int attempt = 0; attempt < 24; attempt++) begin
+        line = lines[$urandom_range(lines.size() - 1)];
+        agent = $urandom_range(7);
+        if (!agent_may_request(line, agent)) continue;
+        if (snoop_free && txn_open[line] != 0) continue;
+        if (home_state[line] == STATE_M && home_owner[line] == agent) opcode = WRITEBACK;
+        else if (home_state[line] == STATE_S && home_sharers[line][agent]) opcode = $urandom_range(1) ? UPGRADE : EVICT;
+        else opcode = $urandom_range(1) ? RD_SHARED : RD_UNIQUE;
+        if (snoop_free) begin
+          if (opcode == RD_SHARED && home_state[line] == STATE_M) continue;
+          if (opcode == RD_UNIQUE && home_state[line] != STATE_I) continue;
+          if (opcode == UPGRADE && home_sharers[line] != (8'b1 << agent)) opcode = EVICT;
+        end
+        void'(issue_request(line, agent, opcode));
+        return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // Legal traffic on a set of lines, with crossings, until the requests are done and every
+    // transaction is complete
+    task automatic random_traffic(int lines[$], int requests, int timeout_cycles);
+      int issued;
+      int waited;
+      int line;
+      bit any;
+      issued = 0;
+      waited = 0;
+      while ((issued < requests || open_on(lines) > 0) && waited < timeout_cycles) begin
+        @(posedge clk_core);
+        waited++;
+        if (ch0_queue.size() < 3 && issued < requests && $urandom_range(3) != 0) begin
+          if (random_request(lines, 1'b0)) issued++;
+        end
+        if (ch1_queue.size() < 3) begin
+          for (int attempt = 0; attempt < 4; attempt++) begin
+            line = lines[$urandom_range(lines.size() - 1)];
+            if (line_has_work(line) && (issued >= requests || $urandom_range(2) != 0)) begin
+              any = home_step(line, 1'b0);
+              if (any) break;
+            end
+          end
+        end
+      end
+      if (waited >= timeout_cycles) fail("random traffic did not finish");
+    endtask
+
+    function automatic int open_on(int lines[$]);
+      int count;
+      count = 0;
+      foreach (lines[i]) for (int a = 0; a < 8; a++) if (txn_open[lines[i]][a]) count++;
+      return count;
+    endfunction
+
+    function automatic int open_total();
+      return open_entries[0] + open_entries[1] + open_entries[2] + open_entries[3];
+    endfunction
+
+    // Expected records
+    function automatic void expect_message_record(int kind, logic [127:0] message, int line, int snoops, bit with_state);
+      logic [127:0] value;
+      logic [127:0] mask;
+      value = '0;
+      mask = '0;
+      value[3:0] = kind[3:0];
+      value[5:4] = slice_of(line);
+      value[15:6] = line[9:0];
+      value[18:16] = message[6:4];
+      value[21:19] = message[10:8];
+      value[27:22] = message[17:12];
+      value[31:28] = message[3:0];
+      mask[31:0] = '1;
+      if (with_state) begin
+        value[33:32] = home_state[line];
+        mask[33:32] = '1;
+        if (home_state[line] == STATE_M) begin
+          value[36:34] = home_owner[line];
+          mask[36:34] = '1;
+        end
+        if (home_state[line] == STATE_S) begin
+          value[44:37] = home_sharers[line];
+          mask[44:37] = '1;
+        end
+      end
+      if (snoops >= 0) begin
+        value[52:45] = snoops[7:0];
+        mask[52:45] = '1;
+      end
+      value[54:53] = message[19:18];
+      value[55] = message[20];
+      mask[95:53] = '1;
+      expect_record(value, mask, 1'b0, -1);
+    endfunction
+
+    function automatic void expect_data_record(int kind, logic [31:0] tag, int word, logic [31:0] expected_word,
+                                               logic [31:0] observed_word, bit droppable, int group);
+      logic [127:0] value;
+      logic [127:0] mask;
+      value = '0;
+      mask = '0;
+      value[3:0] = kind[3:0];
+      value[5:4] = slice_of(int'(tag[22:13]));
+      value[15:6] = tag[22:13];
+      value[18:16] = tag[6:4];
+      value[21:19] = word[2:0];
+      value[27:22] = tag[12:7];
+      value[31:28] = {tag[3], tag[2:0]};
+      value[63:32] = expected_word;
+      value[95:64] = observed_word;
+      mask[95:0] = '1;
+      expect_record(value, mask, droppable, group);
+    endfunction
+
+    function automatic void expect_age_record(int line, int agent, int txn, int group);
+      logic [127:0] value;
+      logic [127:0] mask;
+      value = '0;
+      mask = '0;
+      value[3:0] = NO_COMPLETION;
+      value[5:4] = slice_of(line);
+      value[15:6] = line[9:0];
+      value[18:16] = agent[2:0];
+      value[27:22] = txn[5:0];
+      value[31:28] = 0;
+      mask[18:0] = '1;
+      mask[31:22] = '1;
+      mask[95:56] = '1;
+      expect_record(value, mask, group >= 0, group);
+    endfunction
+
+    // A message made by hand, outside the agents' model
+    function automatic logic [127:0] inject(bit channel, int opcode, int agent, int target, int txn, int result,
+                                            int data_flag, int line, int cause);
+      logic [127:0] m;
+      m = build_message(opcode, agent, target, txn, result, data_flag, line, window_base);
+      m[111:80] = observed_count;
+      m[127:112] = TRACE_MARK;
+      void'(send_message(channel, m, line, cause));
+      count_message(line);
+      return m;
+    endfunction
+
+    task automatic wait_link(int limit);
+      int waited;
+      waited = 0;
+      while (!(link_up && tr_ready) && waited < limit) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (!link_up) fail("tr_ready did not rise");
+    endtask
+
+    // Waits until the sender is empty, every credit is back and no record is on its way
+    task automatic drain(int limit);
+      int waited;
+      int quiet;
+      waited = 0;
+      quiet = 0;
+      while (quiet < 60 && waited < limit) begin
+        @(posedge clk_core);
+        waited++;
+        if (sender_empty() && credits[0] == CREDITS && credits[1] == CREDITS && credits[2] == CREDITS && !rpt_valid)
+          quiet++;
+        else
+          quiet = 0;
+      end
+      if (quiet < 60)
+        fail($sformatf("traffic did not drain: %0d %0d %0d queued, credits %0d %0d %0d",
+                       ch0_queue.size(), ch1_queue.size(), beat_queue.size(), credits[0], credits[1], credits[2]));
+    endtask
+
+    task automatic expect_no_pending_records(string where);
+      int required;
+      required = 0;
+      foreach (expected_records[i]) if (!expected_records[i].droppable) required++;
+      if (required > 0) begin
+        fail($sformatf("%s: %0d expected records did not appear", where, required));
+        foreach (expected_records[i]) $display("  missing: %s", describe_record(expected_records[i].value));
+      end
+      expected_records.delete();
+    endtask
+
+    task automatic startup();
+      rst_core_n = 1'b0;
+      rst_reg_n = 1'b0;
+      clear_sender();
+      reset_model();
+      for (int a = 0; a < 8; a++) agent_txn_next[a] = $urandom;
+      core_cycles(12);
+      #(0.31);
+      rst_core_n = 1'b1;
+      @(posedge clk_reg);
+      @(posedge clk_reg);
+      #(1.13);
+      rst_reg_n = 1'b1;
+      checks_on = 1'b1;
+      reg_checks_on = 1'b1;
+      sender_on = 1'b1;
+      wait_link(2000);
+    endtask
+
+    task automatic wait_status(int bit_index, bit value, int limit);
+      logic [31:0] status;
+      int polls;
+      polls = 0;
+      do begin
+        reg_read(STATUS, status);
+        polls++;
+      end while (status[bit_index] != value && polls < limit);
+      if (status[bit_index] != value) fail($sformatf("STATUS bit %0d did not become %0d", bit_index, value));
+    endtask
+
+    task automatic enable_checker(logic [31:0] base);
+      logic [31:0] status;
+      reg_write_ok(WINDOW_BASE, base);
+      window_base = base;
+      reset_model();
+      reg_write_ok(CONTROL, 32'h1);
+      wait_status(2, 1'b1, 40);
+      reg_read(STATUS, status);
+      if (status[1]) fail("STATUS init_busy with active set");
+      checker_active = 1'b1;
+    endtask
+
+    task automatic disable_checker();
+      reg_write_ok(CONTROL, 32'h0);
+      checker_active = 1'b0;
+    endtask
+
+    task automatic clear_counters();
+      reg_write_ok(CONTROL, checker_active ? 32'h3 : 32'h2);
+      clear_record_tracking();
+      for (int s = 0; s < 4; s++) begin
+        messages_checked[s] = 0;
+        beats_handled[s] = 0;
+      end
+      messages_discarded = 0;
+      beats_discarded = 0;
+    endtask
+
+    task automatic check_tables(string where);
+      logic [31:0] value;
+      bit empty;
+      empty = 1'b1;
+      for (int s = 0; s < 4; s++) begin
+        reg_read(SLICE_BASE + 12'h100 * s + SLICE_STATUS, value);
+        if (!value[0]) fail($sformatf("%s: slice %0d not ready", where, s));
+        if (int'(value[12:8]) != open_entries[s])
+          fail($sformatf("%s: slice %0d has %0d entries in use, expected %0d", where, s, value[12:8], open_entries[s]));
+        if (open_entries[s] != 0) empty = 1'b0;
+      end
+      reg_read(STATUS, value);
+      if (value[3] != empty) fail($sformatf("%s: STATUS tables_empty is %0d, expected %0d", where, value[3], empty));
+    endtask
+
+    task automatic check_counts(string where);
+      logic [31:0] value;
+      for (int s = 0; s < 4; s++) begin
+        reg_read(SLICE_BASE + 12'h100 * s + MSG_COUNT, value);
+        if (value != messages_checked[s])
+          fail($sformatf("%s: slice %0d MSG_COUNT %0d, expected %0d", where, s, value, messages_checked[s]));
+        reg_read(SLICE_BASE + 12'h100 * s + DATA_COUNT, value);
+        if (value != beats_handled[s])
+          fail($sformatf("%s: slice %0d DATA_COUNT %0d, expected %0d", where, s, value, beats_handled[s]));
+      end
+      reg_read(MSG_DISCARDED, value);
+      if (value != messages_discarded) fail($sformatf("%s: MSG_DISCARDED %0d, expected %0d", where, value, messages_discarded));
+      reg_read(DATA_DISCARDED, value);
+      if (value != beats_discarded) fail($sformatf("%s: DATA_DISCARDED %0d, expected %0d", where, value, beats_discarded));
+    endtask
+
+    // Reads the log and compares it with the records seen on rpt_*
+    task automatic check_log(string where);
+      logic [31:0] value;
+      logic [31:0] count;
+      reg_read(RECORD_COUNT, value);
+      if (value != records_seen) fail($sformatf("%s: RECORD_COUNT %0d, expected %0d", where, value, records_seen));
+      reg_read(LOG_COUNT, count);
+      if (count != log_copy.size()) fail($sformatf("%s: LOG_COUNT %0d, expected %0d", where, count, log_copy.size()));
+      for (int n = 0; n < log_copy.size() && n < 12; n++) begin
+        for (int k = 0; k < 4; k++) begin
+          reg_read(LOG + 16 * n + 4 * k, value);
+          if (value != log_copy[n][32*k +: 32])
+            fail($sformatf("%s: LOG record %0d word %0d reads %h, expected %h", where, n, k, value, log_copy[n][32*k +: 32]));
+        end
+      end
+    endtask
+
+    // One injected fault: clear, inject, wait, and the record must be on rpt_* and in the log
+    task automatic settle(string where);
+      drain(3000);
+      expect_no_pending_records(where);
+    endtask
+
+    task automatic fault_done(string where, int records);
+      settle(where);
+      if (records_seen != records) fail($sformatf("%s: %0d records, expected %0d", where, records_seen, records));
+      check_log(where);
+      clear_counters();
+    endtask
+
+    // Sets a line up in a known state with completed transactions
+    task automatic make_state(int line, int state, int agent_or_mask);
+      if (state == STATE_M) begin
+        void'(issue_request(line, agent_or_mask, RD_UNIQUE));
+        complete_line(line);
+      end else if (state == STATE_S) begin
+        for (int a = 0; a < 8; a++) begin
+          if (agent_or_mask[a]) begin
+            void'(issue_request(line, a, RD_SHARED));
+            complete_line(line);
+          end
+        end
+      end
+    endtask
+
+    function automatic logic [31:0] random_base();
+      logic [31:0] base;
+      base = $urandom;
+      return base;
+    endfunction
+
+    task automatic test_smoke();
+      int lines[$];
+      int line;
+      logic [31:0] value;
+      reg_expect(ID, ID_VALUE, '1, "ID");
+      reg_expect(STATUS, 32'h9, 32'hF, "STATUS after reset");
+      reg_expect(CONTROL, 32'h0, '1, "CONTROL after reset");
+      reg_expect(AGE_LIMIT, 32'h40, 32'hFF, "AGE_LIMIT after reset");
+      enable_checker(random_base());
+      reg_expect(WINDOW_BASE, window_base, '1, "WINDOW_BASE");
+      reg_expect(STATUS, 32'hD, 32'hF, "STATUS when active");
+
+      // Line 5 from shared to modified and back
+      line = 5;
+      make_state(line, STATE_S, 8'b0010_0110);
+      void'(issue_request(line, 3, RD_UNIQUE));
+      complete_line(line);
+      void'(issue_request(line, 3, WRITEBACK));
+      complete_line(line);
+      void'(issue_request(line, 6, RD_SHARED));
+      complete_line(line);
+      settle("smoke directed");
+
+      for (int s = 0; s < 4; s++) lines.push_back(slice_line(s, 3 + s));
+      random_traffic(lines, 60, 20000);
+      settle("smoke");
+      if (records_seen != 0) fail("smoke: legal traffic made records");
+      check_tables("smoke");
+      check_counts("smoke");
+      check_log("smoke");
+    endtask
+
+    task automatic test_errors();
+      logic [127:0] m;
+      int line;
+      int agent;
+      int target;
+      int seq;
+      logic [511:0] value;
+      logic [255:0] beat;
+      logic [31:0] tag;
+      enable_checker(random_base());
+      clear_counters();
+
+      // Kind 1: unknown opcodes and opcodes on the wrong channel
+      line = slice_line(0, 10);
+      m = inject(1'b0, 6, 2, $urandom, $urandom, $urandom, $urandom, line, -1);
+      expect_message_record(UNEXPECTED_MESSAGE, m, line, -1, 1'b1);
+      fault_done("unknown opcode on channel 0", 1);
+      m = inject(1'b0, COMP, 4, $urandom, $urandom, $urandom, $urandom, line, -1);
+      expect_message_record(UNEXPECTED_MESSAGE, m, line, -1, 1'b1);
+      fault_done("completion on channel 0", 1);
+      line = slice_line(1, 10);
+      m = inject(1'b1, RD_SHARED, 1, $urandom, $urandom, $urandom, $urandom, line, -1);
+      expect_message_record(UNEXPECTED_MESSAGE, m, line, -1, 1'b1);
+      fault_done("request on channel 1", 1);
+      m = inject(1'b1, 15, 7, $urandom, $urandom, $urandom, $urandom, line, -1);
+      expect_message_record(UNEXPECTED_MESSAGE, m, line, -1, 1'b1);
+      fault_done("unknown opcode on channel 1", 1);
+
+      // Kind 2: requests that the line state forbids
+      line = slice_line(2, 10);
+      make_state(line, STATE_S, 8'b0001_0010);
+      settle("setup kind 2");
+      m = inject(1'b0, RD_SHARED, 4, $urandom, $urandom, $urandom, $urandom, line, -1);
+      expect_message_record(ILLEGAL_REQUEST, m, line, 0, 1'b1);
+      fault_done("read by a sharer", 1);
+      m = inject(1'b0, WRITEBACK, 1, $urandom, $urandom, $urandom, $urandom, line, -1);
+      expect_message_record(ILLEGAL_REQUEST, m, line, 0, 1'b1);
+      fault_done("writeback of a shared line", 1);
+      m = inject(1'b0, UPGRADE, 6, $urandom, $urandom, $urandom, $urandom, line, -1);
+      expect_message_record(ILLEGAL_REQUEST, m, line, 0, 1'b1);
+      fault_done("upgrade by a non-sharer", 1);
+      line = slice_line(3, 10);
+      m = inject(1'b0, EVICT, 5, $urandom, $urandom, $urandom, $urandom, line, -1);
+      expect_message_record(ILLEGAL_REQUEST, m, line, 0, 1'b1);
+      fault_done("evict of a line in I", 1);
+      make_state(line, STATE_M, 2);
+      settle("setup kind 2 in M");
+      m = inject(1'b0, RD_UNIQUE, 2, $urandom, $urandom, $urandom, $urandom, line, -1);
+      expect_message_record(ILLEGAL_REQUEST, m, line, 0, 1'b1);
+      fault_done("read by the owner", 1);
+
+      // Kind 3: a second request while the agent's transaction is open
+      line = slice_line(0, 11);
+      void'(issue_request(line, 5, RD_SHARED));
+      m = inject(1'b0, RD_UNIQUE, 5, $urandom, $urandom, $urandom, $urandom, line, -1);
+      expect_message_record(REQUEST_WHILE_OPEN, m, line, -1, 1'b1);
+      fault_done("request while open", 1);
+      complete_line(line);
+      fault_done("completion after request while open", 0);
+
+      // Kind 4: channel 1 messages without an entry
+      line = slice_line(1, 11);
+      void'(issue_request(line, 6, RD_SHARED));
+      settle("setup kind 4");
+      m = inject(1'b1, COMP, 6, $urandom, txn_number[line][6] + 1, GRANT_S, 1, line, txn_request[line][6]);
+      expect_message_record(NO_ENTRY, m, line, 0, 1'b1);
+      fault_done("completion with a wrong transaction number", 1);
+      m = inject(1'b1, SNP_RESP, 7, 6, txn_number[line][6], 0, 0, line, -1);
+      expect_message_record(NO_ENTRY, m, line, 0, 1'b1);
+      fault_done("snoop response without a transaction", 1);
+      complete_line(line);
+      fault_done("completion after kind 4", 0);
+
+      // Kind 5: snoops that the entry or the line state forbid
+      line = slice_line(2, 11);
+      make_state(line, STATE_M, 2);
+      void'(issue_request(line, 6, RD_SHARED));
+      settle("setup kind 5");
+      m = inject(1'b1, SNP_SHARED, 6, 3, txn_number[line][6], 0, 0, line, txn_request[line][6]);
+      expect_message_record(BAD_SNOOP, m, line, 0, 1'b1);
+      fault_done("shared snoop to an agent that is not the owner", 1);
+      m = inject(1'b1, SNP_INVAL, 6, 2, txn_number[line][6], 0, 0, line, txn_request[line][6]);
+      expect_message_record(BAD_SNOOP, m, line, 0, 1'b1);
+      fault_done("invalidating snoop for a shared read", 1);
+      void'(home_step(line, 1'b1));
+      settle("first snoop of kind 5");
+      m = inject(1'b1, SNP_SHARED, 6, 2, txn_number[line][6], 0, 0, line, txn_request[line][6]);
+      expect_message_record(BAD_SNOOP, m, line, 8'b0000_0100, 1'b1);
+      fault_done("second snoop to the same agent", 1);
+      complete_line(line);
+      fault_done("completion after kind 5", 0);
+
+      // Kind 6: responses that do not answer the snoop
+      line = slice_line(3, 11);
+      make_state(line, STATE_S, 8'b0000_1001);
+      void'(issue_request(line, 5, RD_UNIQUE));
+      void'(home_step(line, 1'b1));
+      settle("setup kind 6");
+      target = txn_snoops[line][5][0] ? 0 : 3;
+      m = inject(1'b1, SNP_RESP, 5, (target == 0) ? 3 : 0, txn_number[line][5], 0, 0, line, txn_request[line][5]);
+      expect_message_record(BAD_RESPONSE, m, line, 8'b1 << target, 1'b1);
+      fault_done("response from an agent that was not snooped", 1);
+      m = inject(1'b1, SNP_RESP, 5, target, txn_number[line][5], STATE_S, 0, line, txn_request[line][5]);
+      expect_message_record(BAD_RESPONSE, m, line, 8'b1 << target, 1'b1);
+      fault_done("response keeping S after an invalidating snoop", 1);
+      m = inject(1'b1, SNP_RESP, 5, target, txn_number[line][5], STATE_I, 1, line, txn_request[line][5]);
+      expect_message_record(BAD_RESPONSE, m, line, 8'b1 << target, 1'b1);
+      fault_done("response with data from a sharer", 1);
+      complete_line(line);
+      fault_done("completion after kind 6", 0);
+
+      // Kind 7: completions before the snoops are answered, or against the line state
+      line = slice_line(0, 12);
+      make_state(line, STATE_M, 4);
+      void'(issue_request(line, 1, RD_UNIQUE));
+      void'(home_step(line, 1'b1));
+      settle("setup kind 7");
+      m = inject(1'b1, COMP, 1, $urandom, txn_number[line][1], GRANT_M, 1, line, txn_request[line][1]);
+      expect_message_record(EARLY_COMPLETION, m, line, 8'b0001_0000, 1'b1);
+      fault_done("completion with a snoop outstanding", 1);
+      complete_line(line);
+      fault_done("completion after kind 7", 0);
+      line = slice_line(1, 12);
+      make_state(line, STATE_M, 3);
+      void'(issue_request(line, 2, RD_SHARED));
+      settle("setup kind 7 grant S");
+      m = inject(1'b1, COMP, 2, $urandom, txn_number[line][2], GRANT_S, 1, line, txn_request[line][2]);
+      expect_message_record(EARLY_COMPLETION, m, line, 0, 1'b1);
+      fault_done("shared grant on a line in M", 1);
+      complete_line(line);
+      fault_done("completion after kind 7 grant S", 0);
+
+      // Kind 8: completions with the wrong grant or data flag
+      line = slice_line(2, 12);
+      void'(issue_request(line, 3, RD_SHARED));
+      settle("setup kind 8");
+      m = inject(1'b1, COMP, 3, $urandom, txn_number[line][3], GRANT_M, 1, line, txn_request[line][3]);
+      expect_message_record(BAD_GRANT, m, line, 0, 1'b1);
+      fault_done("grant M for a shared read", 1);
+      m = inject(1'b1, COMP, 3, $urandom, txn_number[line][3], GRANT_S, 0, line, txn_request[line][3]);
+      expect_message_record(BAD_GRANT, m, line, 0, 1'b1);
+      fault_done("shared grant without data", 1);
+      complete_line(line);
+      fault_done("completion after kind 8", 0);
+
+      // Kind 10: read data that differs from a known shadow
+      line = slice_line(3, 12);
+      void'(issue_request(line, 2, RD_SHARED));
+      complete_line(line);
+      settle("setup kind 10");
+      value = home_memory[line];
+      beat = value[511:256];
+      beat[32*5 +: 32] = ~beat[32*5 +: 32];
+      beat[32*7 +: 32] = beat[32*7 +: 32] ^ 32'h0000_0100;
+      tag = build_tag(READ_DATA, 1, 6, 9, line, window_base);
+      send_beat(tag, beat);
+      beats_handled[slice_of(line)]++;
+      expect_data_record(DATA_MISMATCH, tag, 5, value[256 + 32*5 +: 32], beat[32*5 +: 32], 1'b0, -1);
+      fault_done("read data differs in word 5 of beat 1", 1);
+      beat = value[255:0];
+      beat[32*2 +: 32] = beat[32*2 +: 32] ^ 32'h8000_0000;
+      beat[32*6 +: 32] = ~beat[32*6 +: 32];
+      tag = build_tag(READ_DATA, 0, 1, 33, line, window_base);
+      send_beat(tag, beat);
+      beats_handled[slice_of(line)]++;
+      expect_data_record(DATA_MISMATCH, tag, 2, value[32*2 +: 32], beat[32*2 +: 32], 1'b0, -1);
+      fault_done("read data differs in word 2 of beat 0", 1);
+
+      // Kind 11: unexpected data kinds
+      for (int n = 0; n < 4; n++) begin
+        int kind;
+        kind = (n == 0) ? 0 : 4 + n;
+        line = slice_line(n, 13);
+        tag = build_tag(kind, n & 1, n + 2, 40 + n, line, window_base);
+        send_beat(tag, {8{$urandom}});
+        beats_handled[slice_of(line)]++;
+        expect_data_record(UNEXPECTED_DATA, tag, 0, 0, 0, 1'b0, -1);
+        fault_done($sformatf("data kind %0d", kind), 1);
+      end
+
+      // The shadow must still hold the line after the mismatching reads
+      line = slice_line(3, 12);
+      void'(issue_request(line, 5, RD_SHARED));
+      complete_line(line);
+      fault_done("read after the mismatches", 0);
+      check_tables("errors");
+    endtask
+
+    task automatic test_crossed();
+      int line;
+      int lines[$];
+      logic [127:0] m;
+      enable_checker(random_base());
+      clear_counters();
+
+      // Writeback crossed by a shared read, a third agent waiting on the line
+      line = 5;
+      make_state(line, STATE_M, 2);
+      void'(issue_request(line, 2, WRITEBACK));
+      void'(issue_request(line, 1, RD_SHARED));
+      void'(issue_request(line, 6, RD_SHARED));
+      if (!may_start(line, 1)) fail("bench: crossed read cannot start");
+      start_transaction(line, 1);
+      while (line_active[line] == 1) void'(home_step(line, 1'b1));
+      if (home_state[line] != STATE_S) fail("bench: crossed read left the wrong state");
+      complete_line(line);
+      settle("crossed writeback, cancelled");
+      if (records_seen != 0) fail("crossed writeback made a record");
+
+      // Same crossing, completed first with grant none
+      line = slice_line(2, 20);
+      make_state(line, STATE_M, 2);
+      void'(issue_request(line, 2, WRITEBACK));
+      void'(issue_request(line, 1, RD_SHARED));
+      void'(issue_request(line, 4, RD_SHARED));
+      start_transaction(line, 1);
+      while (line_active[line] == 1) void'(home_step(line, 1'b1));
+      settle("crossed writeback, setup of the wrong grant");
+      m = inject(1'b1, COMP, 2, $urandom, txn_number[line][2], GRANT_NONE, 0, line, txn_request[line][2]);
+      expect_message_record(BAD_GRANT, m, line, 0, 1'b1);
+      fault_done("crossed writeback completed with grant none", 1);
+      complete_line(line);
+      fault_done("crossed writeback after the wrong grant", 0);
+
+      // Evict crossed by an invalidating read
+      line = slice_line(1, 20);
+      make_state(line, STATE_S, 8'b0001_1000);
+      void'(issue_request(line, 3, EVICT));
+      void'(issue_request(line, 5, RD_UNIQUE));
+      start_transaction(line, 5);
+      while (line_active[line] == 5) void'(home_step(line, 1'b1));
+      complete_line(line);
+      void'(issue_request(line, 0, RD_SHARED));
+      complete_line(line);
+      settle("crossed evict");
+
+      // Upgrade that lost its line to another upgrade
+      line = slice_line(3, 20);
+      make_state(line, STATE_S, 8'b1000_0100);
+      void'(issue_request(line, 2, UPGRADE));
+      void'(issue_request(line, 7, UPGRADE));
+      start_transaction(line, 7);
+      while (line_active[line] == 7) void'(home_step(line, 1'b1));
+      complete_line(line);
+      void'(issue_request(line, 4, RD_SHARED));
+      complete_line(line);
+      settle("crossed upgrade");
+      if (records_seen != 0) fail("crossed cases made a record");
+
+      // Random crossings on a few lines of every slice
+      for (int s = 0; s < 4; s++) begin
+        lines.push_back(slice_line(s, 30));
+        lines.push_back(slice_line(s, 31));
+      end
+      random_traffic(lines, 400, 60000);
+      settle("random crossings");
+      if (records_seen != 0) fail("random crossings made records");
+      check_tables("crossed");
+      check_counts("crossed");
+    endtask
+
+    // Opens requests from all agents on a few lines of slice 0 with the home held back
+    task automatic fill_slice0(int lines[$]);
+      foreach (lines[i]) begin
+        for (int a = 0; a < 8; a++) void'(issue_request(lines[i], a, RD_SHARED));
+      end
+    endtask
+
+    task automatic snoop_without_completion(int line, int agent);
+      if (line_active[line] < 0) start_transaction(line, agent);
+      while (txn_to_snoop[line][agent] != 0 || txn_snoops[line][agent] != 0) void'(home_step(line, 1'b1));
+    endtask
+
+    task automatic test_table_fill();
+      int lines0[$];
+      int lines1[$];
+      int credits_before;
+      int sent_before;
+      int ch1_before;
+      logic [31:0] value;
+      enable_checker(random_base());
+      clear_counters();
+      for (int n = 0; n < 3; n++) lines0.push_back(slice_line(0, 40 + n));
+      for (int n = 0; n < 2; n++) lines1.push_back(slice_line(1, 40 + n));
+      foreach (lines1[i]) make_state(lines1[i], STATE_S, 8'hFE);
+      foreach (lines1[i]) void'(issue_request(lines1[i], 0, RD_UNIQUE));
+      drain(2000);
+
+      credits_before = pins_credits[0];
+      sent_before = pins_sent[0];
+      fill_slice0(lines0);
+      core_cycles(200);
+      if (pins_sent[0] - sent_before != PENDING_DEPTH)
+        fail($sformatf("table fill: %0d requests accepted on channel 0, expected %0d", pins_sent[0] - sent_before, PENDING_DEPTH));
+      if (pins_credits[0] - credits_before != PENDING_DEPTH - CREDITS)
+        fail($sformatf("table fill: %0d channel 0 credits returned, expected %0d", pins_credits[0] - credits_before,
+                       PENDING_DEPTH - CREDITS));
+      reg_read(SLICE_BASE + SLICE_STATUS, value);
+      if (value[12:8] != PENDING_DEPTH) fail($sformatf("table fill: slice 0 has %0d entries in use", value[12:8]));
+      reg_read(STATUS, value);
+      if (value[3]) fail("table fill: STATUS tables_empty while the table is full");
+
+      // Channel 1 keeps flowing while channel 0 is throttled
+      credits_before = pins_credits[0];
+      ch1_before = pins_credits[1];
+      strict_loop = 1'b1;
+      foreach (lines1[i]) snoop_without_completion(lines1[i], 0);
+      core_cycles(60);
+      strict_loop = 1'b0;
+      if (credits[1] != CREDITS) fail("table fill: channel 1 credits did not return while channel 0 was throttled");
+      if (pins_credits[1] - ch1_before != 28) fail($sformatf("table fill: %0d channel 1 credits, expected 28", pins_credits[1] - ch1_before));
+      if (pins_credits[0] != credits_before) fail("table fill: channel 0 credit returned with the table full");
+
+      // Drain everything
+      foreach (lines1[i]) complete_line(lines1[i]);
+      for (int round = 0; round < 40 && open_total() > 0; round++) begin
+        foreach (lines0[i]) complete_line(lines0[i]);
+        core_cycles(10);
+      end
+      settle("table fill");
+      if (records_seen != 0) fail("table fill made records");
+      check_tables("table fill");
+      check_counts("table fill");
+    endtask
+
+    task automatic test_ch0_throttle();
+      int lines0[$];
+      int lines_other[$];
+      int line;
+      int comp_seq;
+      int wb_seq;
+      int lines3[$];
+      enable_checker(random_base());
+      clear_counters();
+
+      // Transactions with snoops open on slices 1 to 3
+      for (int s = 1; s < 4; s++) begin
+        for (int n = 0; n < 3; n++) begin
+          line = slice_line(s, 50 + n);
+          lines_other.push_back(line);
+          make_state(line, STATE_S, 8'hF0 >> n);
+        end
+      end
+      drain(4000);
+      foreach (lines_other[i]) void'(issue_request(lines_other[i], 0, RD_UNIQUE));
+      drain(2000);
+
+      // Throttle channel 0 with slice 0, then run every snoop and completion on channel 1
+      for (int n = 0; n < 3; n++) lines0.push_back(slice_line(0, 50 + n));
+      fill_slice0(lines0);
+      core_cycles(120);
+      foreach (lines_other[i]) complete_line(lines_other[i]);
+      foreach (lines_other[i]) if (home_state[lines_other[i]] == STATE_M) void'(issue_request(lines_other[i], 0, WRITEBACK));
+      core_cycles(200);
+      for (int round = 0; round < 40 && open_total() > 0; round++) begin
+        foreach (lines0[i]) complete_line(lines0[i]);
+        foreach (lines_other[i]) complete_line(lines_other[i]);
+        core_cycles(10);
+      end
+      settle("channel 0 throttled");
+
+      // Writeback after its own completion with channel 1 backed up
+      for (int rep = 0; rep < 3; rep++) begin
+        line = slice_line(2, 60 + rep);
+        void'(issue_request(line, 3, RD_UNIQUE));
+        lines3.delete();
+        for (int n = 0; n < 2; n++) begin
+          lines3.push_back(slice_line(3, 60 + 2 * rep + n));
+          make_state(lines3[n], STATE_S, 8'hFE);
+        end
+        drain(4000);
+        foreach (lines3[i]) void'(issue_request(lines3[i], 0, RD_UNIQUE));
+        idle_percent[1] = 30 * rep;
+        foreach (lines3[i]) snoop_without_completion(lines3[i], 0);
+        start_transaction(line, 3);
+        comp_seq = observed_count;
+        send_completion(line, 3);
+        wb_seq = issue_request(line, 3, WRITEBACK);
+        foreach (lines3[i]) complete_line(lines3[i]);
+        complete_line(line);
+        drain(4000);
+        idle_percent[1] = 0;
+        if (observed_sent[wb_seq] <= observed_sent[comp_seq])
+          fail("writeback sent before the completion that gave the line");
+        else
+          $display("writeback %0d cycles after its completion", observed_sent[wb_seq] - observed_sent[comp_seq]);
+        settle("writeback after its completion");
+      end
+
+      // Random traffic with each channel slowed in turn
+      lines_other.delete();
+      for (int s = 0; s < 4; s++) for (int n = 0; n < 3; n++) lines_other.push_back(slice_line(s, 70 + n));
+      idle_percent[0] = 60;
+      random_traffic(lines_other, 150, 40000);
+      idle_percent[0] = 0;
+      idle_percent[1] = 60;
+      random_traffic(lines_other, 150, 40000);
+      idle_percent[1] = 0;
+      settle("channel 0 throttle");
+      if (records_seen != 0) fail("channel 0 throttle run made records");
+      check_tables("channel 0 throttle");
+      check_counts("channel 0 throttle");
+    endtask
+
+    task automatic test_report_storm();
+      int count;
+      int line;
+      int dropped;
+      int made;
+      logic [127:0] m;
+      logic [31:0] tag;
+      logic [31:0] value;
+      enable_checker(random_base());
+      clear_counters();
+      count = 200;
+      for (int i = 0; i < count; i++) begin
+        line = slice_line(0, i % 64);
+        m = inject(1'b0, EVICT, i % 8, $urandom, $urandom, $urandom, $urandom, line, -1);
+        expect_message_record(ILLEGAL_REQUEST, m, line, 0, 1'b1);
+        m = inject(1'b1, COMP, (i + 3) % 8, $urandom, $urandom, GRANT_S, 1, slice_line(0, 64 + i % 64), -1);
+        expect_message_record(NO_ENTRY, m, slice_line(0, 64 + i % 64), 0, 1'b1);
+        tag = build_tag(0, i & 1, i % 8, i, slice_line(0, 128 + i % 64), window_base);
+        send_beat(tag, {8{$urandom}});
+        beats_handled[0]++;
+        expect_data_record(UNEXPECTED_DATA, tag, 0, 0, 0, 1'b1, -1);
+      end
+      made = 3 * count;
+      drain(8000);
+      dropped = 0;
+      foreach (expected_records[i]) if (expected_records[i].droppable) dropped++;
+      expect_no_pending_records("report storm");
+      $display("report storm: %0d records made, %0d on rpt_*, %0d dropped, over %0d cycles from the first",
+               made, records_seen, dropped, last_record_cycle - first_record_cycle + 1);
+      if (records_by_slice[0] != records_seen) fail("report storm: records from other slices");
+      if (last_record_cycle - first_record_cycle + 1 != record_cycles)
+        fail($sformatf("report storm: %0d records over %0d cycles, expected one every cycle", record_cycles,
+                       last_record_cycle - first_record_cycle + 1));
+      reg_read(SLICE_BASE + RECORD_MADE, value);
+      if (value != made) fail($sformatf("report storm: RECORD_MADE %0d, expected %0d", value, made));
+      reg_read(SLICE_BASE + RECORD_DROPPED, value);
+      if (value != dropped) fail($sformatf("report storm: RECORD_DROPPED %0d, expected %0d", value, dropped));
+      if (made - dropped != records_seen) fail("report storm: records made, dropped and seen do not add up");
+      check_log("report storm");
+      check_counts("report storm");
+      check_tables("report storm");
+    endtask
+
+    task automatic background_traffic(int lines[$]);
+      int line;
+      traffic_running = 1'b1;
+      while (!traffic_stop) begin
+        @(posedge clk_core);
+        if (traffic_stop) break;
+        if (ch0_queue.size() < 3 && open_total() < 12 && $urandom_range(1) == 0) void'(random_request(lines, 1'b0));
+        if (ch1_queue.size() < 3) begin
+          line = lines[$urandom_range(lines.size() - 1)];
+          if (line_has_work(line)) void'(home_step(line, 1'b0));
+        end
+      end
+      traffic_running = 1'b0;
+    endtask
+
+    task automatic stop_traffic();
+      traffic_stop = 1'b1;
+      while (traffic_running) @(posedge clk_core);
+      traffic_stop = 1'b0;
+    endtask
+
+    // Core reset: the link and every table go, so the model starts again
+    task automatic core_reset_begin();
+      rst_core_n = 1'b0;
+      #0.01;
+      if (tr_ready !== 1'b0) fail("tr_ready did not fall with rst_core_n");
+      sender_on = 1'b0;
+      clear_sender();
+      reset_model();
+      checker_active = 1'b0;
+      expected_records.delete();
+    endtask
+
+    task automatic core_reset_end();
+      rst_core_n = 1'b1;
+      sender_on = 1'b1;
+    endtask
+
+    // After a core reset the first access falls into initialization; then the link and registers come back
+    task automatic after_core_reset(string where);
+      bit error;
+      logic [31:0] value;
+      int polls;
+      reg_access(1'b0, ID, 0, value, error);
+      if (!error) fail($sformatf("%s: access right after rst_core_n was served", where));
+      polls = 0;
+      do begin
+        reg_access(1'b0, ID, 0, value, error);
+        polls++;
+      end while (error && polls < 20);
+      if (error || value != ID_VALUE) fail($sformatf("%s: register port did not come back", where));
+      if (!tr_ready) fail($sformatf("%s: register port served before tr_ready", where));
+      reg_expect(WINDOW_BASE, 0, '1, {where, ": WINDOW_BASE after rst_core_n"});
+      reg_expect(CONTROL, 0, '1, {where, ": CONTROL after rst_core_n"});
+      reg_expect(AGE_LIMIT, 32'h40, 32'hFF, {where, ": AGE_LIMIT after rst_core_n"});
+      reg_expect(STATUS, 32'h9, 32'hF, {where, ": STATUS after rst_core_n"});
+      reg_expect(RECORD_COUNT, 0, '1, {where, ": RECORD_COUNT after rst_core_n"});
+      clear_record_tracking();
+    endtask
+
+    task automatic test_resets();
+      int lines[$];
+      int length;
+      bit error;
+      bit acked_before;
+      bit wrote;
+      logic [31:0] value;
+      int drops;
+      for (int s = 0; s < 4; s++) for (int n = 0; n < 2; n++) lines.push_back(slice_line(s, 80 + n));
+      reg_read(ID, value);
+      length = reg_latency;
+      $display("register access: reg_ack %0d clk_reg cycles after reg_req", length);
+
+      // Core reset alone in mid-traffic, then an access and a message in the first cycle after it
+      enable_checker(random_base());
+      fork
+        background_traffic(lines);
+      join_none
+      core_cycles(300);
+      stop_traffic();
+      #(0.37 * period_ns);
+      core_reset_begin();
+      #(8 * period_ns - 0.02);
+      for (int i = 0; i < 4; i++) void'(inject(1'b0, RD_SHARED, i, 0, i, 0, 0, lines[i], -1));
+      for (int i = 0; i < 4; i++) void'(inject(1'b1, COMP, i, 0, i, 1, 1, lines[i], -1));
+      send_beat(build_tag(READ_DATA, 0, 1, 2, lines[0], window_base), '0);
+      core_reset_end();
+      after_core_reset("rst_core_n in mid-traffic");
+      wait_link(2000);
+      drain(2000);
+      if (ready_cycle < 0) fail("link did not come up");
+      enable_checker(random_base());
+      fork
+        background_traffic(lines);
+      join_none
+      core_cycles(400);
+      stop_traffic();
+      for (int round = 0; round < 20 && open_total() > 0; round++) begin
+        foreach (lines[i]) complete_line(lines[i]);
+        core_cycles(20);
+      end
+      settle("after rst_core_n");
+      if (records_seen != 0) fail("traffic after rst_core_n made records");
+      check_tables("after rst_core_n");
+
+      // Core reset at each cycle of a register transfer
+      disable_checker();
+      for (int k = 0; k <= length + 1; k++) begin
+        value = 0;
+        acked_before = 1'b0;
+        wrote = (k % 2) == 0;
+        fork
+          reg_access(wrote, wrote ? WINDOW_BASE : ID, 32'hABCD_0000 + k, value, error);
+          begin
+            @(posedge clk_reg);
+            repeat (k) @(posedge clk_reg);
+            #(1.1 + 0.13 * k);
+            acked_before = reg_ack;
+            core_reset_begin();
+            #(8 * period_ns);
+            core_reset_end();
+          end
+        join
+        if (!acked_before && k < length - 2 && !error)
+          fail($sformatf("access cut by rst_core_n at clk_reg cycle %0d ended without reg_error", k));
+        if (!error && !wrote && value != ID_VALUE)
+          fail($sformatf("read cut by rst_core_n at clk_reg cycle %0d returned %h without reg_error", k, value));
+        after_core_reset($sformatf("rst_core_n at clk_reg cycle %0d", k));
+      end
+
+      // Register reset alone, at each cycle of a transfer, while traffic runs
+      enable_checker(random_base());
+      fork
+        background_traffic(lines);
+      join_none
+      drops = link_drops;
+      for (int k = 0; k <= length + 1; k++) begin
+        reg_checks_on = 1'b0;
+        @(posedge clk_reg);
+        reg_req <= 1'b1;
+        reg_write <= k % 2;
+        reg_addr <= (k % 2) ? 10'((SLICE_BASE + 12'h100 * (k % 4) + SLICE_AGE_LIMIT) >> 2) : 10'(ID >> 2);
+        reg_wdata <= 32'h40;
+        repeat (k) @(posedge clk_reg);
+        #(0.9 + 0.17 * k);
+        rst_reg_n = 1'b0;
+        reg_req <= 1'b0;
+        for (int e = 0; e < 4; e++) begin
+          @(posedge clk_reg);
+          #0.2;
+          if (reg_ack !== 1'b0 || reg_error !== 1'b0) fail($sformatf("reg_ack or reg_error high in rst_reg_n (cut at cycle %0d)", k));
+        end
+        #(0.4);
+        rst_reg_n = 1'b1;
+        reg_checks_on = 1'b1;
+        reg_access(1'b0, ID, 0, value, error);
+        if (error || value != ID_VALUE) fail($sformatf("first access after rst_reg_n (cut at cycle %0d) not served", k));
+        reg_expect(CONTROL, 1, '1, "CONTROL after rst_reg_n");
+        if (!tr_ready) fail("tr_ready fell in rst_reg_n");
+      end
+      core_cycles(200);
+      stop_traffic();
+      for (int round = 0; round < 20 && open_total() > 0; round++) begin
+        foreach (lines[i]) complete_line(lines[i]);
+        core_cycles(20);
+      end
+      settle("rst_reg_n in mid-traffic");
+      if (link_drops != drops) fail("the trace link went down in rst_reg_n");
+      if (records_seen != 0) fail("traffic across rst_reg_n made records");
+      check_tables("after rst_reg_n");
+
+      // Both resets together at each cycle of a transfer, at their minimum lengths
+      for (int k = 0; k <= length + 1; k++) begin
+        reg_checks_on = 1'b0;
+        if (k == 2) begin
+          enable_checker(random_base());
+          fork
+            background_traffic(lines);
+          join_none
+          core_cycles(100);
+        end
+        @(posedge clk_reg);
+        reg_req <= 1'b1;
+        reg_write <= 1'b1;
+        reg_addr <= 10'(WINDOW_BASE >> 2);
+        reg_wdata <= 32'h5555_0000 + k;
+        repeat (k) @(posedge clk_reg);
+        #(0.7 + 0.19 * k);
+        if (traffic_running) stop_traffic();
+        core_reset_begin();
+        rst_reg_n = 1'b0;
+        reg_req <= 1'b0;
+        fork
+          begin
+            #(8 * period_ns);
+            core_reset_end();
+          end
+          begin
+            for (int e = 0; e < 4; e++) begin
+              @(posedge clk_reg);
+              #0.2;
+              if (reg_ack !== 1'b0 || reg_error !== 1'b0) fail($sformatf("reg_ack or reg_error high in both resets (cycle %0d)", k));
+            end
+            #(0.3);
+            rst_reg_n = 1'b1;
+          end
+        join
+        reg_checks_on = 1'b1;
+        after_core_reset($sformatf("both resets at clk_reg cycle %0d", k));
+      end
+
+      // Legal traffic once more after all of it
+      wait_link(2000);
+      enable_checker(random_base());
+      random_traffic(lines, 60, 20000);
+      settle("resets");
+      if (records_seen != 0) fail("traffic after the resets made records");
+      check_tables("resets");
+    endtask
+
+    task automatic test_leaks();
+      int lines[$];
+      int agents[$];
+      int requests[$];
+      int line;
+      int agent;
+      int group;
+      int limit;
+      longint opened;
+      logic [31:0] value;
+      logic [127:0] m;
+      enable_checker(random_base());
+      disable_checker();
+      limit = 2;
+      reg_write_ok(AGE_LIMIT, limit);
+      for (int s = 0; s < 4; s++) reg_expect(SLICE_BASE + 12'h100 * s + SLICE_AGE_LIMIT, limit, 32'hFF, "SLICE_AGE_LIMIT after AGE_LIMIT");
+      enable_checker(window_base);
+      reg_expect(AGE_LIMIT, limit, 32'hFF, "AGE_LIMIT after enable");
+      clear_counters();
+      for (int g = 0; g < 64; g++) begin
+        group_seen[g] = 0;
+        group_cycle[g] = -1;
+      end
+
+      // Completions outside the window, and completions with a wrong transaction number
+      group = 0;
+      for (int n = 0; n < 9; n++) begin
+        line = slice_line(n % 4, 90 + n);
+        agent = (n * 3) % 8;
+        lines.push_back(line);
+        agents.push_back(agent);
+        requests.push_back(issue_request(line, agent, RD_SHARED));
+        expect_age_record(line, agent, txn_number[line][agent], group);
+        expected_records[expected_records.size() - 1].droppable = 1'b0;
+        group++;
+      end
+      drain(2000);
+      opened = cycle;
+      for (int n = 0; n < 6; n++) begin
+        m = build_message(COMP, agents[n], $urandom, txn_number[lines[n]][agents[n]], GRANT_S, 1, lines[n], window_base ^ (32'h1 << n));
+        void'(send_message(1'b1, m, -1, requests[n]));
+        messages_discarded++;
+      end
+      for (int n = 6; n < 9; n++) begin
+        m = inject(1'b1, COMP, agents[n], $urandom, txn_number[lines[n]][agents[n]] ^ 6'h21, GRANT_S, 1, lines[n], requests[n]);
+        expect_message_record(NO_ENTRY, m, lines[n], 0, 1'b1);
+      end
+
+      // Unexpected channel 0 opcodes and illegal requests, far more than a table holds
+      for (int n = 0; n < 3 * PENDING_DEPTH; n++) begin
+        line = slice_line(2, 100 + n % 16);
+        m = inject(1'b0, (n % 3 == 0) ? 0 : (n % 3 == 1) ? 6 + n % 2 : 8 + n % 4, n % 8, $urandom, $urandom, $urandom, $urandom, line, -1);
+        expect_message_record(UNEXPECTED_MESSAGE, m, line, -1, 1'b1);
+        m = inject(1'b0, UPGRADE, n % 8, $urandom, $urandom, $urandom, $urandom, line, -1);
+        expect_message_record(ILLEGAL_REQUEST, m, line, 0, 1'b1);
+      end
+      drain(4000);
+
+      // Age-out of every leaked entry
+      for (int waited = 0; waited < 2000 && expected_records.size() > 0; waited += 50) core_cycles(50);
+      expect_no_pending_records("age-out");
+      for (int n = 0; n < 9; n++) begin
+        if (group_cycle[n] >= 0 && (group_cycle[n] - opened < (limit - 1) * 256 || group_cycle[n] - opened > (limit + 1) * 256 + 100))
+          fail($sformatf("entry %0d aged out %0d cycles after it opened, limit %0d x 256", n, group_cycle[n] - opened, limit));
+        close_transaction(lines[n], agents[n]);
+      end
+      check_tables("after age-out");
+      check_counts("after age-out");
+
+      // The lines work again
+      random_traffic(lines, 60, 20000);
+      settle("after leaks");
+      check_tables("after leaks");
+
+      // Completions that meet the age limit: each entry ends either completed or aged out
+      // with its completion then finding no entry, never both and never neither
+      lines.delete();
+      agents.delete();
+      requests.delete();
+      for (int n = 0; n < 12; n++) begin
+        line = slice_line(n % 4, 120 + n);
+        lines.push_back(line);
+        agents.push_back(n % 8);
+        requests.push_back(issue_request(line, n % 8, RD_SHARED));
+      end
+      drain(2000);
+      opened = cycle;
+      for (int n = 0; n < 12; n++) begin
+        group_seen[20 + n] = 0;
+        while (cycle - opened < (limit - 1) * 256 + 40 * n) @(posedge clk_core);
+        expect_age_record(lines[n], agents[n], txn_number[lines[n]][agents[n]], 20 + n);
+        m = build_message(COMP, agents[n], $urandom, txn_number[lines[n]][agents[n]], GRANT_S, 1, lines[n], window_base);
+        void'(send_message(1'b1, m, lines[n], requests[n]));
+        count_message(lines[n]);
+        begin
+          logic [127:0] value128;
+          logic [127:0] mask128;
+          value128 = '0;
+          mask128 = '0;
+          value128[3:0] = NO_ENTRY;
+          value128[15:4] = {lines[n][9:0], 2'(slice_of(lines[n]))};
+          value128[18:16] = agents[n];
+          value128[27:22] = txn_number[lines[n]][agents[n]];
+          value128[31:28] = COMP;
+          mask128[31:0] = 32'hFFC7_FFFF;
+          expect_record(value128, mask128, 1'b1, 20 + n);
+        end
+        send_line_data(READ_DATA, agents[n], txn_number[lines[n]][agents[n]], lines[n], home_memory[lines[n]]);
+        close_transaction(lines[n], agents[n]);
+      end
+      drain(3000);
+      core_cycles(3 * 256);
+      for (int n = 0; n < 12; n++) begin
+        if (group_seen[20 + n] == 1) fail($sformatf("entry %0d: completion and age limit gave one record", n));
+        if (group_seen[20 + n] == 2) $display("entry %0d aged out before its completion", n);
+      end
+      expected_records.delete();
+      check_tables("completion against the age limit");
+    endtask
+
+    // Sustained workload over the whole window
+    task automatic workload_request(bit round_robin, int slice);
+      int line;
+      int agent;
+      int opcode;
+      bit want_no_data;
+      want_no_data = beat_queue.size() > 24;
+      for (int attempt = 0; attempt < 40; attempt++) begin
+        line = round_robin ? slice_line(slice, $urandom_range(255)) : $urandom_range(1023);
+        agent = $urandom_range(7);
+        if (txn_open[line] != 0) continue;
+        if (last_channel1_on_line[line] >= 0 && observed_sent[last_channel1_on_line[line]] < 0) continue;
+        if (home_state[line] == STATE_M) begin
+          if (home_owner[line] != agent) continue;
+          opcode = WRITEBACK;
+        end else if (home_state[line] == STATE_S && home_sharers[line][agent]) begin
+          opcode = (home_sharers[line] == (8'b1 << agent) && $urandom_range(1)) ? UPGRADE : EVICT;
+        end else begin
+          if (want_no_data && attempt < 30) continue;
+          opcode = (home_state[line] == STATE_I && $urandom_range(1)) ? RD_UNIQUE : RD_SHARED;
+        end
+        if (want_no_data && opcode == WRITEBACK && attempt < 30) continue;
+        void'(issue_request(line, agent, opcode));
+        return;
+      end
+    endtask
+
+    task automatic workload_completion();
+      int line;
+      int agent;
+      line = completion_order_line.pop_front();
+      agent = completion_order_agent.pop_front();
+      if (!txn_open[line][agent]) return;
+      if (snoop_targets(line, agent) != 0) fail("bench: workload transaction needs a snoop");
+      start_transaction(line, agent);
+      send_completion(line, agent);
+    endtask
+
+    task automatic test_workload();
+      longint start_cycle;
+      int start_messages;
+      int start_beats;
+      int requests;
+      int messages;
+      int beats;
+      int figure;
+      int window_cycles;
+      enable_checker(random_base());
+      clear_counters();
+      window_cycles = 10000;
+
+      // Credit loops with every slice below its rate
+      requests = 0;
+      for (int c = 0; c < 3; c++) begin
+        loop_exact[c] = 0;
+        loop_late[c] = 0;
+      end
+      repeat (400) begin
+        @(posedge clk_core);
+        strict_loop = cycle > 0 && pins_sent[0] > 20;
+        for (int k = 0; k < 4 && ch0_queue.size() < 3; k++) begin
+          workload_request(1'b1, requests % 4);
+          requests++;
+        end
+        while (ch1_queue.size() < 3 && completion_order_line.size() > 6) workload_completion();
+      end
+      strict_loop = 1'b0;
+      $display("credit loops in cycles of 3: channel 0 %0d, channel 1 %0d", loop_exact[0], loop_exact[1]);
+      if (loop_exact[0] < 300 || loop_exact[1] < 300) fail("credit loop phase did not run at full rate");
+
+      // Lines at random over the window, both message channels and the data channel at full rate
+      for (int c = 0; c < 3; c++) begin
+        loop_exact[c] = 0;
+        loop_late[c] = 0;
+      end
+      start_cycle = cycle;
+      start_messages = pins_sent[0] + pins_sent[1];
+      start_beats = pins_sent[2];
+      while (cycle - start_cycle < window_cycles) begin
+        @(posedge clk_core);
+        for (int k = 0; k < 4 && ch0_queue.size() < 3; k++) workload_request(1'b0, 0);
+        while (ch1_queue.size() < 3 && completion_order_line.size() > 6) workload_completion();
+      end
+      messages = pins_sent[0] + pins_sent[1] - start_messages;
+      beats = pins_sent[2] - start_beats;
+      figure = int'((longint'(messages) * 1000) / (cycle - start_cycle));
+      $display("workload: %0d messages and %0d beats in %0d cycles; credit loops of 3 cycles: %0d and %0d, longer: %0d and %0d",
+               messages, beats, cycle - start_cycle, loop_exact[0], loop_exact[1], loop_late[0], loop_late[1]);
+      $display("FIGURE msgs_per_kcycle %0d", figure);
+      $display("FIGURE beats_per_kcycle %0d", int'((longint'(beats) * 1000) / (cycle - start_cycle)));
+      if (figure < 1990) fail($sformatf("workload: %0d messages per 1000 cycles, at least 1990 required", figure));
+
+      while (completion_order_line.size() > 0) begin
+        @(posedge clk_core);
+        while (ch1_queue.size() < 3 && completion_order_line.size() > 0) workload_completion();
+      end
+      settle("workload");
+      if (records_seen != 0) fail("workload made records");
+      check_tables("workload");
+      check_counts("workload");
+    endtask
+
+    task automatic test_window();
+      int line1;
+      int line2;
+      int line3;
+      logic [31:0] base1;
+      logic [31:0] base2;
+      logic [31:0] value;
+      logic [127:0] m;
+      base1 = random_base();
+      base2 = base1 ^ 32'h8000_0155;
+      enable_checker(base1);
+      clear_counters();
+
+      // Leave a modified shadow, a line in M and an open transaction behind
+      line1 = slice_line(0, 140);
+      line2 = slice_line(1, 140);
+      line3 = slice_line(2, 140);
+      void'(issue_request(line1, 0, RD_UNIQUE));
+      complete_line(line1);
+      void'(issue_request(line1, 0, WRITEBACK));
+      complete_line(line1);
+      make_state(line2, STATE_M, 1);
+      void'(issue_request(line3, 2, RD_SHARED));
+      settle("window setup");
+      if (records_seen != 0) fail("window setup made records");
+
+      reg_expect_error(1'b1, WINDOW_BASE, base2, "WINDOW_BASE write while enabled");
+      reg_expect_error(1'b1, AGE_LIMIT, 1, "AGE_LIMIT write while enabled");
+      reg_expect(WINDOW_BASE, base1, '1, "WINDOW_BASE after a refused write");
+      reg_expect(AGE_LIMIT, 32'h40, 32'hFF, "AGE_LIMIT after a refused write");
+
+      // Traffic while disabled is discarded and not counted
+      disable_checker();
+      reg_expect(STATUS, 32'h0, 32'h4, "STATUS active after disable");
+      for (int i = 0; i < 4; i++) begin
+        void'(inject(1'b0, EVICT, i, 0, i, 0, 0, line1, -1));
+        void'(inject(1'b1, COMP, i, 0, i, 1, 1, line2, -1));
+        send_beat(build_tag(READ_DATA, i & 1, i, i, line1, window_base), '0);
+      end
+      drain(2000);
+      reg_expect(MSG_DISCARDED, 0, '1, "MSG_DISCARDED for traffic while disabled");
+      reg_expect(DATA_DISCARDED, 0, '1, "DATA_DISCARDED for traffic while disabled");
+      if (records_seen != 0) fail("traffic while disabled made records");
+
+      reg_write_ok(WINDOW_BASE, base2);
+      reg_write_ok(AGE_LIMIT, 1);
+      enable_checker(base2);
+      check_tables("after the window moved");
+
+      // Old shadow, state and entry are gone
+      void'(issue_request(line1, 3, RD_SHARED));
+      complete_line(line1);
+      void'(issue_request(line2, 1, RD_SHARED));
+      void'(issue_request(line2, 4, RD_SHARED));
+      complete_line(line2);
+      void'(issue_request(line3, 2, RD_SHARED));
+      complete_line(line3);
+
+      // Messages and beats for the old window are discarded and counted
+      window_base = base1;
+      for (int i = 0; i < 5; i++) begin
+        m = build_message(EVICT, i, 0, i, 0, 0, line1, base1);
+        void'(send_message(1'b0, m, -1, -1));
+        messages_discarded++;
+        send_beat(build_tag(WRITEBACK_DATA, i & 1, i, i, line1, base1), '1);
+        beats_discarded++;
+      end
+      window_base = base2;
+      settle("new window");
+      core_cycles(700);
+      if (records_seen != 0) fail("the old window left state behind");
+      check_counts("window");
+      check_tables("window");
+    endtask
+
+    task automatic test_order();
+      int line0;
+      int lines_x[$];
+      int lines_fill[$];
+      int b_seq;
+      int a_seq;
+      int base_index;
+      enable_checker(random_base());
+      clear_counters();
+      for (int rep = 0; rep < 4; rep++) begin
+        lines_x.delete();
+        lines_fill.delete();
+        base_index = 150 + 12 * rep;
+        line0 = slice_line(0, 150 + rep);
+        for (int n = 0; n < 2; n++) begin
+          lines_x.push_back(slice_line(2, base_index + n));
+          make_state(lines_x[n], STATE_S, 8'hFE);
+        end
+        for (int n = 0; n < 8; n++) lines_fill.push_back(slice_line(2, base_index + 2 + n));
+        void'(issue_request(line0, 3, RD_UNIQUE));
+        drain(4000);
+
+        // Slice 2 gets two messages a cycle, so its queue fills behind the snoops
+        foreach (lines_x[i]) void'(issue_request(lines_x[i], 0, RD_UNIQUE));
+        foreach (lines_fill[i]) void'(issue_request(lines_fill[i], 1 + i % 7, RD_SHARED));
+        foreach (lines_x[i]) snoop_without_completion(lines_x[i], 0);
+        for (int n = 0; n < rep; n++) begin
+          logic [127:0] m;
+          m = inject(1'b1, SNP_RESP, 7, 7, n, 0, 0, slice_line(2, 250), -1);
+          expect_message_record(NO_ENTRY, m, slice_line(2, 250), 0, 1'b1);
+        end
+
+        // B gives line0 to agent 3, A is the writeback that needs it
+        start_transaction(line0, 3);
+        b_seq = observed_count;
+        send_completion(line0, 3);
+        a_seq = issue_request(line0, 3, WRITEBACK);
+        drain(4000);
+        $display("order %0d: completion sent in cycle %0d, writeback in cycle %0d", rep, observed_sent[b_seq], observed_sent[a_seq]);
+        if (observed_sent[a_seq] != observed_sent[b_seq] + 1) $display("order %0d: writeback did not follow in the next cycle", rep);
+        foreach (lines_x[i]) complete_line(lines_x[i]);
+        foreach (lines_fill[i]) complete_line(lines_fill[i]);
+        complete_line(line0);
+        settle($sformatf("order %0d", rep));
+      end
+      if (records_seen != 3 + 2 + 1) fail($sformatf("order: %0d records, expected only the %0d injected", records_seen, 6));
+      check_tables("order");
+      check_counts("order");
+    endtask
+
+    task automatic test_registers();
+      logic [31:0] value;
+      int lines[$];
+      int line;
+      logic [127:0] m;
+      logic [11:0] unmapped [12] = '{12'h024, 12'h028, 12'h0FC, 12'h1C0, 12'h1FC, 12'h200, 12'h3FC, 12'h41C, 12'h4FC,
+                                     12'h71C, 12'h800, 12'hFFC};
+
+      // Reset values and access rights, disabled
+      reg_expect(ID, ID_VALUE, '1, "ID");
+      reg_expect_error(1'b1, ID, 32'h0, "write to ID");
+      reg_expect(ID, ID_VALUE, '1, "ID after a write");
+      reg_expect(CONTROL, 0, '1, "CONTROL");
+      reg_expect(STATUS, 32'h9, 32'hF, "STATUS");
+      reg_expect_error(1'b1, STATUS, 32'hF, "write to STATUS");
+      reg_expect(WINDOW_BASE, 0, '1, "WINDOW_BASE");
+      reg_write_ok(WINDOW_BASE, 32'hA5A5_5A5A);
+      reg_expect(WINDOW_BASE, 32'hA5A5_5A5A, '1, "WINDOW_BASE pattern");
+      reg_write_ok(WINDOW_BASE, 32'h5A5A_A5A5);
+      reg_expect(WINDOW_BASE, 32'h5A5A_A5A5, '1, "WINDOW_BASE inverse pattern");
+      reg_expect(AGE_LIMIT, 32'h40, 32'hFF, "AGE_LIMIT");
+      reg_write_ok(AGE_LIMIT, 32'h0000_01A5);
+      reg_expect(AGE_LIMIT, 32'hA5, 32'hFF, "AGE_LIMIT pattern");
+      for (int s = 0; s < 4; s++) reg_expect(SLICE_BASE + 12'h100 * s + SLICE_AGE_LIMIT, 32'hA5, 32'hFF, "SLICE_AGE_LIMIT from AGE_LIMIT");
+      reg_write_ok(AGE_LIMIT, 32'h40);
+      reg_expect(MSG_DISCARDED, 0, '1, "MSG_DISCARDED");
+      reg_expect(DATA_DISCARDED, 0, '1, "DATA_DISCARDED");
+      reg_expect(RECORD_COUNT, 0, '1, "RECORD_COUNT");
+      reg_expect(LOG_COUNT, 0, '1, "LOG_COUNT");
+      reg_expect_error(1'b1, MSG_DISCARDED, 5, "write to MSG_DISCARDED");
+      reg_expect_error(1'b1, DATA_DISCARDED, 5, "write to DATA_DISCARDED");
+      reg_expect_error(1'b1, RECORD_COUNT, 5, "write to RECORD_COUNT");
+      reg_expect_error(1'b1, LOG_COUNT, 5, "write to LOG_COUNT");
+      reg_expect_error(1'b1, LOG, 5, "write to LOG");
+      reg_expect_error(1'b1, LOG + 12'hBC, 5, "write to the last LOG word");
+      reg_read(LOG + 12'hBC, value);
+      for (int i = 0; i < 12; i++) begin
+        reg_expect_error(1'b0, unmapped[i], 0, $sformatf("read of unmapped %h", unmapped[i]));
+        reg_expect_error(1'b1, unmapped[i], 0, $sformatf("write of unmapped %h", unmapped[i]));
+      end
+      for (int s = 0; s < 4; s++) begin
+        logic [11:0] base;
+        base = SLICE_BASE + 12'h100 * s;
+        reg_expect(base + SLICE_STATUS, 32'h1, 32'h1F01, $sformatf("slice %0d SLICE_STATUS", s));
+        reg_expect_error(1'b1, base + SLICE_STATUS, 0, "write to SLICE_STATUS");
+        reg_expect(base + MSG_COUNT, 0, '1, "MSG_COUNT");
+        reg_expect(base + DATA_COUNT, 0, '1, "DATA_COUNT");
+        reg_expect(base + RECORD_MADE, 0, '1, "RECORD_MADE");
+        reg_expect(base + RECORD_DROPPED, 0, '1, "RECORD_DROPPED");
+        reg_expect_error(1'b1, base + MSG_COUNT, 1, "write to MSG_COUNT");
+        reg_expect_error(1'b1, base + DATA_COUNT, 1, "write to DATA_COUNT");
+        reg_expect_error(1'b1, base + RECORD_MADE, 1, "write to RECORD_MADE");
+        reg_expect_error(1'b1, base + RECORD_DROPPED, 1, "write to RECORD_DROPPED");
+        reg_expect(base + SLICE_CONTROL, 0, '1, "SLICE_CONTROL reads 0");
+        reg_write_ok(base + SLICE_AGE_LIMIT, 32'h30 + s);
+      end
+      for (int s = 0; s < 4; s++) reg_expect(SLICE_BASE + 12'h100 * s + SLICE_AGE_LIMIT, 32'h30 + s, 32'hFF, "SLICE_AGE_LIMIT own value");
+      reg_expect(AGE_LIMIT, 32'h40, 32'hFF, "AGE_LIMIT after slice writes");
+
+      // Enable and the refused writes
+      enable_checker(random_base());
+      reg_expect(CONTROL, 1, '1, "CONTROL when enabled");
+      reg_expect_error(1'b1, WINDOW_BASE, 32'h1, "WINDOW_BASE write while enabled");
+      reg_expect_error(1'b1, AGE_LIMIT, 32'h1, "AGE_LIMIT write while enabled");
+      reg_expect(WINDOW_BASE, window_base, '1, "WINDOW_BASE after refused write");
+      for (int s = 0; s < 4; s++) reg_expect(SLICE_BASE + 12'h100 * s + SLICE_AGE_LIMIT, 32'h30 + s, 32'hFF, "SLICE_AGE_LIMIT after enable");
+
+      // Counters, records and the log
+      for (int s = 0; s < 4; s++) lines.push_back(slice_line(s, 200));
+      random_traffic(lines, 40, 20000);
+      for (int i = 0; i < 14; i++) begin
+        line = slice_line(i % 4, 201);
+        m = inject(1'b0, EVICT, i % 8, $urandom, $urandom, $urandom, $urandom, line, -1);
+        expect_message_record(ILLEGAL_REQUEST, m, line, 0, 1'b1);
+        settle("register records");
+      end
+      for (int i = 0; i < 3; i++) begin
+        m = build_message(RD_SHARED, i, 0, i, 0, 0, 300, window_base ^ 32'h0001_0000);
+        void'(send_message(1'b0, m, -1, -1));
+        messages_discarded++;
+        send_beat(build_tag(READ_DATA, 0, i, i, 300, window_base ^ 32'h0000_0100), '0);
+        beats_discarded++;
+      end
+      settle("registers traffic");
+      check_counts("registers");
+      check_log("registers");
+      for (int s = 0; s < 4; s++) begin
+        reg_expect(SLICE_BASE + 12'h100 * s + RECORD_MADE, (s < 2) ? 4 : 3, '1, "RECORD_MADE");
+        reg_expect(SLICE_BASE + 12'h100 * s + RECORD_DROPPED, 0, '1, "RECORD_DROPPED");
+      end
+
+      // Slice clear
+      reg_write_ok(SLICE_BASE + 12'h100 + SLICE_CONTROL, 32'h2);
+      reg_expect(SLICE_BASE + 12'h100 + MSG_COUNT, 0, '1, "slice 1 MSG_COUNT after clear");
+      reg_expect(SLICE_BASE + 12'h100 + RECORD_MADE, 0, '1, "slice 1 RECORD_MADE after clear");
+      messages_checked[1] = 0;
+      beats_handled[1] = 0;
+      check_counts("slice clear");
+
+      // Slice init with an open transaction and a line in M
+      line = slice_line(2, 210);
+      make_state(line, STATE_M, 5);
+      void'(issue_request(slice_line(2, 211), 6, RD_SHARED));
+      settle("before slice init");
+      reg_expect(STATUS, 32'h0, 32'h8, "STATUS tables_empty with an open entry");
+      reg_write_ok(SLICE_BASE + 12'h200 + SLICE_CONTROL, 32'h1);
+      begin
+        int polls;
+        polls = 0;
+        do begin
+          reg_read(SLICE_BASE + 12'h200 + SLICE_STATUS, value);
+          polls++;
+        end while (!value[0] && polls < 40);
+        if (!value[0]) fail("slice 2 did not come back from init");
+        if (value[12:8] != 0) fail("slice 2 entries in use after init");
+      end
+      for (int l = 0; l < 1024; l++) begin
+        if (slice_of(l) == 2) begin
+          for (int a = 0; a < 8; a++) if (txn_open[l][a]) close_transaction(l, a);
+          home_state[l] = STATE_I;
+          home_sharers[l] = 0;
+        end
+      end
+      messages_checked[2] = 0;
+      beats_handled[2] = 0;
+      reg_expect(SLICE_BASE + 12'h200 + RECORD_MADE, 0, '1, "slice 2 RECORD_MADE after init");
+      void'(issue_request(line, 7, RD_SHARED));
+      complete_line(line);
+      settle("after slice init");
+      check_tables("after slice init");
+      check_counts("after slice init");
+
+      // Clear everything
+      reg_write_ok(CONTROL, 32'h3);
+      reg_expect(CONTROL, 32'h1, '1, "CONTROL clear reads 0");
+      clear_record_tracking();
+      for (int s = 0; s < 4; s++) begin
+        messages_checked[s] = 0;
+        beats_handled[s] = 0;
+        reg_expect(SLICE_BASE + 12'h100 * s + RECORD_MADE, 0, '1, "RECORD_MADE after clear");
+      end
+      messages_discarded = 0;
+      beats_discarded = 0;
+      check_counts("after clear");
+      check_log("after clear");
+
+      // Disable
+      disable_checker();
+      reg_expect(CONTROL, 0, '1, "CONTROL after disable");
+      reg_expect(STATUS, 32'h1, 32'h7, "STATUS after disable");
+    endtask
+
+    task automatic run_test(string name);
+      startup();
+      case (name)
+        "smoke": test_smoke();
+        "errors": test_errors();
+        "crossed": test_crossed();
+        "table_fill": test_table_fill();
+        "ch0_throttle": test_ch0_throttle();
+        "report_storm": test_report_storm();
+        "resets": test_resets();
+        "leaks": test_leaks();
+        "workload": test_workload();
+        "window": test_window();
+        "order": test_order();
+        "registers": test_registers();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
+
+  endclass
+
+  bench_procedures procedures = new;
+
+  // Watchdog and run selection
+  initial begin
+    longint limit_ns;
+    limit_ns = 400000;
+    if ($test$plusargs("test=workload")) limit_ns = 200000;
+    #(limit_ns * 1ns);
+    fail($sformatf("watchdog: still running after %0d ns", limit_ns));
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    procedures.run_test(test_name);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d failures", failures);
+    $finish;
+  end
+
+endmodule
