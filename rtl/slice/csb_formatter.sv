@@ -1,7 +1,7 @@
 // Record formatter. Up to two records a cycle, the state pipeline's first, enter a four-entry FIFO
 // with the cycle stamp; a record that finds no place is dropped and counted. One record a cycle
 // leaves on rp_valid and rp_data while a merger credit is held. A place freed by this cycle's send
-// already counts as free.
+// already counts as free, and a credit returned in the previous cycle can be spent at once.
 module csb_formatter (
   input  logic         clk,
   input  logic         rst_n,
@@ -25,6 +25,7 @@ module csb_formatter (
   logic [1:0]   read_pointer;
   logic [2:0]   count;
   logic [2:0]   credits;
+  logic         credit_returned;
 
   logic         send;
   logic [2:0]   space;
@@ -37,7 +38,7 @@ module csb_formatter (
   logic [1:0]   accepted;
 
   // Send
-  assign send = (count != 3'd0) && (credits != 3'd0);
+  assign send = (count != 3'd0) && ((credits != 3'd0) || credit_returned);
 
   // Accept, state record first
   assign space = 3'(DEPTH) - count + 3'(send);
@@ -88,12 +89,14 @@ module csb_formatter (
       read_pointer <= 2'd0;
       count <= 3'd0;
       credits <= 3'(DEPTH);
+      credit_returned <= 1'b0;
       rp_valid <= 1'b0;
     end else begin
       write_pointer <= write_pointer + accepted;
       read_pointer <= read_pointer + 2'(send);
       count <= count + 3'(accepted) - 3'(send);
-      credits <= credits - 3'(send) + 3'(rp_credit);
+      credits <= credits + 3'(credit_returned) - 3'(send);
+      credit_returned <= rp_credit;
       rp_valid <= send;
     end
   end
@@ -120,7 +123,7 @@ module csb_formatter (
   // The merger never returns more credits than it was given
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (4'(credits) - 4'(send) + 4'(rp_credit) <= 4'(DEPTH));
+      assert (4'(credits) + 4'(credit_returned) - 4'(send) <= 4'(DEPTH));
     end
   end
 

@@ -48,6 +48,10 @@ module csb_slice_regs (
 
   init_state_t init_state;
   logic        init_pending;
+  logic        request;
+  logic        request_write;
+  logic [5:0]  request_address;
+  logic [7:0]  request_data;
   logic        init_write;
   logic        clear_write;
   logic        counter_clear;
@@ -57,8 +61,23 @@ module csb_slice_regs (
   logic [31:0] made_count;
   logic [31:0] dropped_count;
 
-  assign init_write = cfg_req && cfg_write && (cfg_addr == ADDR_CONTROL) && cfg_wdata[0];
-  assign clear_write = cfg_req && cfg_write && (cfg_addr == ADDR_CONTROL) && cfg_wdata[1];
+  // Request register at the pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+    end else begin
+      request <= cfg_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_write <= cfg_write;
+    request_address <= cfg_addr;
+    request_data <= cfg_wdata;
+  end
+
+  assign init_write = request && request_write && (request_address == ADDR_CONTROL) && request_data[0];
+  assign clear_write = request && request_write && (request_address == ADDR_CONTROL) && request_data[1];
   assign counter_clear = clear_write || (init_state == CLEAR);
 
   // Initialization sequence
@@ -112,13 +131,13 @@ module csb_slice_regs (
     if (!rst_n) begin
       cfg_ack <= 1'b0;
     end else begin
-      cfg_ack <= (cfg_req && !init_write) || ((init_state == CLEAR) && init_pending);
+      cfg_ack <= (request && !init_write) || ((init_state == CLEAR) && init_pending);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cfg_req && !cfg_write) begin
-      case (cfg_addr)
+    if (request && !request_write) begin
+      case (request_address)
         ADDR_STATUS: cfg_rdata <= {19'd0, entries_in_use, 7'd0, ready};
         ADDR_MSG_COUNT: cfg_rdata <= message_count;
         ADDR_DATA_COUNT: cfg_rdata <= data_count;
@@ -135,8 +154,8 @@ module csb_slice_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       age_limit <= 8'h40;
-    end else if (cfg_req && cfg_write && (cfg_addr == ADDR_AGE_LIMIT)) begin
-      age_limit <= cfg_wdata[7:0];
+    end else if (request && request_write && (request_address == ADDR_AGE_LIMIT)) begin
+      age_limit <= request_data;
     end
   end
 
