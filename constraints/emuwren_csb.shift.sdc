@@ -27,9 +27,12 @@ set core [at_mean_arrival clk_core]
 set reg [at_mean_arrival clk_reg]
 set reg_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[39]}]
 set reg_outputs [get_ports {reg_ack reg_error reg_rdata[*] scan_out[39]}]
-set core_inputs [get_ports -filter "direction == input" {tr_* scan_en scan_in[*]}]
-set core_inputs [remove_from_collection $core_inputs $reg_inputs]
-set core_outputs [remove_from_collection [all_outputs] $reg_outputs]
+set core_inputs [get_ports {tr_m0_valid tr_m0_data[*] tr_m1_valid tr_m1_data[*] tr_d_valid tr_d_data[*] tr_d_tag[*] scan_en}]
+set core_outputs [get_ports {tr_m0_credit tr_m1_credit tr_d_credit tr_ready rpt_valid rpt_data[*]}]
+for {set chain 0} {$chain < 39} {incr chain} {
+  lappend core_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_outputs [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 4000 $core_outputs

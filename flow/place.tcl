@@ -4,8 +4,12 @@ read_sdc $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
+# The functional mode holds scan_en by case analysis, and repair_design leaves a constant net alone.
+# Lift the case for the repair, so the scan enable gets its buffer tree like any other net.
 buffer_ports
+unset_case_analysis [get_ports scan_en]
 repair_design -buffer_gain 4.0
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -18,6 +18,15 @@ read_slang {*}$slang_args {*}$::env(VERILOG_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# Black box instances lose their parameters, which the placement tools' netlist reader rejects; the
+# slice keeps its own defaults
+foreach module $::env(SYNTH_BLACKBOXES) {
+  set dump [tee -q -s result.string dump t:$module]
+  foreach {match parameter} [regexp -all -inline {parameter \\(\S+)} $dump] {
+    setparam -unset $parameter t:$module
+  }
+}
+
 # Modules kept apart while flattening the rest
 foreach module $::env(SYNTH_KEEP_MODULES) {
   select -module $module

@@ -8,7 +8,8 @@ SLICE_DIR := $(BUILD_DIR)/$(SLICE)
 TOP_DIR := $(BUILD_DIR)/$(TOP)
 
 SLICE_RTL = $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv))
-TOP_RTL = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)) rtl/slice/$(SLICE).sv
+# The slice stands as a black box at the top, but slang still resolves the modules inside it
+TOP_RTL = $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv))
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 OPENROAD_PYTHON := openroad -python -no_splash -exit -threads $(NUM_THREADS)
@@ -90,12 +91,12 @@ $(SLICE_DIR)/views/$(SLICE).lef: $(SLICE_DIR)/3_place/3_place.odb flow/abstract.
 	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$< VIEW=lef OUTPUT=$@ \
 	  $(OPENROAD) -log $(@D)/lef.log flow/abstract.tcl
 
-$(SLICE_DIR)/views/$(SLICE)_SS.lib: CORNER_LIBS = $(SLOW_LIBS)
-$(SLICE_DIR)/views/$(SLICE)_TT.lib: CORNER_LIBS = $(TYPICAL_LIBS)
-$(SLICE_DIR)/views/$(SLICE)_FF.lib: CORNER_LIBS = $(FAST_LIBS)
+$(SLICE_DIR)/views/$(SLICE)_SS.lib: VIEW_LIBS = $(SLOW_LIBS)
+$(SLICE_DIR)/views/$(SLICE)_TT.lib: VIEW_LIBS = $(TYPICAL_LIBS)
+$(SLICE_DIR)/views/$(SLICE)_FF.lib: VIEW_LIBS = $(FAST_LIBS)
 $(SLICE_DIR)/views/$(SLICE)_%.lib: $(SLICE_DIR)/3_place/3_place.odb flow/abstract.tcl $(TYPICAL_LIBS) $(FAST_LIBS)
 	@mkdir -p $(@D)
-	$(call level_env,$(SLICE),$(@D)) LIBS="$(CORNER_LIBS) $(MACRO_LIBS)" INPUT_DB=$< VIEW=liberty \
+	$(call level_env,$(SLICE),$(@D)) LIBS="$(VIEW_LIBS) $(MACRO_LIBS)" INPUT_DB=$< VIEW=liberty \
 	  CORNER=$* OUTPUT=$@ $(OPENROAD) -log $(@D)/liberty_$*.log flow/abstract.tcl
 
 slice-synth: $(SLICE_DIR)/1_synth/synth.v
