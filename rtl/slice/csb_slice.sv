@@ -49,6 +49,7 @@ module csb_slice #(
   // Scan chains are stitched after synthesis
   assign scan_out = 8'd0;
 
+  logic                     reset_n;
   logic                     queue_hold;
   logic                     pop;
   logic [29:0]              head_message;
@@ -103,7 +104,7 @@ module csb_slice #(
 
   csb_slice_queue u_queue (
     .clk         (clk_core),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .scan_en     (scan_en),
     .m0_valid    (m0_valid),
     .m0_message  (m0_message),
@@ -119,7 +120,7 @@ module csb_slice #(
     .PENDING_DEPTH(PENDING_DEPTH)
   ) u_state_pipe (
     .clk            (clk_core),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .pop            (pop),
     .head_message   (head_message),
@@ -161,7 +162,7 @@ module csb_slice #(
     .PENDING_DEPTH(PENDING_DEPTH)
   ) u_pending_table (
     .clk           (clk_core),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .scan_en       (scan_en),
     .clear         (table_clear),
     .age_limit     (age_limit),
@@ -196,7 +197,7 @@ module csb_slice #(
 
   csb_data_path u_data_path (
     .clk         (clk_core),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .scan_en     (scan_en),
     .d_valid     (d_valid),
     .d_data      (d_data),
@@ -209,7 +210,7 @@ module csb_slice #(
 
   csb_formatter u_formatter (
     .clk            (clk_core),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .state_valid    (state_record_valid),
     .state_record   (state_record),
@@ -226,6 +227,7 @@ module csb_slice #(
   csb_slice_regs u_regs (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .reset_n        (reset_n),
     .cfg_req        (cfg_req),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),

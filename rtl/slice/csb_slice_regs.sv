@@ -1,10 +1,11 @@
-// Slice registers and initialization. The configuration bus reads and writes the slice registers,
+// Slice registers, reset and initialization. The configuration bus reads and writes the slice registers,
 // and the counters, age limit and record stamp live here. After rst_n and after an init write the
 // slice holds its queue until the pipeline is empty, clears the pending table and counters,
 // rewrites all 128 words of both state banks and clears the known bits, then raises ready.
 module csb_slice_regs (
   input  logic        clk,
   input  logic        rst_n,
+  output logic        reset_n,
 
   input  logic        cfg_req,
   input  logic        cfg_write,
@@ -63,7 +64,7 @@ module csb_slice_regs (
 
   // Request register at the pins
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       request <= 1'b0;
     end else begin
       request <= cfg_req;
@@ -76,13 +77,18 @@ module csb_slice_regs (
     request_data <= cfg_wdata;
   end
 
+  // Reset register at the pins, which drives every reset in the slice
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   assign init_write = request && request_write && (request_address == ADDR_CONTROL) && request_data[0];
   assign clear_write = request && request_write && (request_address == ADDR_CONTROL) && request_data[1];
   assign counter_clear = clear_write || (init_state == CLEAR);
 
   // Initialization sequence
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       init_state <= DRAIN;
       init_pending <= 1'b0;
       ready <= 1'b0;
@@ -128,7 +134,7 @@ module csb_slice_regs (
 
   // Configuration bus; an init write is acknowledged once the table is clear
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       cfg_ack <= 1'b0;
     end else begin
       cfg_ack <= (request && !init_write) || ((init_state == CLEAR) && init_pending);
@@ -152,7 +158,7 @@ module csb_slice_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       age_limit <= 8'h40;
     end else if (request && request_write && (request_address == ADDR_AGE_LIMIT)) begin
       age_limit <= request_data;
@@ -161,7 +167,7 @@ module csb_slice_regs (
 
   // Counters
   always_ff @(posedge clk) begin
-    if (!rst_n || counter_clear) begin
+    if (!reset_n || counter_clear) begin
       message_count <= 32'd0;
       data_count <= 32'd0;
       made_count <= 32'd0;
@@ -176,7 +182,7 @@ module csb_slice_regs (
 
   // Record stamp
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       stamp <= 32'd0;
     end else begin
       stamp <= stamp + 32'd1;
