@@ -98,6 +98,25 @@ module emuwren_csb_tb;
   logic [39:0]  scan_in = '0;
   logic [39:0]  scan_out;
 
+  // The bench procedures set these and trigger drive_pins. Verilator does not re-evaluate the
+  // design's combinational logic on a write made inside a class method, so module code applies them.
+  logic         reg_req_set = 1'b0;
+  logic         reg_write_set = 1'b0;
+  logic [11:2]  reg_addr_set = '0;
+  logic [31:0]  reg_wdata_set = '0;
+  logic         rst_core_n_set = 1'b0;
+  logic         rst_reg_n_set = 1'b0;
+  event         drive_pins;
+
+  always @(drive_pins) begin
+    reg_req <= reg_req_set;
+    reg_write <= reg_write_set;
+    reg_addr <= reg_addr_set;
+    reg_wdata <= reg_wdata_set;
+    rst_core_n <= rst_core_n_set;
+    rst_reg_n <= rst_reg_n_set;
+  end
+
   // The sender drops valid as soon as the link goes down, without waiting for an edge
   assign tr_m0_valid = m0_launch & tr_ready;
   assign tr_m1_valid = m1_launch & tr_ready;
@@ -221,6 +240,7 @@ module emuwren_csb_tb;
   longint launch_cycles1[$];
   longint launch_cycles2[$];
   bit     strict_loop = 1'b0;
+  int     loop_histogram [2][16];
   int     loop_exact [3] = '{0, 0, 0};
   int     loop_late [3] = '{0, 0, 0};
   int     pins_sent [3] = '{0, 0, 0};
@@ -338,6 +358,7 @@ module emuwren_csb_tb;
                 if (delta != 1) fail($sformatf("data channel: credit %0d cycles after its beat, expected 1", delta));
               end else begin
                 if (delta < 3) fail($sformatf("channel %0d: credit %0d cycles after its message, earliest is 3", c, delta));
+                loop_histogram[c][delta > 15 ? 15 : delta]++;
                 if (delta == 3) loop_exact[c]++;
                 else loop_late[c]++;
                 if (strict_loop && delta != 3) fail($sformatf("channel %0d: credit %0d cycles after its message while unthrottled, expected 3", c, delta));
@@ -577,6 +598,9 @@ module emuwren_csb_tb;
     endfunction
 
     function automatic void clear_sender();
+      // Messages dropped here count as sent, so that later dependencies stay in step
+      sent_on_channel[0] = observed_on_channel[0];
+      sent_on_channel[1] = observed_on_channel[1];
       ch0_queue.delete();
       ch1_queue.delete();
       beat_queue.delete();
@@ -616,10 +640,14 @@ module emuwren_csb_tb;
                               output logic [31:0] rdata, output bit error);
       int waited;
       @(posedge clk_reg);
-      reg_req <= 1'b1;
-      reg_write <= write;
-      reg_addr <= address[11:2];
-      reg_wdata <= wdata;
+      reg_req_set = 1'b1;
+      -> drive_pins;
+      reg_write_set = write;
+      -> drive_pins;
+      reg_addr_set = address[11:2];
+      -> drive_pins;
+      reg_wdata_set = wdata;
+      -> drive_pins;
       waited = 0;
       do begin
         @(posedge clk_reg);
@@ -629,16 +657,20 @@ module emuwren_csb_tb;
       reg_latency = waited;
       rdata = reg_rdata;
       error = reg_error;
-      reg_req <= 1'b0;
+      reg_req_set = 1'b0;
+      -> drive_pins;
       waited = 0;
       do begin
         @(posedge clk_reg);
         waited++;
       end while (reg_ack && waited < 400);
       if (reg_ack) fail($sformatf("register %h: reg_ack stays high", address));
-      reg_write <= $urandom;
-      reg_addr <= $urandom;
-      reg_wdata <= $urandom;
+      reg_write_set = $urandom;
+      -> drive_pins;
+      reg_addr_set = $urandom;
+      -> drive_pins;
+      reg_wdata_set = $urandom;
+      -> drive_pins;
     endtask
 
     task automatic reg_read(input logic [11:0] address, output logic [31:0] rdata);
@@ -791,6 +823,7 @@ module emuwren_csb_tb;
     function automatic bit may_start(int line, int agent);
       logic [7:0] targets;
       if (!txn_open[line][agent] || txn_started[line][agent]) return 1'b0;
+      if (observed_sent[txn_request[line][agent]] < 0) return 1'b0;
       targets = snoop_targets(line, agent);
       for (int t = 0; t < 8; t++) begin
         if (targets[t] && txn_open[line][t] && txn_request[line][t] > txn_request[line][agent]) return 1'b0;
@@ -957,9 +990,30 @@ module emuwren_csb_tb;
     task automatic complete_line(int line);
       int steps;
       steps = 0;
-      while (line_has_work(line) && steps < 200) begin
-        if (!home_step(line, 1'b1)) break;
+      while (line_has_work(line) && steps < 2000) begin
+        if (!home_step(line, 1'b1)) @(posedge clk_core);
         steps++;
+      end
+      if (line_has_work(line)) fail($sformatf("bench: line %0d did not complete", line));
+    endtask
+
+    // The home acts on a request only once it has been traced
+    task automatic wait_traced(int line, int agent);
+      int waited;
+      waited = 0;
+      while (observed_sent[txn_request[line][agent]] < 0 && waited < 4000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (waited >= 4000) fail("bench: request not traced");
+    endtask
+
+    task automatic step_line(int line);
+      int waited;
+      waited = 0;
+      while (!home_step(line, 1'b1) && waited < 4000) begin
+        @(posedge clk_core);
+        waited++;
       end
     endtask
 
@@ -1126,6 +1180,7 @@ module emuwren_csb_tb;
       int quiet;
       waited = 0;
       quiet = 0;
+      limit = limit + beat_queue.size() + ch0_queue.size() + ch1_queue.size();
       while (quiet < 60 && waited < limit) begin
         @(posedge clk_core);
         waited++;
@@ -1135,8 +1190,10 @@ module emuwren_csb_tb;
           quiet = 0;
       end
       if (quiet < 60)
-        fail($sformatf("traffic did not drain: %0d %0d %0d queued, credits %0d %0d %0d",
-                       ch0_queue.size(), ch1_queue.size(), beat_queue.size(), credits[0], credits[1], credits[2]));
+        fail($sformatf("traffic did not drain: %0d %0d %0d queued, credits %0d %0d %0d, link %0d sender %0d ready %0d, heads wait for %0d %0d, sent %0d %0d",
+                       ch0_queue.size(), ch1_queue.size(), beat_queue.size(), credits[0], credits[1], credits[2], link_up, sender_on, tr_ready,
+                       ch0_queue.size() > 0 ? ch0_queue[0].after : -1, ch1_queue.size() > 0 ? ch1_queue[0].after : -1,
+                       sent_on_channel[0], sent_on_channel[1]));
     endtask
 
     task automatic expect_no_pending_records(string where);
@@ -1151,18 +1208,22 @@ module emuwren_csb_tb;
     endtask
 
     task automatic startup();
-      rst_core_n = 1'b0;
-      rst_reg_n = 1'b0;
+      rst_core_n_set = 1'b0;
+      -> drive_pins;
+      rst_reg_n_set = 1'b0;
+      -> drive_pins;
       clear_sender();
       reset_model();
       for (int a = 0; a < 8; a++) agent_txn_next[a] = $urandom;
       core_cycles(12);
       #(0.31);
-      rst_core_n = 1'b1;
+      rst_core_n_set = 1'b1;
+      -> drive_pins;
       @(posedge clk_reg);
       @(posedge clk_reg);
       #(1.13);
-      rst_reg_n = 1'b1;
+      rst_reg_n_set = 1'b1;
+      -> drive_pins;
       checks_on = 1'b1;
       reg_checks_on = 1'b1;
       sender_on = 1'b1;
@@ -1406,7 +1467,7 @@ module emuwren_csb_tb;
       m = inject(1'b1, SNP_INVAL, 6, 2, txn_number[line][6], 0, 0, line, txn_request[line][6]);
       expect_message_record(BAD_SNOOP, m, line, 0, 1'b1);
       fault_done("invalidating snoop for a shared read", 1);
-      void'(home_step(line, 1'b1));
+      step_line(line);
       settle("first snoop of kind 5");
       m = inject(1'b1, SNP_SHARED, 6, 2, txn_number[line][6], 0, 0, line, txn_request[line][6]);
       expect_message_record(BAD_SNOOP, m, line, 8'b0000_0100, 1'b1);
@@ -1418,7 +1479,7 @@ module emuwren_csb_tb;
       line = slice_line(3, 11);
       make_state(line, STATE_S, 8'b0000_1001);
       void'(issue_request(line, 5, RD_UNIQUE));
-      void'(home_step(line, 1'b1));
+      step_line(line);
       settle("setup kind 6");
       target = txn_snoops[line][5][0] ? 0 : 3;
       m = inject(1'b1, SNP_RESP, 5, (target == 0) ? 3 : 0, txn_number[line][5], 0, 0, line, txn_request[line][5]);
@@ -1437,7 +1498,7 @@ module emuwren_csb_tb;
       line = slice_line(0, 12);
       make_state(line, STATE_M, 4);
       void'(issue_request(line, 1, RD_UNIQUE));
-      void'(home_step(line, 1'b1));
+      step_line(line);
       settle("setup kind 7");
       m = inject(1'b1, COMP, 1, $urandom, txn_number[line][1], GRANT_M, 1, line, txn_request[line][1]);
       expect_message_record(EARLY_COMPLETION, m, line, 8'b0001_0000, 1'b1);
@@ -1523,6 +1584,7 @@ module emuwren_csb_tb;
       void'(issue_request(line, 2, WRITEBACK));
       void'(issue_request(line, 1, RD_SHARED));
       void'(issue_request(line, 6, RD_SHARED));
+      wait_traced(line, 1);
       if (!may_start(line, 1)) fail("bench: crossed read cannot start");
       start_transaction(line, 1);
       while (line_active[line] == 1) void'(home_step(line, 1'b1));
@@ -1537,6 +1599,7 @@ module emuwren_csb_tb;
       void'(issue_request(line, 2, WRITEBACK));
       void'(issue_request(line, 1, RD_SHARED));
       void'(issue_request(line, 4, RD_SHARED));
+      wait_traced(line, 1);
       start_transaction(line, 1);
       while (line_active[line] == 1) void'(home_step(line, 1'b1));
       settle("crossed writeback, setup of the wrong grant");
@@ -1551,6 +1614,7 @@ module emuwren_csb_tb;
       make_state(line, STATE_S, 8'b0001_1000);
       void'(issue_request(line, 3, EVICT));
       void'(issue_request(line, 5, RD_UNIQUE));
+      wait_traced(line, 5);
       start_transaction(line, 5);
       while (line_active[line] == 5) void'(home_step(line, 1'b1));
       complete_line(line);
@@ -1563,6 +1627,7 @@ module emuwren_csb_tb;
       make_state(line, STATE_S, 8'b1000_0100);
       void'(issue_request(line, 2, UPGRADE));
       void'(issue_request(line, 7, UPGRADE));
+      wait_traced(line, 7);
       start_transaction(line, 7);
       while (line_active[line] == 7) void'(home_step(line, 1'b1));
       complete_line(line);
@@ -1591,6 +1656,7 @@ module emuwren_csb_tb;
     endtask
 
     task automatic snoop_without_completion(int line, int agent);
+      wait_traced(line, agent);
       if (line_active[line] < 0) start_transaction(line, agent);
       while (txn_to_snoop[line][agent] != 0 || txn_snoops[line][agent] != 0) void'(home_step(line, 1'b1));
     endtask
@@ -1696,6 +1762,7 @@ module emuwren_csb_tb;
         foreach (lines3[i]) void'(issue_request(lines3[i], 0, RD_UNIQUE));
         idle_percent[1] = 30 * rep;
         foreach (lines3[i]) snoop_without_completion(lines3[i], 0);
+        wait_traced(line, 3);
         start_transaction(line, 3);
         comp_seq = observed_count;
         send_completion(line, 3);
@@ -1771,7 +1838,6 @@ module emuwren_csb_tb;
 
     task automatic background_traffic(int lines[$]);
       int line;
-      traffic_running = 1'b1;
       while (!traffic_stop) begin
         @(posedge clk_core);
         if (traffic_stop) break;
@@ -1784,6 +1850,14 @@ module emuwren_csb_tb;
       traffic_running = 1'b0;
     endtask
 
+    // The running flag is set here rather than in the forked task, where Verilator loses the write
+    task automatic start_traffic(int lines[$]);
+      traffic_running = 1'b1;
+      fork
+        background_traffic(lines);
+      join_none
+    endtask
+
     task automatic stop_traffic();
       traffic_stop = 1'b1;
       while (traffic_running) @(posedge clk_core);
@@ -1792,7 +1866,8 @@ module emuwren_csb_tb;
 
     // Core reset: the link and every table go, so the model starts again
     task automatic core_reset_begin();
-      rst_core_n = 1'b0;
+      rst_core_n_set = 1'b0;
+      -> drive_pins;
       #0.01;
       if (tr_ready !== 1'b0) fail("tr_ready did not fall with rst_core_n");
       sender_on = 1'b0;
@@ -1803,7 +1878,8 @@ module emuwren_csb_tb;
     endtask
 
     task automatic core_reset_end();
-      rst_core_n = 1'b1;
+      rst_core_n_set = 1'b1;
+      -> drive_pins;
       sender_on = 1'b1;
     endtask
 
@@ -1844,9 +1920,7 @@ module emuwren_csb_tb;
 
       // Core reset alone in mid-traffic, then an access and a message in the first cycle after it
       enable_checker(random_base());
-      fork
-        background_traffic(lines);
-      join_none
+      start_traffic(lines);
       core_cycles(300);
       stop_traffic();
       #(0.37 * period_ns);
@@ -1861,9 +1935,7 @@ module emuwren_csb_tb;
       drain(2000);
       if (ready_cycle < 0) fail("link did not come up");
       enable_checker(random_base());
-      fork
-        background_traffic(lines);
-      join_none
+      start_traffic(lines);
       core_cycles(400);
       stop_traffic();
       for (int round = 0; round < 20 && open_total() > 0; round++) begin
@@ -1901,28 +1973,33 @@ module emuwren_csb_tb;
 
       // Register reset alone, at each cycle of a transfer, while traffic runs
       enable_checker(random_base());
-      fork
-        background_traffic(lines);
-      join_none
+      start_traffic(lines);
       drops = link_drops;
       for (int k = 0; k <= length + 1; k++) begin
         reg_checks_on = 1'b0;
         @(posedge clk_reg);
-        reg_req <= 1'b1;
-        reg_write <= k % 2;
-        reg_addr <= (k % 2) ? 10'((SLICE_BASE + 12'h100 * (k % 4) + SLICE_AGE_LIMIT) >> 2) : 10'(ID >> 2);
-        reg_wdata <= 32'h40;
+        reg_req_set = 1'b1;
+        -> drive_pins;
+        reg_write_set = k % 2;
+        -> drive_pins;
+        reg_addr_set = (k % 2) ? 10'((SLICE_BASE + 12'h100 * (k % 4) + SLICE_AGE_LIMIT) >> 2) : 10'(ID >> 2);
+        -> drive_pins;
+        reg_wdata_set = 32'h40;
+        -> drive_pins;
         repeat (k) @(posedge clk_reg);
         #(0.9 + 0.17 * k);
-        rst_reg_n = 1'b0;
-        reg_req <= 1'b0;
+        rst_reg_n_set = 1'b0;
+        -> drive_pins;
+        reg_req_set = 1'b0;
+        -> drive_pins;
         for (int e = 0; e < 4; e++) begin
           @(posedge clk_reg);
           #0.2;
           if (reg_ack !== 1'b0 || reg_error !== 1'b0) fail($sformatf("reg_ack or reg_error high in rst_reg_n (cut at cycle %0d)", k));
         end
         #(0.4);
-        rst_reg_n = 1'b1;
+        rst_reg_n_set = 1'b1;
+        -> drive_pins;
         reg_checks_on = 1'b1;
         reg_access(1'b0, ID, 0, value, error);
         if (error || value != ID_VALUE) fail($sformatf("first access after rst_reg_n (cut at cycle %0d) not served", k));
@@ -1945,22 +2022,26 @@ module emuwren_csb_tb;
         reg_checks_on = 1'b0;
         if (k == 2) begin
           enable_checker(random_base());
-          fork
-            background_traffic(lines);
-          join_none
+          start_traffic(lines);
           core_cycles(100);
         end
         @(posedge clk_reg);
-        reg_req <= 1'b1;
-        reg_write <= 1'b1;
-        reg_addr <= 10'(WINDOW_BASE >> 2);
-        reg_wdata <= 32'h5555_0000 + k;
+        reg_req_set = 1'b1;
+        -> drive_pins;
+        reg_write_set = 1'b1;
+        -> drive_pins;
+        reg_addr_set = 10'(WINDOW_BASE >> 2);
+        -> drive_pins;
+        reg_wdata_set = 32'h5555_0000 + k;
+        -> drive_pins;
         repeat (k) @(posedge clk_reg);
         #(0.7 + 0.19 * k);
         if (traffic_running) stop_traffic();
         core_reset_begin();
-        rst_reg_n = 1'b0;
-        reg_req <= 1'b0;
+        rst_reg_n_set = 1'b0;
+        -> drive_pins;
+        reg_req_set = 1'b0;
+        -> drive_pins;
         fork
           begin
             #(8 * period_ns);
@@ -1973,7 +2054,8 @@ module emuwren_csb_tb;
               if (reg_ack !== 1'b0 || reg_error !== 1'b0) fail($sformatf("reg_ack or reg_error high in both resets (cycle %0d)", k));
             end
             #(0.3);
-            rst_reg_n = 1'b1;
+            rst_reg_n_set = 1'b1;
+            -> drive_pins;
           end
         join
         reg_checks_on = 1'b1;
@@ -2078,8 +2160,10 @@ module emuwren_csb_tb;
       opened = cycle;
       for (int n = 0; n < 12; n++) begin
         group_seen[20 + n] = 0;
-        while (cycle - opened < (limit - 1) * 256 + 40 * n) @(posedge clk_core);
         expect_age_record(lines[n], agents[n], txn_number[lines[n]][agents[n]], 20 + n);
+      end
+      for (int n = 0; n < 12; n++) begin
+        while (cycle - opened < (limit - 1) * 256 + 40 * n) @(posedge clk_core);
         m = build_message(COMP, agents[n], $urandom, txn_number[lines[n]][agents[n]], GRANT_S, 1, lines[n], window_base);
         void'(send_message(1'b1, m, lines[n], requests[n]));
         count_message(lines[n]);
@@ -2139,8 +2223,11 @@ module emuwren_csb_tb;
     task automatic workload_completion();
       int line;
       int agent;
-      line = completion_order_line.pop_front();
-      agent = completion_order_agent.pop_front();
+      line = completion_order_line[0];
+      agent = completion_order_agent[0];
+      if (txn_open[line][agent] && observed_sent[txn_request[line][agent]] < 0) return;
+      void'(completion_order_line.pop_front());
+      void'(completion_order_agent.pop_front());
       if (!txn_open[line][agent]) return;
       if (snoop_targets(line, agent) != 0) fail("bench: workload transaction needs a snoop");
       start_transaction(line, agent);
@@ -2173,7 +2260,7 @@ module emuwren_csb_tb;
           workload_request(1'b1, requests % 4);
           requests++;
         end
-        while (ch1_queue.size() < 3 && completion_order_line.size() > 6) workload_completion();
+        for (int k = 0; k < 4 && ch1_queue.size() < 3 && completion_order_line.size() > 6; k++) workload_completion();
       end
       strict_loop = 1'b0;
       $display("credit loops in cycles of 3: channel 0 %0d, channel 1 %0d", loop_exact[0], loop_exact[1]);
@@ -2184,26 +2271,30 @@ module emuwren_csb_tb;
         loop_exact[c] = 0;
         loop_late[c] = 0;
       end
+      for (int c = 0; c < 2; c++) for (int d = 0; d < 16; d++) loop_histogram[c][d] = 0;
       start_cycle = cycle;
       start_messages = pins_sent[0] + pins_sent[1];
       start_beats = pins_sent[2];
       while (cycle - start_cycle < window_cycles) begin
         @(posedge clk_core);
         for (int k = 0; k < 4 && ch0_queue.size() < 3; k++) workload_request(1'b0, 0);
-        while (ch1_queue.size() < 3 && completion_order_line.size() > 6) workload_completion();
+        for (int k = 0; k < 4 && ch1_queue.size() < 3 && completion_order_line.size() > 6; k++) workload_completion();
       end
       messages = pins_sent[0] + pins_sent[1] - start_messages;
       beats = pins_sent[2] - start_beats;
       figure = int'((longint'(messages) * 1000) / (cycle - start_cycle));
       $display("workload: %0d messages and %0d beats in %0d cycles; credit loops of 3 cycles: %0d and %0d, longer: %0d and %0d",
                messages, beats, cycle - start_cycle, loop_exact[0], loop_exact[1], loop_late[0], loop_late[1]);
+      for (int c = 0; c < 2; c++)
+        $display("channel %0d credit loops by cycles 3 to 8: %0d %0d %0d %0d %0d %0d", c, loop_histogram[c][3], loop_histogram[c][4],
+                 loop_histogram[c][5], loop_histogram[c][6], loop_histogram[c][7], loop_histogram[c][8]);
       $display("FIGURE msgs_per_kcycle %0d", figure);
       $display("FIGURE beats_per_kcycle %0d", int'((longint'(beats) * 1000) / (cycle - start_cycle)));
       if (figure < 1990) fail($sformatf("workload: %0d messages per 1000 cycles, at least 1990 required", figure));
 
       while (completion_order_line.size() > 0) begin
         @(posedge clk_core);
-        while (ch1_queue.size() < 3 && completion_order_line.size() > 0) workload_completion();
+        for (int k = 0; k < 4 && ch1_queue.size() < 3 && completion_order_line.size() > 0; k++) workload_completion();
       end
       settle("workload");
       if (records_seen != 0) fail("workload made records");
@@ -2319,6 +2410,7 @@ module emuwren_csb_tb;
         end
 
         // B gives line0 to agent 3, A is the writeback that needs it
+        wait_traced(line0, 3);
         start_transaction(line0, 3);
         b_seq = observed_count;
         send_completion(line0, 3);
