@@ -1,6 +1,7 @@
 {
   "top": "emuwren_csb",
   "files": [
+    "rtl/common/csb_pkg.sv",
     "rtl/common/csb_clock_gate.sv",
     "rtl/common/csb_sync.sv",
     "rtl/common/csb_reset_sync.sv",

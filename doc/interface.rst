@@ -522,11 +522,11 @@ or more, and the data channel at one beat per cycle.
 Pending-table throttle
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each slice has ``PENDING_DEPTH`` = 16 entries. A channel 0 message never waits inside a slice for an entry.
+Each slice has ``PENDING_DEPTH`` = 24 entries. A channel 0 message never waits inside a slice for an entry.
 The top counts, for each slice, the entries in use or reserved. A channel 0 credit is returned to the
 sender only while every slice has more free entries than the channel 0 credits that the sender holds plus
 the channel 0 messages that the checker has accepted and not yet dispatched. Channel 1 is never held
-back by this rule. A slice can therefore hold ``PENDING_DEPTH`` - 5 = 11 open transactions before
+back by this rule. A slice can therefore hold ``PENDING_DEPTH`` - 5 = 19 open transactions before
 channel 0 is throttled in the worst case.
 
 Register port

@@ -108,11 +108,14 @@ A channel 0 message must never wait inside a slice for a table entry, because th
 completions that would free entries. The top reserves an entry for each channel 0 message it dispatches and
 releases it on the slice's ``pt_release`` count. A channel 0 credit goes back to the sender only while every
 slice has more free entries than the channel 0 credits that the sender holds plus the channel 0 messages
-accepted and not yet dispatched. Every channel 0 message that can reach a slice is then already covered by
-a free entry, whatever slice it is for. The sender holds at most five credits and the checker at most five
-undispatched messages, so with ``PENDING_DEPTH`` = 16 a slice has at least 16 - 5 = 11 open transactions
-before throttling starts. The architects accept depths from 8 to 24; the slice sets 16 and the top may not
-override it.
+accepted and not yet dispatched. Every channel 0 message that can reach a slice is then already covered by a
+free entry, whatever slice it is for. The credits that the sender holds and the messages not yet dispatched
+never add up to more than five, so a slice has at least ``PENDING_DEPTH`` - 5 open transactions before
+throttling starts. The architects accept depths from 8 to 24. The first synthesis gave about 13,300 mapped
+cells per slice at a depth of 16, well short of the planned 24,000, so the depth is set to 24, the value
+nearest the plan, and a slice holds at least 19 open transactions before channel 0 is throttled. The depth
+is a constant of ``csb_pkg``, read by the slice as its default and by the top's credit bank, so the top
+never overrides it.
 
 Slice pipeline
 --------------

@@ -1,6 +1,6 @@
 // Checker slice: input queue, state pipeline, pending table, data shadow, formatter and registers
 module csb_slice #(
-  parameter int PENDING_DEPTH = 16
+  parameter int PENDING_DEPTH = csb_pkg::PENDING_DEPTH
 ) (
   input  logic         clk_core,
   input  logic         rst_n,

@@ -45,7 +45,7 @@ module csb_dispatch (
 );
 
   localparam int QUEUE_DEPTH = 8;
-  localparam int PENDING_DEPTH = 16;
+  localparam int PENDING_DEPTH = csb_pkg::PENDING_DEPTH;
   localparam int SENDER_CREDITS = 5;
 
   // Age matrix: older[i][j] is set when channel 0 slot i is older than channel 1 slot j
