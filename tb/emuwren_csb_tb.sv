@@ -62,7 +62,7 @@ module emuwren_csb_tb;
   localparam logic [31:0] ID_VALUE = 32'h4353_4231;
 
   localparam int CREDITS = 5;
-  localparam int PENDING_DEPTH = 16;
+  localparam int PENDING_DEPTH = 24;
   localparam int MAX_OBSERVED = 1 << 17;
   localparam logic [15:0] TRACE_MARK = 16'hC5B0;
 
@@ -514,17 +514,8 @@ module emuwren_csb_tb;
 
   int           completion_order_line[$];
   int           completion_order_agent[$];
-  bit           workload_mode = 1'b0;
 
-  // ---------------------------------------------------------------------------------------------
-  // Sequences
-  // ---------------------------------------------------------------------------------------------
-
-  // ---------------------------------------------------------------------------------------------
-  // Runs
-  // ---------------------------------------------------------------------------------------------
-
-  // Resets
+  // Background traffic and link drops
   bit  traffic_stop = 1'b0;
   bit  traffic_running = 1'b0;
   int  link_drops = 0;
@@ -532,6 +523,10 @@ module emuwren_csb_tb;
   always @(posedge clk_core) begin
     if (checks_on && link_up && !tr_ready) link_drops <= link_drops + 1;
   end
+
+  // ---------------------------------------------------------------------------------------------
+  // Procedures and runs
+  // ---------------------------------------------------------------------------------------------
 
   // Bench procedures live in a class, because Verilator would otherwise inline every call
   // of every task into the test sequence and the build would not fit in memory.
@@ -1670,7 +1665,7 @@ module emuwren_csb_tb;
       logic [31:0] value;
       enable_checker(random_base());
       clear_counters();
-      for (int n = 0; n < 3; n++) lines0.push_back(slice_line(0, 40 + n));
+      for (int n = 0; n < 4; n++) lines0.push_back(slice_line(0, 40 + n));
       for (int n = 0; n < 2; n++) lines1.push_back(slice_line(1, 40 + n));
       foreach (lines1[i]) make_state(lines1[i], STATE_S, 8'hFE);
       foreach (lines1[i]) void'(issue_request(lines1[i], 0, RD_UNIQUE));
@@ -1736,7 +1731,7 @@ module emuwren_csb_tb;
       drain(2000);
 
       // Throttle channel 0 with slice 0, then run every snoop and completion on channel 1
-      for (int n = 0; n < 3; n++) lines0.push_back(slice_line(0, 50 + n));
+      for (int n = 0; n < 4; n++) lines0.push_back(slice_line(0, 50 + n));
       fill_slice0(lines0);
       core_cycles(120);
       foreach (lines_other[i]) complete_line(lines_other[i]);
