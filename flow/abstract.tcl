@@ -3,6 +3,30 @@ source flow/open.tcl
 
 if {$::env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUTPUT)
+
+  # The bloated obstructions reach 2.5 um past the outline, which would close the top's channels;
+  # clip them to the outline
+  set die [$block getDieArea]
+  set x_max [expr {[$die xMax] / double($dbu)}]
+  set y_max [expr {[$die yMax] / double($dbu)}]
+  set file [open $::env(OUTPUT)]
+  set lines [split [read $file] "\n"]
+  close $file
+  set obstruction 0
+  set clipped {}
+  foreach line $lines {
+    if {[string trim $line] eq "OBS"} {
+      set obstruction 1
+    }
+    if {$obstruction && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+      set line [format "%s%.3f %.3f %.3f %.3f ;" $indent [expr {max($x1, 0)}] [expr {max($y1, 0)}] \
+        [expr {min($x2, $x_max)}] [expr {min($y2, $y_max)}]]
+    }
+    lappend clipped $line
+  }
+  set file [open $::env(OUTPUT) w]
+  puts -nonewline $file [join $clipped "\n"]
+  close $file
 } else {
   # The view is written without a driver on the clock port
   set ::csb_liberty_view 1

@@ -53,7 +53,7 @@ $(SLICE_DIR)/1_synth/synth.v: $(SLICE_DIR)/1_synth/stamp $(SLOW_LIBS)
 	DESIGN=$(SLICE) STAGE_DIR=$(@D) VERILOG_FILES="$(SLICE_RTL)" SYNTH_BLACKBOXES="" SYNTH_KEEP_MODULES="" \
 	  SYNTH_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
 	  yosys -q -l $(@D)/synth.log -c flow/synth.tcl
-	@grep -E "Number of cells|Chip area" $(@D)/synth_stat.txt | tail -2
+	@grep -E " cells$$|Chip area for module" $(@D)/synth_stat.txt | tail -2
 
 $(SLICE_DIR)/2_floorplan/stamp: FORCE
 	$(call stamp,$(SLICE_DIR)/1_synth/stamp flow/open.tcl flow/scan_swap.py flow/floorplan_slice.tcl \
@@ -121,7 +121,7 @@ $(TOP_DIR)/1_synth/synth.v: $(TOP_DIR)/1_synth/stamp $(SLOW_LIBS)
 	DESIGN=$(TOP) STAGE_DIR=$(@D) VERILOG_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES="$(SLICE)" SYNTH_KEEP_MODULES="" \
 	  SYNTH_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
 	  yosys -q -l $(@D)/synth.log -c flow/synth.tcl
-	@grep -E "Number of cells|Chip area" $(@D)/synth_stat.txt | tail -2
+	@grep -E " cells$$|Chip area for module" $(@D)/synth_stat.txt | tail -2
 
 $(TOP_DIR)/2_floorplan/stamp: FORCE
 	$(call stamp,$(TOP_DIR)/1_synth/stamp $(SLICE_DIR)/3_place/stamp flow/open.tcl flow/scan_swap.py \
