@@ -23,7 +23,8 @@ module csb_reg_port (
   input  logic                core_ack,
   input  logic                core_error,
   input  logic [31:0]         core_rdata,
-  input  logic                core_ready
+  input  logic                core_ready,
+  input  logic                core_up
 );
 
   typedef enum logic [1:0] {
@@ -78,8 +79,10 @@ module csb_reg_port (
 
   // Both synchronizers restart together after a reset, so once the acknowledge is seen low the
   // ready flag is current too. An access in the first cycle after a reset is then decided correctly.
-  assign refuse = (state == DRAIN && !ack_seen && !ready_seen) || (state == REQUEST && !ready_seen);
-  assign respond = state == REQUEST && ready_seen && ack_seen;
+  // core_up falls with rst_core_n itself, because the ready flag takes two cycles to follow it and
+  // an acknowledge already in its synchronizer would otherwise complete an access during the reset.
+  assign refuse = (state == DRAIN && !ack_seen && !ready_seen) || (state == REQUEST && (!ready_seen || !core_up));
+  assign respond = state == REQUEST && ready_seen && core_up && ack_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

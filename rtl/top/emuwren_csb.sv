@@ -60,6 +60,16 @@ module emuwren_csb (
     .rst_sync_n(reg_rst_n)
   );
 
+  // Core reset seen in the register port's domain, asserted with the pin
+  logic core_up_reg;
+
+  csb_reset_sync u_core_up_sync (
+    .clk       (clk_reg),
+    .rst_pin_n (rst_core_n),
+    .scan_en   (scan_en),
+    .rst_sync_n(core_up_reg)
+  );
+
   always_ff @(posedge clk_core) begin
     slice_rst_n <= {4{core_rst_n}};
   end
@@ -260,7 +270,8 @@ module emuwren_csb (
     .core_ack  (core_ack),
     .core_error(core_error),
     .core_rdata(core_rdata),
-    .core_ready(core_ready)
+    .core_ready(core_ready),
+    .core_up   (core_up_reg)
   );
 
   csb_core_regs u_core_regs (
