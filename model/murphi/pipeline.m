@@ -12,11 +12,12 @@
 -- every AGE_LIMIT.
 
 const
-  CREDITS: 1;
+  CREDITS: 2;
   QUEUE_DEPTH: 2;
-  PENDING_DEPTH: 2;
+  PENDING_DEPTH: 3;
   MESSAGES: 6;
   AGE_OUTS: 1;
+  STALL_LIMIT: 4;
 
   KEEP_I: 0;
   KEEP_S: 1;
@@ -35,7 +36,7 @@ type
                  SNP_SHARED, SNP_INVAL, SNP_RESP, COMP };
   RecordKind: enum { NONE, UNEXPECTED_MESSAGE, ILLEGAL_REQUEST, REQUEST_WHILE_OPEN, NO_ENTRY,
                      BAD_SNOOP, BAD_RESPONSE, EARLY_COMPLETION, BAD_GRANT };
-  Phase: enum { SEND_0, SEND_1, CLOCK };
+  Phase: enum { SEND_0, SEND_1 };
   AgentSet: array [Agent] of boolean;
 
   Message: record
@@ -101,6 +102,7 @@ var
   sender: Model;
   sent: 0 .. MESSAGES;
   aged_out: 0 .. AGE_OUTS;
+  stalled: 0 .. STALL_LIMIT;
   credits: array [0 .. 1] of 0 .. CREDITS;
 
   -- Top: both ingress buffers as one list in arrival order, channel 0 first within a cycle
@@ -510,11 +512,177 @@ begin
   table[slot] := entry;
 end;
 
+-- Once the budgets are spent, only entries left open may keep a channel 0 credit
+function drained(): boolean;
+begin
+  return ingress_count = 0 & queue_count = 0 & credits[1] = CREDITS
+         & !dispatch[0].valid & !stage_i.message.valid & !stage_r.message.valid
+         & !stage_x.message.valid
+         & (credits_owed = 0 | PENDING_DEPTH - occupancy() <= credits[0]);
+end;
+
+-- One clock edge; aged is the slot that ages out in this cycle, PENDING_DEPTH for none
+function may_age(aged: 0 .. PENDING_DEPTH): boolean;
+begin
+  return aged = PENDING_DEPTH
+         | (aged_out < AGE_OUTS & table[aged].valid
+            & !stage_matches(stage_i, table[aged])
+            & !stage_matches(stage_r, table[aged])
+            & !stage_matches(stage_x, table[aged]));
+end;
+
+procedure clock_edge(aged: 0 .. PENDING_DEPTH);
+var
+  outcome: Outcome;
+  released: 0 .. 2;
+  freed: 0 .. 3;
+  next_r: Stage;
+  dispatched: 0 .. 2;
+  channel_0_dispatched: 0 .. 1;
+  bank_open: boolean;
+  left_queue: boolean;
+begin
+  -- Credit bank, from the counts at the start of the cycle
+  bank_open := credits_owed > 0
+               & PENDING_DEPTH - pending_count_top > credits[0] + undispatched_channel_0();
+
+  -- Stage I compare and state read, before this edge writes
+  if stage_i.message.valid then
+    next_r := stage_i;
+    next_r.matched := false;
+    for s: Slot do
+      if keyed(table[s], stage_i.message) then
+        next_r.matched := true;
+        next_r.slot := s;
+      end;
+    end;
+    next_r.read_state := state_memory[stage_i.message.line];
+  else
+    clear_stage(next_r);
+  end;
+
+  -- Stage R selects the entry by its registered match
+  if stage_r.message.valid & stage_r.matched then
+    stage_r.read_entry := table[stage_r.slot];
+  end;
+
+  -- Stage X, then W writes the state memory
+  execute(outcome, released);
+  freed := released;
+
+  -- Age-out
+  if aged != PENDING_DEPTH then
+    assert reference.entries[table[aged].line][table[aged].agent].open
+      & reference.entries[table[aged].line][table[aged].agent].snoops = table[aged].snoops
+      "aged entry differs from the in-order model";
+    close_entry(reference.entries[table[aged].line][table[aged].agent]);
+    clear_entry(table[aged]);
+    aged_out := aged_out + 1;
+    freed := freed + 1;
+  end;
+
+  if stage_w.valid then
+    state_memory[stage_w.line] := stage_w.state;
+  end;
+  hold_2 := hold_1;
+  hold_2.writes_table := false;
+  undefine hold_2.slot;
+  undefine hold_2.entry;
+  hold_1 := stage_w;
+  stage_w := outcome;
+  stage_x := stage_r;
+  stage_r := next_r;
+
+  -- Queue head into stage I
+  left_queue := queue_count > 0;
+  if left_queue then
+    stage_i.message := queue[0];
+    for k: 0 .. QUEUE_DEPTH - 2 do queue[k] := queue[k + 1]; end;
+    clear_message(queue[QUEUE_DEPTH - 1]);
+    queue_count := queue_count - 1;
+  else
+    clear_stage(stage_i);
+  end;
+  undefine stage_i.read_state;
+  undefine stage_i.read_entry;
+  undefine stage_i.slot;
+  stage_i.matched := false;
+
+  -- Dispatch register into the queue
+  for k: 0 .. 1 do
+    if dispatch[k].valid then
+      if queue_count = QUEUE_DEPTH then
+        error "slice queue overflow";
+      end;
+      queue[queue_count] := dispatch[k];
+      queue_count := queue_count + 1;
+    end;
+    clear_message(dispatch[k]);
+  end;
+
+  -- Top counts take the slice's pulses of the previous cycle
+  if queue_credit then
+    queue_count_top := queue_count_top - 1;
+  end;
+  pending_count_top := pending_count_top - release;
+  queue_credit := left_queue;
+  release := freed;
+
+  -- Dispatch the oldest message, and the other buffer's head when it is next in age
+  dispatched := 0;
+  channel_0_dispatched := 0;
+  if ingress_count > 0 & queue_count_top < QUEUE_DEPTH then
+    dispatched := 1;
+    if ingress_count > 1 & ingress[1].channel != ingress[0].channel
+       & queue_count_top + 1 < QUEUE_DEPTH then
+      dispatched := 2;
+    end;
+    for k: 0 .. 1 do
+      if k < dispatched then
+        dispatch[k] := ingress[k];
+        if ingress[k].channel = 0 then
+          channel_0_dispatched := 1;
+        else
+          credits[1] := credits[1] + 1;
+        end;
+      end;
+    end;
+    for k: 0 .. 2 * CREDITS - 1 do
+      if k + dispatched < ingress_count then
+        ingress[k] := ingress[k + dispatched];
+      else
+        clear_message(ingress[k]);
+      end;
+    end;
+    ingress_count := ingress_count - dispatched;
+    queue_count_top := queue_count_top + dispatched;
+    if pending_count_top + channel_0_dispatched > PENDING_DEPTH then
+      error "top reserves more entries than the table has";
+    end;
+    pending_count_top := pending_count_top + channel_0_dispatched;
+    credits_owed := credits_owed + channel_0_dispatched;
+  end;
+
+  -- Channel 0 credit return
+  if bank_open then
+    credits[0] := credits[0] + 1;
+    credits_owed := credits_owed - 1;
+  end;
+
+  -- Cycles in which traffic waits and nothing moves
+  if drained() | dispatched > 0 | left_queue | outcome.valid | bank_open | freed > 0 then
+    stalled := 0;
+  elsif stalled < STALL_LIMIT then
+    stalled := stalled + 1;
+  end;
+end;
+
 startstate
 begin
   phase := SEND_0;
   sent := 0;
   aged_out := 0;
+  stalled := 0;
   clear_model(sender);
   clear_model(reference);
   credits[0] := CREDITS;
@@ -570,9 +738,10 @@ begin
 end;
 
 -- Channel 1 kind: 0 snoop, 1 response keeping I, 2 response keeping S, 3 completion
-ruleset action: 0 .. 3; a: Agent; t: Agent; l: Line do
-  rule "send channel 1"
+ruleset action: 0 .. 3; a: Agent; t: Agent; l: Line; aged: 0 .. PENDING_DEPTH do
+  rule "send channel 1 and clock"
     phase = SEND_1 & credits[1] > 0 & sent < MESSAGES & a != t & sender.entries[l][a].open
+    & may_age(aged)
   ==>
   var m: Message; kind: RecordKind; line: LineRecord; entry: Open;
   begin
@@ -606,168 +775,19 @@ ruleset action: 0 .. 3; a: Agent; t: Agent; l: Line do
       sender.lines[l] := line;
       sender.entries[l][a] := entry;
       send(m);
-      phase := CLOCK;
+      phase := SEND_0;
+      clock_edge(aged);
     end;
   end;
 end;
 
-rule "no channel 1 message"
-  phase = SEND_1
-==>
-begin
-  phase := CLOCK;
-end;
-
--- One clock edge; aged is the slot that ages out in this cycle, PENDING_DEPTH for none
 ruleset aged: 0 .. PENDING_DEPTH do
   rule "clock"
-    phase = CLOCK
-    & (aged = PENDING_DEPTH
-       | (aged_out < AGE_OUTS & table[aged].valid
-          & !stage_matches(stage_i, table[aged])
-          & !stage_matches(stage_r, table[aged])
-          & !stage_matches(stage_x, table[aged])))
+    phase = SEND_1 & may_age(aged)
   ==>
-  var
-    outcome: Outcome;
-    released: 0 .. 2;
-    freed: 0 .. 3;
-    next_i: Stage;
-    next_r: Stage;
-    dispatched: 0 .. 2;
-    channel_0_dispatched: 0 .. 1;
-    bank_open: boolean;
-    left_queue: boolean;
   begin
     phase := SEND_0;
-
-    -- Credit bank, from the counts at the start of the cycle
-    bank_open := credits_owed > 0
-                 & PENDING_DEPTH - pending_count_top > credits[0] + undispatched_channel_0();
-
-    -- Stage I compare and state read, before this edge writes
-    clear_stage(next_i);
-    if stage_i.message.valid then
-      next_r := stage_i;
-      next_r.matched := false;
-      for s: Slot do
-        if keyed(table[s], stage_i.message) then
-          next_r.matched := true;
-          next_r.slot := s;
-        end;
-      end;
-      next_r.read_state := state_memory[stage_i.message.line];
-    else
-      clear_stage(next_r);
-    end;
-
-    -- Stage R selects the entry by its registered match
-    if stage_r.message.valid & stage_r.matched then
-      stage_r.read_entry := table[stage_r.slot];
-    end;
-
-    -- Stage X, then W writes the state memory
-    execute(outcome, released);
-    freed := released;
-
-    -- Age-out
-    if aged != PENDING_DEPTH then
-      assert reference.entries[table[aged].line][table[aged].agent].open
-        & reference.entries[table[aged].line][table[aged].agent].snoops = table[aged].snoops
-        "aged entry differs from the in-order model";
-      close_entry(reference.entries[table[aged].line][table[aged].agent]);
-      clear_entry(table[aged]);
-      aged_out := aged_out + 1;
-      freed := freed + 1;
-    end;
-
-    if stage_w.valid then
-      state_memory[stage_w.line] := stage_w.state;
-    end;
-    hold_2 := hold_1;
-    hold_2.writes_table := false;
-    undefine hold_2.slot;
-    undefine hold_2.entry;
-    hold_1 := stage_w;
-    stage_w := outcome;
-    stage_x := stage_r;
-    stage_r := next_r;
-
-    -- Queue head into stage I
-    left_queue := queue_count > 0;
-    if left_queue then
-      stage_i.message := queue[0];
-      for k: 0 .. QUEUE_DEPTH - 2 do queue[k] := queue[k + 1]; end;
-      clear_message(queue[QUEUE_DEPTH - 1]);
-      queue_count := queue_count - 1;
-    else
-      clear_stage(stage_i);
-    end;
-    undefine stage_i.read_state;
-    undefine stage_i.read_entry;
-    undefine stage_i.slot;
-    stage_i.matched := false;
-
-    -- Dispatch register into the queue
-    for k: 0 .. 1 do
-      if dispatch[k].valid then
-        if queue_count = QUEUE_DEPTH then
-          error "slice queue overflow";
-        end;
-        queue[queue_count] := dispatch[k];
-        queue_count := queue_count + 1;
-      end;
-      clear_message(dispatch[k]);
-    end;
-
-    -- Top counts take the slice's pulses of the previous cycle
-    if queue_credit then
-      queue_count_top := queue_count_top - 1;
-    end;
-    pending_count_top := pending_count_top - release;
-    queue_credit := left_queue;
-    release := freed;
-
-    -- Dispatch the oldest message, and the other buffer's head when it is next in age
-    dispatched := 0;
-    channel_0_dispatched := 0;
-    if ingress_count > 0 & queue_count_top < QUEUE_DEPTH then
-      dispatched := 1;
-      if ingress_count > 1 & ingress[1].channel != ingress[0].channel
-         & queue_count_top + 1 < QUEUE_DEPTH then
-        dispatched := 2;
-      end;
-      for k: 0 .. 1 do
-        if k < dispatched then
-          dispatch[k] := ingress[k];
-          if ingress[k].channel = 0 then
-            channel_0_dispatched := 1;
-          else
-            credits[1] := credits[1] + 1;
-          end;
-        end;
-      end;
-      for k: 0 .. 2 * CREDITS - 1 do
-        if k + dispatched < ingress_count then
-          ingress[k] := ingress[k + dispatched];
-        else
-          clear_message(ingress[k]);
-        end;
-      end;
-      ingress_count := ingress_count - dispatched;
-      queue_count_top := queue_count_top + dispatched;
-      if pending_count_top + channel_0_dispatched > PENDING_DEPTH then
-        error "top reserves more entries than the table has";
-      end;
-      pending_count_top := pending_count_top + channel_0_dispatched;
-      credits_owed := credits_owed + channel_0_dispatched;
-    end;
-
-    -- Channel 0 credit return
-    if bank_open then
-      credits[0] := credits[0] + 1;
-      credits_owed := credits_owed - 1;
-    end;
+    clock_edge(aged);
   end;
 end;
 
@@ -788,9 +808,5 @@ invariant "state memory and table agree with the in-order model when the slice i
         end
     end;
 
--- Once the budgets are spent, only entries left open may keep a channel 0 credit
-liveness "traffic drains"
-  ingress_count = 0 & queue_count = 0 & credits[1] = CREDITS
-  & !dispatch[0].valid & !stage_i.message.valid & !stage_r.message.valid
-  & !stage_x.message.valid
-  & (credits_owed = 0 | PENDING_DEPTH - occupancy() <= credits[0]);
+invariant "traffic drains"
+  stalled < STALL_LIMIT;
