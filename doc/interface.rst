@@ -114,14 +114,19 @@ observed each message. The sender must keep these rules, and the testbench's sen
 of them:
 
 1. Each channel is sent in observation order.
-2. No snoop, snoop response or completion that a request causes is sent on channel 1 before that request
-   has been sent on channel 0. The interconnect accepts a request only when it can trace it.
-3. A channel 0 message for line L is sent only after every channel 1 message for line L that the home
+2. The home acts on a request only after the request has been sent on channel 0, so no snoop, snoop
+   response or completion that a request causes is sent on channel 1 before it. A home that acted
+   earlier could queue completions behind snoops of a request that channel 0 is still holding back, and
+   the link would stop.
+3. A channel 1 message for line L is sent only after every channel 0 message for line L that the home
+   observed before it has been sent. Without this rule a snoop response of agent X, caused by an older
+   request, could overtake X's own writeback while channel 0 is throttled.
+4. A channel 0 message for line L is sent only after every channel 1 message for line L that the home
    observed before it has been sent, in an earlier cycle. This holds channel 0 back behind channel 1 when
    channel 1 is short of credits, so a writeback never overtakes the completion that gave its agent the
    line.
-4. Messages sent in the same cycle count as channel 0 first.
-5. Data beats are sent in observation order on the data channel. A line's read data is sent after the
+5. Messages sent in the same cycle count as channel 0 first.
+6. Data beats are sent in observation order on the data channel. A line's read data is sent after the
    snoop data and writeback data that the home observed before it. The data channel has no ordering
    against the message channels.
 
@@ -219,7 +224,7 @@ Every other code, and a code of one channel sent on the other, is an unexpected 
 
 An address is in the window when its bits 47:16 equal ``WINDOW_BASE``. The line number is address bits
 15:6, from 0 to 1023. A message outside the window, or sent while the checker is not active, is discarded
-at decode and its credit is returned at once. Discards outside the window while active are counted in
+at decode and its credit is returned as for a dispatched message, with the pulse in cycle 3. Discards outside the window while active are counted in
 ``MSG_DISCARDED``.
 
 Data beats and tags
@@ -390,8 +395,10 @@ A snoop marks ``target`` outstanding on its entry. A snoop response clears it an
 state: an owner that keeps S leaves the line in S with itself as the only sharer, an owner that keeps I
 leaves it in I, and a sharer that keeps I leaves the sharers (I when none is left).
 
-An entry whose age reaches ``AGE_LIMIT`` x 256 cycles is retired with record 9 ``NO_COMPLETION`` and
-frees its table place. An entry is never retired in a cycle in which a message that matches it is
+An entry that has been open for ``AGE_LIMIT`` x 256 cycles is retired with record 9 ``NO_COMPLETION``
+and frees its table place. The slice retires an entry in a cycle in which its state check stage is free,
+and holds its input queue for one cycle to make one when needed, so an age-out can delay the checks of
+later messages by a cycle but never drops one. An entry is never retired in a cycle in which a message that matches it is
 anywhere between the slice's queue and the state write, so a completion in flight and the age limit
 never both free one entry. ``AGE_LIMIT`` of 0 turns ageing off.
 
@@ -406,7 +413,7 @@ carry grant cancelled, and leaves the line in S. A ``COMP`` (2, 7) with grant no
 writeback data must be sent with kind 4.
 
 A request overtaking its own permission. Agent 3 receives ``COMP`` for ``RD_UNIQUE`` on line 9 and then
-sends ``WRITEBACK`` for line 9. Rule 3 of the ordering contract makes the sender trace the ``COMP`` in an
+sends ``WRITEBACK`` for line 9. Rule 4 of the ordering contract makes the sender trace the ``COMP`` in an
 earlier cycle than the ``WRITEBACK``. A sender that breaks the rule makes record 2.
 
 Data shadow
@@ -509,6 +516,11 @@ out every cycle.
      - slice cycle count when the record was made
      - slice cycle count when the record was made
 
+Owner is 0 unless the line is in M, and sharers are 0 unless it is in S. The ``snoops`` field holds the
+vector of the entry that the message matched (on line and agent for a request, on line, agent and txn for
+channel 1), and 0 where none matched. A ``NO_COMPLETION`` record carries the entry's line, agent, txn and
+snoops, and 0 in every other field up to the stamp.
+
 For data records, bits 63:32 hold the expected word of the shadow whole; the table splits it only to
 show that the fields overlap. For kind 11 both words are 0 and bits 21:19 are 0.
 
@@ -545,7 +557,9 @@ An access is performed in the core only when the core is ready, which is after `
 slices' initialization. An access while the core is not ready ends with ``reg_error`` set and has no
 effect. ``reg_error`` is also set, with no effect, for an unmapped address, a write to a read-only
 register, and a write to ``WINDOW_BASE`` or ``AGE_LIMIT`` while the checker is enabled. Reads of write-only
-bits return 0.
+bits return 0, and so do unused bits of every register; writes to them are ignored. An unmapped offset
+inside a slice's window is an unmapped address. A write of ``enable`` = 1 while the checker is already
+enabled does not start a new initialization.
 
 Registers
 ~~~~~~~~~
@@ -686,6 +700,8 @@ A reset of one domain alone has these outcomes:
 
 - ``rst_core_n`` alone: the trace link goes down and comes back with five credits per channel, and the
   checker is disabled. A register access in progress ends with ``reg_error`` and has no lasting effect.
+  The register port sees the reset on its next ``clk_reg`` edge, so an access whose ``reg_ack`` rises on
+  that edge may end either way.
   Accesses during the reset and the initialization that follows end with ``reg_error``.
 - ``rst_reg_n`` alone: the core and the trace link run on. An access cut by the reset may or may not be
   performed in the core, so its outcome is unknown to the requester. The first access after the reset
