@@ -426,3 +426,35 @@ def test_response_overtaking_an_older_writeback():
         (0, request(WRITEBACK, 2, 7)),
     ])
     assert kinds(records) == [ILLEGAL_REQUEST]
+
+
+def test_response_overtaking_an_older_upgrade():
+    """A snoop response traced ahead of an older upgrade of the snooped sharer."""
+    model = shared_by(1)
+    records = feed(model, [
+        (0, request(RD_UNIQUE, 0, 2)),
+        (1, snoop(SNP_INVAL, 0, 2, target=1)),
+        (1, response(0, 2, target=1, result=KEEP_I, data=0)),
+        (0, request(UPGRADE, 1, 6)),
+    ])
+    assert kinds(records) == [ILLEGAL_REQUEST]
+
+
+def test_request_overtaking_its_own_response():
+    """An agent's new request observed before its answer to an earlier snoop."""
+    model = owned_by(2)
+    records = feed(model, [
+        (0, request(RD_UNIQUE, 1, 3)),
+        (1, snoop(SNP_INVAL, 1, 3, target=2)),
+        (0, request(RD_SHARED, 2, 4)),
+        (1, response(1, 3, target=2, result=KEEP_I, data=1)),
+    ])
+    assert kinds(records) == [ILLEGAL_REQUEST]
+
+
+def test_request_holds_back_the_age_out_of_its_entry():
+    model = checker(age_limit=1)
+    model.message(0, request(RD_SHARED, 1, 1), cycle=0)
+    records = model.message(0, request(RD_UNIQUE, 1, 2), cycle=300)
+    assert kinds(records) == [REQUEST_WHILE_OPEN]
+    assert kinds(model.advance(301)) == [NO_COMPLETION]

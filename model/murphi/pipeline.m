@@ -10,6 +10,15 @@
 -- Transaction numbers are left out, so channel 0 and channel 1 messages both match an entry on
 -- line and agent. An entry may age out in any cycle that the age-out rule allows, which covers
 -- every AGE_LIMIT.
+--
+-- To finish in minutes a run sends at most MESSAGES messages and ages out at most AGE_OUTS
+-- entries, so longer traces are left out. Drain is checked as a bound: while traffic waits,
+-- no more than STALL_LIMIT cycles may pass in which nothing is dispatched, leaves the queue,
+-- leaves stage X, frees an entry or returns a credit.
+--
+-- Stage X writes the pending table on its own clock edge and W writes the state memory one edge
+-- later. Stage I compares with the table and reads the state memory, stage R reads the entry
+-- that the registered match selects, and X takes a free slot from the table as it stands.
 
 const
   CREDITS: 2;

@@ -6,7 +6,8 @@
 -- responses reach the home in the order the agent sent them, and the home's snoops and
 -- completions reach an agent in the order the home sent them. Data is one bit and a line is one
 -- beat. Transaction numbers are left out because one line and one open request per agent make
--- the agent alone a unique key. Ageing is off.
+-- the agent alone a unique key. Ageing is off. The home observes nothing more while LOG_DEPTH
+-- messages wait to be traced, so the trace lags the home by three messages at most.
 
 const
   AGENTS: 3;
@@ -21,8 +22,9 @@ const
   GRANT_M: 2;
   GRANT_CANCELLED: 3;
 
-  -- Documented ordering contract (rules 1 to 4) when false; with it, a channel 1 message for
-  -- the line also waits for every channel 0 message that the home observed before it.
+  -- Rules 1 to 4 of the sender ordering contract alone when false. When true, a channel 1
+  -- message for the line also waits for every channel 0 message that the home observed before
+  -- it; without that the checker reports legal traffic.
   CHANNEL_1_WAITS: true;
 
 type
