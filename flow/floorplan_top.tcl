@@ -22,26 +22,32 @@ set slice_master [[dict get $slices u_slice0] getMaster]
 set slice_width [microns [$slice_master getWidth]]
 set slice_height [microns [$slice_master getHeight]]
 
-# Outline: west slices, spine, east slices; south strip, two slice rows with a plain channel between
-set edge 1.08
-set north 2.16
+# The slices stand flush with the core's west, east and north edges, because a strip narrower than
+# a strap pitch there gets no power (PDN-0179). Slice origins sit on multiples of 0.192 um in y, where
+# the M4 and M6 tracks of both levels coincide, and the plain channel between the pairs stays at or
+# under its planned width.
+set margin_x 0.216
+set margin_y 0.54
+set track_step 0.192
 set strip $::env(TOP_STRIP)
 set channel $::env(TOP_CHANNEL)
 set spine $::env(TOP_SPINE)
-set width [expr {0.216 * ceil((2 * $slice_width + $spine + 2 * $edge) / 0.216)}]
-set height [expr {0.54 * ceil(($strip + 2 * $slice_height + $channel + $north) / 0.54)}]
-set margin_x 0.216
-set margin_y 0.54
+set core_width [expr {0.054 * ceil((2 * $slice_width + $spine) / 0.054)}]
+set core_height [expr {0.54 * ceil(($strip - $margin_y + 2 * $slice_height + $channel + $track_step) / 0.54)}]
+set width [expr {$core_width + 2 * $margin_x}]
+set height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]] -site $::env(SITE)
 source $::env(MAKE_TRACKS)
 puts [format "top outline: %.3f x %.3f um (1:%.2f), slice %.3f x %.3f um" \
   $width $height [expr {$height / $width}] $slice_width $slice_height]
 
-set west_x $edge
-set east_x [expr {$edge + $slice_width + $spine}]
-set south_y $strip
-set north_y [expr {$strip + $slice_height + $channel}]
+set west_x $margin_x
+set east_x [expr {$margin_x + $core_width - $slice_width}]
+set north_y [expr {$track_step * floor(($height - $margin_y - $slice_height) / $track_step)}]
+set south_y [expr {$track_step * ceil(($north_y - $channel - $slice_height) / $track_step)}]
+puts [format "spine %.3f um, channel %.3f um, south strip %.3f um" \
+  [expr {$east_x - $west_x - $slice_width}] [expr {$north_y - $south_y - $slice_height}] $south_y]
 set plan [list \
   u_slice0 [list $west_x $south_y R0] \
   u_slice1 [list $east_x $south_y MY] \
@@ -62,10 +68,11 @@ source flow/pdn_top.tcl
 
 # Horizontal pin layers keep clear of the M6 power straps
 set strap_bands {}
+set core_west [[$block getCoreArea] xMin]
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M6" && [$box xMin] == 0} {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M6" && [$box xMin] <= $core_west} {
         lappend strap_bands [list [microns [$box yMin]] [microns [$box yMax]]]
       }
     }
