@@ -81,9 +81,9 @@ now in the specification, and the test, model or run that covers it. Bench runs 
        channel 1 while A's writeback of the line went out on channel 0, and the checker saw a writeback
        from an agent that did not own the line.
      - medium
-     - Ordering rule 4: a channel 0 message for a line is sent only after every channel 1 message for that
+     - Ordering rule 3: a channel 0 message for a line is sent only after every channel 1 message for that
        line observed before it has been sent in an earlier cycle.
-     - ``ch0_throttle`` (the sender model asserts rule 4), protocol Murphi model
+     - ``ch0_throttle`` (the sender model asserts rule 3), protocol Murphi model
    * - R10
      - After the window was moved and the checker enabled again, a slice still held the old owner and data
        of a line, and reported a missing snoop and a data mismatch on a legal read.

@@ -110,25 +110,26 @@ Sender ordering contract
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The checker relies on the sender to trace the interconnect in the order in which the home agent
-observed each message. The sender must keep these rules, and the testbench's sender model asserts each
-of them:
+observed each message. The sender and the home must keep these rules. The testbench's sender model
+asserts rules 1 to 5 on its own output, and its home keeps rule 6:
 
 1. Each channel is sent in observation order.
-2. The home acts on a request only after the request has been sent on channel 0, so no snoop, snoop
-   response or completion that a request causes is sent on channel 1 before it. A home that acted
-   earlier could queue completions behind snoops of a request that channel 0 is still holding back, and
-   the link would stop.
-3. A channel 1 message for line L is sent only after every channel 0 message for line L that the home
-   observed before it has been sent. Without this rule a snoop response of agent X, caused by an older
-   request, could overtake X's own writeback while channel 0 is throttled.
-4. A channel 0 message for line L is sent only after every channel 1 message for line L that the home
+2. The home observes a request only in the cycle in which the request is sent on channel 0, so an
+   observed request never waits for a credit, and no snoop, snoop response or completion that it causes
+   is sent before it. A line's channel 1 messages therefore never overtake an older request for the line.
+   A home that acted on a request before tracing it could let agent X's snoop response overtake X's own
+   writeback while channel 0 is throttled, or queue completions behind a request that channel 0 holds
+   back, which stops the link.
+3. A channel 0 message for line L is sent only after every channel 1 message for line L that the home
    observed before it has been sent, in an earlier cycle. This holds channel 0 back behind channel 1 when
    channel 1 is short of credits, so a writeback never overtakes the completion that gave its agent the
    line.
-5. Messages sent in the same cycle count as channel 0 first.
-6. Data beats are sent in observation order on the data channel. A line's read data is sent after the
+4. Messages sent in the same cycle count as channel 0 first.
+5. Data beats are sent in observation order on the data channel. A line's read data is sent after the
    snoop data and writeback data that the home observed before it. The data channel has no ordering
    against the message channels.
+6. The home observes each agent's requests and snoop responses in the order in which the agent sent
+   them. An agent that answers a snoop with I and then asks for the line again is seen in that order.
 
 Message format
 ~~~~~~~~~~~~~~
@@ -413,7 +414,7 @@ carry grant cancelled, and leaves the line in S. A ``COMP`` (2, 7) with grant no
 writeback data must be sent with kind 4.
 
 A request overtaking its own permission. Agent 3 receives ``COMP`` for ``RD_UNIQUE`` on line 9 and then
-sends ``WRITEBACK`` for line 9. Rule 4 of the ordering contract makes the sender trace the ``COMP`` in an
+sends ``WRITEBACK`` for line 9. Rule 3 of the ordering contract makes the sender trace the ``COMP`` in an
 earlier cycle than the ``WRITEBACK``. A sender that breaks the rule makes record 2.
 
 Data shadow

@@ -266,3 +266,44 @@ check the message protocol and the slice pipeline with the top's dispatch, queue
 bank (``make model``, outside CI). The top-level testbench is written from the specification by an engineer
 who did not write the RTL. Its sustained workload draws lines at random over the whole window and prints
 ``FIGURE msgs_per_kcycle N``, which must reach 1990.
+
+Protocol and pipeline models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both Murphi models run under ``make model`` in about 3.5 minutes on eight threads.
+
+The message model (``model/murphi/protocol.m``) has one line, three agents, one-bit data, a home that
+serves one transaction at a time, and a sender that keeps the ordering contract with up to three messages
+waiting to be traced. It checks that a state never meets a message it does not expect, that there is at
+most one owner and an owner excludes sharers, that the shadow equals memory once the data channel is
+empty, that the checker's line state equals the home's once the trace is empty, that the checker never
+reports on legal traffic, and that every transaction can complete. It covers 2.7 million states in 80 s.
+It leaves out transaction numbers, ageing and a home that overlaps two transactions on one line, and the
+backlog was cut from four messages to three to stay within five minutes.
+
+The pipeline model (``model/murphi/pipeline.m``) has one slice, two lines, two agents, two credits per
+channel, two-entry ingress buffers, a two-entry queue and a three-entry table, the smallest sizes at which
+channel 0 is throttled. It runs the top's dispatch, queue count, credit bank and pending count, and stages
+I, R, X and W with every forward, and it ages out an entry in any cycle that the rule allows. At X the
+pipeline's state, entry, record and update must equal the in-order line model, the top's pending count
+must equal occupancy plus reservations and releases in flight, no channel 0 message may find the table
+full, and traffic must drain. It covers 34.7 million states in 132 s, with at most six messages and one
+age-out a run, and it leaves out a second slice, the data path, the formatter and transaction numbers.
+Dropping a hold register or a table forward, guarding the age-out with X alone, or using ``>=`` in the
+credit bank each makes it fail.
+
+The models found three things that are now in the interface specification.
+
+- A snoop response of agent X, caused by an older request, was traced ahead of X's own writeback while
+  channel 0 was throttled, so the writeback looked illegal. Holding channel 1 behind the writeback instead
+  would let channel 1 wait for channel 0 and bring back the full-table deadlock. Ordering rule 2 now lets
+  the home observe a request only in the cycle in which it is traced.
+- An agent's snoop response and its next request reached the home in the other order. Ordering rule 6
+  binds the home to each agent's own order.
+- A second request of the same agent on the same line saw the first one's entry through the forward from W
+  while that entry aged out in R. Requests therefore count as matching messages for the age-out guard,
+  which covers stages I, R and X.
+
+Each is a case of the reference model's tests (``test_response_overtaking_an_older_writeback``,
+``test_request_overtaking_its_own_response``, ``test_request_holds_back_the_age_out_of_its_entry``).
+
