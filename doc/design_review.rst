@@ -111,3 +111,29 @@ now in the specification, and the test, model or run that covers it. Bench runs 
      - Cancelled writeback data has its own tag kind and is not written. The writeback's completion carries
        the cancellation, which the state pipeline checks against ownership.
      - ``crossed``, protocol Murphi model
+   * - R14
+     - Found by the protocol model. Agent X's writeback waited for a channel 0 credit while the home
+       served an older read and X's snoop response went out on channel 1, so the writeback arrived after X
+       had lost the line and made record 2 on legal traffic.
+     - medium
+     - Ordering rule 2: the home observes a request only in the cycle in which it is traced. Holding
+       channel 1 behind channel 0 instead was rejected, because it brings back the deadlock of R2.
+     - protocol Murphi model, ``test_response_overtaking_an_older_writeback``
+   * - R15
+     - Found by the protocol model. An agent answered a snoop with I and asked for the line again, and the
+       home observed the request first, so the request looked illegal.
+     - low
+     - Ordering rule 6: the home observes each agent's requests and responses in the agent's order.
+     - ``test_request_overtaking_its_own_response``
+   * - R16
+     - Found by the pipeline model. A second request of an agent on a line saw the first request's entry
+       through the forward from W while the entry aged out in R, and was reported as a request while open.
+     - medium
+     - Requests count as matching messages for the age-out guard over stages I, R and X.
+     - pipeline Murphi model, ``test_request_holds_back_the_age_out_of_its_entry``, ``leaks``
+   * - R17
+     - Found by the bench. ``rst_core_n`` fell while the core's acknowledge of an ID read was in the
+       register port's synchronizer, and the read ended without ``reg_error`` during the reset.
+     - medium
+     - The register port sees the core reset through a synchronizer of its own that asserts with the pin.
+     - ``resets``
