@@ -134,10 +134,10 @@ set y [expr {$pin_pitch * round(($height - $span) / 2.0 / $pin_pitch)}]
 set slot 0
 foreach names $ordered {
   foreach name $names {
-    set layer M4
+    lassign $::env(SLICE_PIN_LAYERS) layer upper_layer
     set size {0.2 0.024}
     if {$slot % 2 && [m6_free $y $strap_bands]} {
-      set layer M6
+      set layer $upper_layer
       set size {0.2 0.032}
     }
     place_pin -pin_name $name -layer $layer -location [list $width $y] -pin_size $size -force_to_die_boundary

@@ -17,7 +17,7 @@ add_pdn_connect -grid slice -layers {M5 M6}
 
 # SRAMs: their M4 supply rails take vias from the M5 straps that cross them
 define_pdn_grid -name sram -macro -cells [list $::env(SRAM_DATA_MASTER) $::env(SRAM_STATE_MASTER)] \
-  -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+  -halo [lrepeat 4 $::env(SLICE_MACRO_HALO)] -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -56,7 +56,6 @@ export SLICE_STATE_EAST := 12.0
 export SLICE_PIN_LAYERS := M4 M6
 
 # Floorplan: top
-export TOP_WIDTH := 286.0
 export TOP_STRIP := 14.0
 export TOP_CHANNEL := 12.0
 export TOP_SPINE := 40.0
@@ -64,7 +63,7 @@ export TOP_SOUTH_PINS := pins/emuwren_csb.south.txt
 export TOP_SOUTH_PIN_LAYERS := M5 M7
 export TOP_WEST_PIN_LAYERS := M4 M6
 
-# Rows next to macros keep this distance so that their taps stay in the row
+# Rows stop this far from a macro, and each row piece gets taps of its own
 export MACRO_ROW_HALO := 1.08
 
 # Placement
