@@ -1,0 +1,22 @@
+#!/usr/bin/env bash
+# Each of the project's own checks must fail on its bad input in tests/cases.
+set -u
+cd "$(dirname "$0")/.."
+status=0
+
+expect_fail() {
+  local name="$1"
+  shift
+  if "$@" >/tmp/bad_input.$$.log 2>&1; then
+    echo "FAIL $name: passed a bad input"
+    cat /tmp/bad_input.$$.log
+    status=1
+  else
+    echo "ok   $name: rejected its bad input"
+  fi
+  rm -f /tmp/bad_input.$$.log
+}
+
+expect_fail vt_mix python3 scripts/check_vt_mix.py tests/cases/vt_mix_slvt_heavy.v
+
+exit $status
