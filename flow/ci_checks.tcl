@@ -53,6 +53,17 @@ foreach inst [$block getInsts] {
   lappend macros $inst
 }
 
+# Pins inside the die
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      lappend failures "pin [$bterm getName] lies outside the die"
+    }
+  }
+}
+
 # Supplies: every supply pin on its net, and both grids whole
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

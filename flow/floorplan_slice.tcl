@@ -91,7 +91,6 @@ set pin_groups {
   {cfg_req cfg_write cfg_addr\[*\] cfg_wdata\[*\] cfg_ack cfg_rdata\[*\] ready}
   {scan_en scan_in\[*\] scan_out\[*\]}
 }
-set pin_pitch 0.192
 set group_gap 1.0
 
 # M6 pins keep clear of the M6 power straps that reach the edge
@@ -128,9 +127,14 @@ foreach group $pin_groups {
   }
   lappend ordered $names
 }
+
+# Pins spread over the core's height at up to 0.192 um, where the M4 and M6 tracks coincide; a
+# tighter pitch is snapped to each layer's tracks by place_pin
 set pin_count [llength [concat {*}$ordered]]
+set room [expr {$core_height - ([llength $ordered] - 1) * $group_gap}]
+set pin_pitch [expr {min(0.192, floor(1000.0 * $room / $pin_count) / 1000.0)}]
 set span [expr {$pin_count * $pin_pitch + ([llength $ordered] - 1) * $group_gap}]
-set y [expr {$pin_pitch * round(($height - $span) / 2.0 / $pin_pitch)}]
+set y [expr {$margin_y + ($core_height - $span) / 2.0}]
 set slot 0
 foreach names $ordered {
   foreach name $names {
@@ -146,7 +150,10 @@ foreach names $ordered {
   }
   set y [expr {$y + $group_gap}]
 }
-puts "slice pins: $pin_count on the east edge"
+if {$y > $height - $margin_y + $group_gap} {
+  error [format "slice pins run to %.3f um, past the core" $y]
+}
+puts [format "slice pins: %d on the east edge at a pitch of %.3f um" $pin_count $pin_pitch]
 
 report_design_area
 write_db $::env(OUTPUT_DB)
