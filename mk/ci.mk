@@ -13,3 +13,7 @@ ci-floorplan-check: build/csb_slice/3_place/3_place.odb
 	grep -q "pin m0_valid on side" build/ci/bad_floorplan.log
 	grep -q "in no chain\|does not end" build/ci/bad_floorplan.log
 	@echo "check_floorplan.py rejected the damaged copy"
+
+# The top through global placement and scan stitching, for its early constraint check
+.PHONY: ci-top-place
+ci-top-place: build/emuwren_csb/3_place/3_2_scan.odb

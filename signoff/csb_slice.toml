@@ -28,3 +28,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
+
+# Slice port budgets: the top's side takes 60% of the period, 705.6 ps of 1,176 ps in func and
+# 6.0 ns of 10 ns in shift, and the slice keeps the rest
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.7056]
+output_ns = [0.0, 0.7056]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
