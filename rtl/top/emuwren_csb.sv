@@ -39,7 +39,11 @@ module emuwren_csb (
   output logic [39:0]   scan_out
 );
 
-  assign scan_out = 40'd0;
+  // Slice chains pass straight to the pins; the top's own chains are stitched by the flow
+  logic [3:0][7:0] slice_scan_out;
+
+  assign scan_out[31:0] = slice_scan_out;
+  assign scan_out[39:32] = 8'd0;
 
   // Resets
   logic core_rst_n;
@@ -310,9 +314,6 @@ module emuwren_csb (
 
   // Slices
   // Only the message fields that the slice checks are driven; bit 7 carries the channel.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0][7:0] slice_scan_out;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   logic [3:0][127:0] m0_data;
   logic [3:0][127:0] m1_data;
