@@ -1,0 +1,79 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command, with the commit it ran on. Slack is at SS,
+0.63 V, 100 C with 5% OCV, 35 ps setup and 8 ps hold uncertainty and a 10% derate on the SRAMs, in ps.
+Placement runs have ideal clocks and placement parasitics, and rest on the SRAMs' typical-only view, so
+their slack figures are estimates. Hold at placement is with ideal clocks.
+
+.. list-table:: Run table
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - P1
+     - abbc306
+     - csb_slice
+     - placement
+     - -64.7
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - 8,345 cells + macros at synthesis
+     - `P1 slice reset fanout <p1_slice_reset.rst>`_
+   * - P2
+     - 3beec4c
+     - csb_slice
+     - placement
+     - +183.2
+     - 0
+     - +11.2
+     - not run
+     - not run
+     - 17,190 core (9,959 placed, 58%)
+     - `P2 and P3 placement <p2_p3_placement.rst>`_
+   * - P3
+     - 3beec4c
+     - emuwren_csb
+     - placement
+     - +148.7
+     - 0
+     - +11.2
+     - not run
+     - not run
+     - 89,020 core (73,778 placed, 83%)
+     - `P2 and P3 placement <p2_p3_placement.rst>`_
+
+.. list-table:: Bench and mutant runs
+   :header-rows: 1
+
+   * - run
+     - commit
+     - check
+     - result
+     - record
+   * - B1
+     - 6a4c537
+     - ``signoff --only design,bench`` on ``emuwren_csb``
+     - 11 of 12 runs pass, ``resets`` fails
+     - `B1 register access during a core reset <b1_reset_access.rst>`_
+   * - B2
+     - 3beec4c
+     - ``signoff --only design,bench`` on both levels
+     - 12 of 12 runs pass, ``bench_msgs_per_kcycle`` 1998
+     - `B1 register access during a core reset <b1_reset_access.rst>`_
+   * - M1
+     - 554edab
+     - ``signoff --only mutants`` on ``emuwren_csb``
+     - 23 of 30 caught (bar 26), 14 of 20 in control logic (bar 14)
+     - `M1 mutants <m1_mutants.rst>`_
