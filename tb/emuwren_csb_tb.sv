@@ -253,6 +253,9 @@ module emuwren_csb_tb;
     logic [127:0] mask;
     bit           droppable;
     int           group;
+    int           stamp_seq;
+    logic [31:0]  stamp_tag;
+    bit           stamp_data;
   } expected_record_t;
 
   expected_record_t expected_records[$];
@@ -265,16 +268,50 @@ module emuwren_csb_tb;
   longint           last_record_cycle = -1;
   int               record_cycles = 0;
 
+  // Record stamps against launch cycles: a message or beat that meets an idle slice makes its record a
+  // fixed number of cycles after its launch, the same in every slice
+  bit               stamp_check = 1'b0;
+  int               stamp_offset [2] = '{0, 0};
+  bit               stamp_offset_known [2] = '{1'b0, 1'b0};
+  int               stamp_checked = 0;
+  int               last_injected_seq = -1;
+  longint           beat_launch [logic [31:0]];
+  int               record_slices[$];
+
   function automatic string describe_record(logic [127:0] r);
     return $sformatf("kind %0d slice %0d line %0d agent %0d target %0d txn %0d opcode %0d state %0d owner %0d sharers %h snoops %h result %0d data %0d word %h observed %h",
                      r[3:0], r[5:4], r[15:6], r[18:16], r[21:19], r[27:22], r[31:28], r[33:32], r[36:34],
                      r[44:37], r[52:45], r[54:53], r[55], r[63:32], r[95:64]);
   endfunction
 
+  function automatic void check_stamp(logic [127:0] r, expected_record_t entry);
+    longint launch;
+    int path;
+    int offset;
+    launch = -1;
+    path = entry.stamp_data ? 1 : 0;
+    if (entry.stamp_data) begin
+      if (beat_launch.exists(entry.stamp_tag)) launch = beat_launch[entry.stamp_tag];
+    end else if (entry.stamp_seq >= 0) begin
+      launch = observed_sent[entry.stamp_seq];
+    end
+    if (launch < 0) return;
+    offset = int'(r[127:96]) - int'(launch[31:0]);
+    stamp_checked++;
+    if (!stamp_offset_known[path]) begin
+      stamp_offset[path] = offset;
+      stamp_offset_known[path] = 1'b1;
+    end else if (offset != stamp_offset[path]) begin
+      fail($sformatf("record stamp %0d cycles after its %s was launched, earlier records %0d: %s", offset,
+                     entry.stamp_data ? "beat" : "message", stamp_offset[path], describe_record(r)));
+    end
+  endfunction
+
   function automatic void take_record(logic [127:0] r, longint when);
     int found;
     records_seen++;
     records_by_slice[r[5:4]]++;
+    record_slices.push_back(int'(r[5:4]));
     if (log_copy.size() < 12) log_copy.push_back(r);
     if (first_record_cycle < 0) first_record_cycle = when;
     last_record_cycle = when;
@@ -293,6 +330,7 @@ module emuwren_csb_tb;
         group_seen[expected_records[found].group]++;
         group_cycle[expected_records[found].group] = when;
       end
+      check_stamp(r, expected_records[found]);
       expected_records.delete(found);
     end
   endfunction
@@ -409,6 +447,7 @@ module emuwren_csb_tb;
         end
       end
       if (valid_now[2]) begin
+        beat_launch[tr_d_tag] = sampled;
         if (beat_expected.size() == 0 || beat_expected[0].tag != tr_d_tag || beat_expected[0].data != tr_d_data)
           fail("rule 5: data beat out of observation order");
         else
@@ -476,6 +515,7 @@ module emuwren_csb_tb;
       if (reg_ack && reg_ack_seen && (reg_error != reg_error_seen || reg_rdata != reg_rdata_seen))
         fail("reg_error or reg_rdata changed while reg_ack was high");
       if (!reg_ack && reg_ack_seen && reg_req_seen) fail("reg_ack fell while reg_req was high");
+      if (reg_error && !reg_ack) fail("reg_error high without reg_ack");
     end
     reg_ack_seen <= reg_ack;
     reg_error_seen <= reg_error;
@@ -615,6 +655,9 @@ module emuwren_csb_tb;
       entry.mask = mask;
       entry.droppable = droppable;
       entry.group = group;
+      entry.stamp_seq = stamp_check ? last_injected_seq : -1;
+      entry.stamp_tag = '0;
+      entry.stamp_data = 1'b0;
       expected_records.push_back(entry);
     endfunction
 
@@ -625,6 +668,7 @@ module emuwren_csb_tb;
       first_record_cycle = -1;
       last_record_cycle = -1;
       record_cycles = 0;
+      record_slices.delete();
     endfunction
 
     task automatic core_cycles(int count);
@@ -1128,6 +1172,8 @@ module emuwren_csb_tb;
       value[95:64] = observed_word;
       mask[95:0] = '1;
       expect_record(value, mask, droppable, group);
+      expected_records[expected_records.size() - 1].stamp_data = stamp_check;
+      expected_records[expected_records.size() - 1].stamp_tag = tag;
     endfunction
 
     function automatic void expect_age_record(int line, int agent, int txn, int group);
@@ -1141,9 +1187,7 @@ module emuwren_csb_tb;
       value[18:16] = agent[2:0];
       value[27:22] = txn[5:0];
       value[31:28] = 0;
-      mask[18:0] = '1;
-      mask[31:22] = '1;
-      mask[95:56] = '1;
+      mask[95:0] = '1;
       expect_record(value, mask, group >= 0, group);
     endfunction
 
@@ -1154,6 +1198,7 @@ module emuwren_csb_tb;
       m = build_message(opcode, agent, target, txn, result, data_flag, line, window_base);
       m[111:80] = observed_count;
       m[127:112] = TRACE_MARK;
+      last_injected_seq = observed_count;
       void'(send_message(channel, m, line, cause));
       count_message(line);
       return m;
@@ -1389,6 +1434,7 @@ module emuwren_csb_tb;
       logic [31:0] tag;
       enable_checker(random_base());
       clear_counters();
+      stamp_check = 1'b1;
 
       // Kind 1: unknown opcodes and opcodes on the wrong channel
       line = slice_line(0, 10);
@@ -1558,6 +1604,43 @@ module emuwren_csb_tb;
         fault_done($sformatf("data kind %0d", kind), 1);
       end
 
+      // Shadow of every slice: single beats leave the other beat alone, cancelled data writes nothing
+      for (int s = 0; s < 4; s++) begin
+        logic [511:0] first;
+        logic [511:0] second;
+        int word;
+        line = slice_line(s, 15 + s);
+        first = random_line_data();
+        second = random_line_data();
+        word = (2 * s + 1) % 8;
+        send_beat(build_tag(WRITEBACK_DATA, 0, s, 50 + s, line, window_base), first[255:0]);
+        send_beat(build_tag(WRITEBACK_DATA, 1, s, 50 + s, line, window_base), first[511:256]);
+        send_beat(build_tag(SNOOP_DATA, 1, s + 1, 51 + s, line, window_base), second[511:256]);
+        send_beat(build_tag(READ_DATA, 0, s + 2, 52 + s, line, window_base), first[255:0]);
+        send_beat(build_tag(WRITEBACK_DATA, 0, s + 3, 53 + s, line, window_base), second[255:0]);
+        send_beat(build_tag(READ_DATA, 1, s + 4, 54 + s, line, window_base), second[511:256]);
+        send_beat(build_tag(CANCELLED_DATA, 0, s + 5, 55 + s, line, window_base), random_line_data());
+        send_beat(build_tag(CANCELLED_DATA, 1, s + 5, 55 + s, line, window_base), random_line_data());
+        send_beat(build_tag(READ_DATA, 0, s + 6, 56 + s, line, window_base), second[255:0]);
+        beats_handled[s] += 9;
+        fault_done($sformatf("single beats in slice %0d", s), 0);
+        beat = second[255:0];
+        beat[32*word +: 32] = beat[32*word +: 32] ^ (32'h1 << (4 * s + 3));
+        tag = build_tag(READ_DATA, 0, 7 - s, 60 + s, line, window_base);
+        send_beat(tag, beat);
+        expect_data_record(DATA_MISMATCH, tag, word, second[32*word +: 32], beat[32*word +: 32], 1'b0, -1);
+        beat = second[511:256];
+        beat[32*(7 - word) +: 32] = ~beat[32*(7 - word) +: 32];
+        beat[32*7 +: 32] = ~beat[32*7 +: 32];
+        tag = build_tag(READ_DATA, 1, s, 61 + s, line, window_base);
+        send_beat(tag, beat);
+        expect_data_record(DATA_MISMATCH, tag, 7 - word, second[256 + 32*(7 - word) +: 32], beat[32*(7 - word) +: 32], 1'b0, -1);
+        beats_handled[s] += 2;
+        fault_done($sformatf("read data differs in slice %0d", s), 2);
+      end
+      if (stamp_checked < 20) fail($sformatf("errors: only %0d record stamps checked", stamp_checked));
+      stamp_check = 1'b0;
+
       // The shadow must still hold the line after the mismatching reads
       line = slice_line(3, 12);
       void'(issue_request(line, 5, RD_SHARED));
@@ -1631,6 +1714,26 @@ module emuwren_csb_tb;
       settle("crossed upgrade");
       if (records_seen != 0) fail("crossed cases made a record");
 
+      // Transactions back to back in the pipeline, with other entries open in the slice so that the
+      // table forward must carry the entry's place
+      for (int s = 0; s < 4; s++) begin
+        int holders[$];
+        int burst_lines[$];
+        for (int n = 0; n <= s; n++) begin
+          holders.push_back(slice_line(s, 60 + n));
+          void'(issue_request(holders[n], n, RD_SHARED));
+        end
+        for (int n = 0; n < 3; n++) burst_lines.push_back(slice_line(s, 70 + n));
+        make_state(burst_lines[1], STATE_S, 8'b0110_0001);
+        make_state(burst_lines[2], STATE_M, 3);
+        drain(2000);
+        for (int rep = 0; rep < 16; rep++) burst_transaction(burst_lines[rep % 3], $urandom_range(7));
+        foreach (holders[i]) complete_line(holders[i]);
+        settle($sformatf("back-to-back transactions in slice %0d", s));
+        if (records_seen != 0) fail("back-to-back transactions made records");
+      end
+      check_tables("back-to-back transactions");
+
       // Random crossings on a few lines of every slice
       for (int s = 0; s < 4; s++) begin
         lines.push_back(slice_line(s, 30));
@@ -1641,6 +1744,19 @@ module emuwren_csb_tb;
       if (records_seen != 0) fail("random crossings made records");
       check_tables("crossed");
       check_counts("crossed");
+    endtask
+
+    // A request and all that the home does for it, queued at once, so that the messages of one
+    // transaction follow each other through the slice
+    task automatic burst_transaction(int line, int agent);
+      int opcode;
+      if (home_state[line] == STATE_M && home_owner[line] == agent) opcode = WRITEBACK;
+      else if (home_state[line] == STATE_S && home_sharers[line][agent])
+        opcode = (home_sharers[line] == (8'b1 << agent) || $urandom_range(1)) ? UPGRADE : EVICT;
+      else opcode = $urandom_range(1) ? RD_SHARED : RD_UNIQUE;
+      void'(issue_request(line, agent, opcode));
+      start_transaction(line, agent);
+      while (line_active[line] == agent) void'(home_step(line, 1'b1));
     endtask
 
     // Opens requests from all agents on a few lines of slice 0 with the home held back
@@ -1829,6 +1945,49 @@ module emuwren_csb_tb;
       check_log("report storm");
       check_counts("report storm");
       check_tables("report storm");
+
+      // Every slice reports faster than the channel drains, so all four always wait and are served in turn
+      clear_counters();
+      count = 160;
+      for (int i = 0; i < count; i++) begin
+        line = slice_line(i % 4, 100 + i % 50);
+        m = inject(1'b0, EVICT, i % 8, $urandom, $urandom, $urandom, $urandom, line, -1);
+        expect_message_record(ILLEGAL_REQUEST, m, line, 0, 1'b1);
+        expected_records[expected_records.size() - 1].droppable = 1'b1;
+        line = slice_line((i + 1) % 4, 150 + i % 50);
+        m = inject(1'b1, COMP, (i + 5) % 8, $urandom, $urandom, GRANT_M, 1, line, -1);
+        expect_message_record(NO_ENTRY, m, line, 0, 1'b1);
+        expected_records[expected_records.size() - 1].droppable = 1'b1;
+        line = slice_line((i + 2) % 4, 200 + i % 50);
+        tag = build_tag(5 + i % 3, i & 1, i % 8, i, line, window_base);
+        send_beat(tag, {8{$urandom}});
+        beats_handled[(i + 2) % 4]++;
+        expect_data_record(UNEXPECTED_DATA, tag, 0, 0, 0, 1'b1, -1);
+      end
+      drain(8000);
+      begin
+        int left [4];
+        int out_of_turn;
+        for (int s = 0; s < 4; s++) left[s] = 0;
+        foreach (expected_records[i]) left[expected_records[i].value[5:4]]++;
+        expected_records.delete();
+        out_of_turn = 0;
+        for (int n = 24; n + 1 < record_slices.size() - 40; n++)
+          if (record_slices[n + 1] != (record_slices[n] + 1) % 4) out_of_turn++;
+        $display("report storm over four slices: %0d records on rpt_*, %0d out of turn, dropped %0d %0d %0d %0d",
+                 records_seen, out_of_turn, left[0], left[1], left[2], left[3]);
+        if (record_slices.size() < 150) fail("report storm over four slices: too few records");
+        if (out_of_turn != 0) fail($sformatf("report storm over four slices: %0d records out of round-robin turn", out_of_turn));
+        for (int s = 0; s < 4; s++) begin
+          reg_read(SLICE_BASE + 12'h100 * s + RECORD_MADE, value);
+          if (value != 3 * count / 4) fail($sformatf("report storm: slice %0d RECORD_MADE %0d, expected %0d", s, value, 3 * count / 4));
+          reg_read(SLICE_BASE + 12'h100 * s + RECORD_DROPPED, value);
+          if (value != left[s]) fail($sformatf("report storm: slice %0d RECORD_DROPPED %0d, expected %0d", s, value, left[s]));
+          if (records_by_slice[s] != 3 * count / 4 - left[s]) fail($sformatf("report storm: slice %0d records seen do not add up", s));
+        end
+      end
+      check_log("report storm over four slices");
+      check_counts("report storm over four slices");
     endtask
 
     task automatic background_traffic(int lines[$]);
@@ -1870,6 +2029,7 @@ module emuwren_csb_tb;
       reset_model();
       checker_active = 1'b0;
       expected_records.delete();
+      stamp_offset_known = '{1'b0, 1'b0};
     endtask
 
     task automatic core_reset_end();
@@ -2186,6 +2346,148 @@ module emuwren_csb_tb;
       end
       expected_records.delete();
       check_tables("completion against the age limit");
+
+      // Every table place of every slice ages out, with lines, agents and transactions that set and
+      // clear each bit of the stored fields
+      for (int round = 0; round < 3; round++) begin
+        for (int s = 0; s < 4; s++) age_every_place(s, round, limit);
+      end
+      check_tables("after every place aged out");
+      check_counts("after every place aged out");
+
+      // Age-outs in the middle of traffic, in every slice
+      disable_checker();
+      limit = 4;
+      reg_write_ok(AGE_LIMIT, limit);
+      enable_checker(window_base);
+      clear_counters();
+      age_under_traffic(limit);
+    endtask
+
+    function automatic void judge_place_ages(int slice, int round, int limit, int place_lines[$], int place_agents[$],
+                                             int place_requests[$]);
+      int age;
+      int ages[$];
+      int youngest[$];
+      int oldest[$];
+      for (int k = 0; k < PENDING_DEPTH; k++) begin
+        age = int'(group_cycle[32 + k] - observed_sent[place_requests[k]]);
+        ages.push_back(age);
+        if (group_seen[32 + k] != 1) begin
+          fail($sformatf("slice %0d place %0d (round %0d): no NO_COMPLETION record", slice, k, round));
+        end else if (age < limit * 256 || age > limit * 256 + 40) begin
+          fail($sformatf("slice %0d place %0d (round %0d): aged out %0d cycles after its request, limit %0d x 256",
+                         slice, k, round, age, limit));
+        end
+        close_transaction(place_lines[k], place_agents[k]);
+      end
+      youngest = ages.min();
+      oldest = ages.max();
+      $display("slice %0d round %0d: %0d entries aged out %0d to %0d cycles after their requests", slice, round,
+               ages.size(), youngest[0], oldest[0]);
+      if (youngest[0] != oldest[0]) fail($sformatf("slice %0d round %0d: entries of an idle slice aged out at different ages", slice, round));
+    endfunction
+
+    task automatic age_every_place(int slice, int round, int limit);
+      int place_lines[$];
+      int place_agents[$];
+      int place_requests[$];
+      int line;
+      int agent;
+      int opcode;
+      int waited;
+      bit all_seen;
+      logic [5:0] txn;
+      for (int k = 0; k < PENDING_DEPTH; k++) begin
+        line = slice_line(slice, (37 * k + 11 * slice + 5) % 256);
+        txn = 6'((11 * k + 7 * slice + 1) % 64);
+        agent = (k + 3 * slice) % 8;
+        if (round == 1) begin
+          line = line ^ 10'h3FC;
+          txn = ~txn;
+          agent = 7 - agent;
+        end else if (round == 2) begin
+          line = line ^ 10'h00F;
+          txn = txn ^ 6'h15;
+          agent = (agent + 2) % 8;
+        end
+        if (slice_of(line) != slice) fail("bench: age line left its slice");
+        if (home_state[line] == STATE_M && home_owner[line] == agent) opcode = WRITEBACK;
+        else if (home_state[line] == STATE_S && home_sharers[line][agent]) opcode = EVICT;
+        else opcode = RD_SHARED;
+        agent_txn_next[agent] = txn;
+        place_lines.push_back(line);
+        place_agents.push_back(agent);
+        place_requests.push_back(issue_request(line, agent, opcode));
+        group_seen[32 + k] = 0;
+        group_cycle[32 + k] = -1;
+        expect_age_record(line, agent, txn, 32 + k);
+        expected_records[expected_records.size() - 1].droppable = 1'b0;
+      end
+      waited = 0;
+      do begin
+        core_cycles(16);
+        waited += 16;
+        all_seen = 1'b1;
+        for (int k = 0; k < PENDING_DEPTH; k++) if (group_seen[32 + k] == 0) all_seen = 1'b0;
+      end while (!all_seen && waited < limit * 256 + 1000);
+      judge_place_ages(slice, round, limit, place_lines, place_agents, place_requests);
+      expect_no_pending_records($sformatf("age-out of every place in slice %0d", slice));
+    endtask
+
+    task automatic age_under_traffic(int limit);
+      int traffic_lines[$];
+      int leak_lines[$];
+      int leak_agents[$];
+      int leak_requests[$];
+      int line;
+      int agent;
+      int age;
+      longint start;
+      bit all_seen;
+      for (int s = 0; s < 4; s++) for (int n = 0; n < 3; n++) traffic_lines.push_back(slice_line(s, 240 + n));
+      for (int g = 0; g < 64; g++) begin
+        group_seen[g] = 0;
+        group_cycle[g] = -1;
+      end
+      start = cycle;
+      all_seen = 1'b0;
+      while (!all_seen || open_on(traffic_lines) > 0) begin
+        @(posedge clk_core);
+        if (leak_lines.size() < 40 && (cycle - start) % 5 == 0 && ch0_queue.size() < 3) begin
+          line = slice_line(leak_lines.size() % 4, 200 + leak_lines.size() / 4);
+          agent = leak_lines.size() % 8;
+          expect_age_record(line, agent, agent_txn_next[agent], leak_lines.size());
+          expected_records[expected_records.size() - 1].droppable = 1'b0;
+          leak_requests.push_back(issue_request(line, agent, RD_SHARED));
+          leak_lines.push_back(line);
+          leak_agents.push_back(agent);
+        end
+        if (ch0_queue.size() < 3 && open_on(traffic_lines) < 16 && cycle - start < limit * 256 + 400 && $urandom_range(3) != 0)
+          void'(random_request(traffic_lines, 1'b0));
+        if (ch1_queue.size() < 3) begin
+          for (int attempt = 0; attempt < 4; attempt++) begin
+            line = traffic_lines[$urandom_range(traffic_lines.size() - 1)];
+            if (line_has_work(line) && home_step(line, 1'b0)) break;
+          end
+        end
+        all_seen = leak_lines.size() == 40;
+        for (int n = 0; n < leak_lines.size(); n++) if (group_seen[n] == 0) all_seen = 1'b0;
+        if (cycle - start > limit * 256 + 3000) begin
+          fail("age-outs under traffic did not finish");
+          break;
+        end
+      end
+      for (int n = 0; n < leak_lines.size(); n++) begin
+        age = int'(group_cycle[n] - observed_sent[leak_requests[n]]);
+        if (group_seen[n] != 1) fail($sformatf("entry %0d aged out under traffic %0d times", n, group_seen[n]));
+        else if (age < limit * 256 || age > limit * 256 + 40)
+          fail($sformatf("entry %0d aged out under traffic %0d cycles after its request, limit %0d x 256", n, age, limit));
+        close_transaction(leak_lines[n], leak_agents[n]);
+      end
+      settle("age-outs under traffic");
+      check_tables("age-outs under traffic");
+      check_counts("age-outs under traffic");
     endtask
 
     // Sustained workload over the whole window
