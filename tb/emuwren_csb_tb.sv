@@ -2045,13 +2045,25 @@ module emuwren_csb_tb;
       int polls;
       reg_access(1'b0, ID, 0, value, error);
       if (!error) fail($sformatf("%s: access right after rst_core_n was served", where));
+      // Writes while the slices initialize end with reg_error and must not be performed; each goes to
+      // another slice, so one performed by mistake is still there after the first served write
       polls = 0;
       do begin
-        reg_access(1'b0, ID, 0, value, error);
+        reg_access(1'b1, SLICE_BASE + 12'h100 * (polls % 4) + SLICE_AGE_LIMIT, 32'h10 + polls, value, error);
         polls++;
       end while (error && polls < 20);
-      if (error || value != ID_VALUE) fail($sformatf("%s: register port did not come back", where));
+      if (error) fail($sformatf("%s: register port did not come back", where));
       if (!tr_ready) fail($sformatf("%s: register port served before tr_ready", where));
+      for (int s = 0; s < 4; s++) begin
+        reg_read(SLICE_BASE + 12'h100 * s + SLICE_AGE_LIMIT, value);
+        if (s == (polls - 1) % 4) begin
+          if (value != 32'h10 + polls - 1) fail($sformatf("%s: served write to slice %0d not performed", where, s));
+          reg_write_ok(SLICE_BASE + 12'h100 * s + SLICE_AGE_LIMIT, 32'h40);
+        end else if (value != 32'h40) begin
+          fail($sformatf("%s: slice %0d SLICE_AGE_LIMIT %h, written by an access that ended with reg_error", where, s, value));
+        end
+      end
+      reg_expect(ID, ID_VALUE, '1, {where, ": ID after rst_core_n"});
       reg_expect(WINDOW_BASE, 0, '1, {where, ": WINDOW_BASE after rst_core_n"});
       reg_expect(CONTROL, 0, '1, {where, ": CONTROL after rst_core_n"});
       reg_expect(AGE_LIMIT, 32'h40, 32'hFF, {where, ": AGE_LIMIT after rst_core_n"});
@@ -2723,6 +2735,33 @@ module emuwren_csb_tb;
       if (records_seen != 3 + 2 + 1) fail($sformatf("order: %0d records, expected only the %0d injected", records_seen, 6));
       check_tables("order");
       check_counts("order");
+
+      // Slice 1 is flooded from both channels, so channel 0 holds a message for slice 2 behind its head
+      // while the younger head of channel 1 for slice 2 waits for it
+      fault_done("order", 6);
+      begin
+        int seq_b;
+        int line;
+        logic [127:0] m;
+        for (int i = 0; i < 15; i++) begin
+          line = slice_line(1, 100 + i);
+          m = inject(1'b0, EVICT, i % 8, 0, i, 0, 0, line, -1);
+          expect_message_record(ILLEGAL_REQUEST, m, line, 0, 1'b1);
+          if (i < 12) begin
+            line = slice_line(1, 130 + i);
+            m = inject(1'b1, COMP, i % 8, 0, i, GRANT_S, 1, line, -1);
+            expect_message_record(NO_ENTRY, m, line, 0, 1'b1);
+          end
+        end
+        line = slice_line(2, 100);
+        seq_b = observed_count;
+        m = inject(1'b0, EVICT, 1, 0, 1, 0, 0, line, -1);
+        expect_message_record(ILLEGAL_REQUEST, m, line, 0, 1'b1);
+        line = slice_line(2, 101);
+        m = inject(1'b1, COMP, 2, 0, 2, GRANT_S, 1, line, seq_b);
+        expect_message_record(NO_ENTRY, m, line, 0, 1'b1);
+        fault_done("channel 1 behind an older message of channel 0", 29);
+      end
     endtask
 
     task automatic test_registers();
