@@ -277,6 +277,7 @@ module emuwren_csb_tb;
   int               last_injected_seq = -1;
   longint           beat_launch [logic [31:0]];
   int               record_slices[$];
+  logic [127:0]     records_taken[$];
 
   function automatic string describe_record(logic [127:0] r);
     return $sformatf("kind %0d slice %0d line %0d agent %0d target %0d txn %0d opcode %0d state %0d owner %0d sharers %h snoops %h result %0d data %0d word %h observed %h",
@@ -312,6 +313,7 @@ module emuwren_csb_tb;
     records_seen++;
     records_by_slice[r[5:4]]++;
     record_slices.push_back(int'(r[5:4]));
+    records_taken.push_back(r);
     if (log_copy.size() < 12) log_copy.push_back(r);
     if (first_record_cycle < 0) first_record_cycle = when;
     last_record_cycle = when;
@@ -669,6 +671,7 @@ module emuwren_csb_tb;
       last_record_cycle = -1;
       record_cycles = 0;
       record_slices.delete();
+      records_taken.delete();
     endfunction
 
     task automatic core_cycles(int count);
@@ -1637,6 +1640,18 @@ module emuwren_csb_tb;
         expect_data_record(DATA_MISMATCH, tag, 7 - word, second[256 + 32*(7 - word) +: 32], beat[32*(7 - word) +: 32], 1'b0, -1);
         beats_handled[s] += 2;
         fault_done($sformatf("read data differs in slice %0d", s), 2);
+
+        // A read of a beat that is not known becomes the shadow
+        line = slice_line(s, 23);
+        first = random_line_data();
+        send_beat(build_tag(READ_DATA, 1, s, 62, line, window_base), first[511:256]);
+        beat = first[511:256];
+        beat[32*word +: 32] = beat[32*word +: 32] ^ 32'h0001_0000;
+        tag = build_tag(READ_DATA, 1, s + 1, 63, line, window_base);
+        send_beat(tag, beat);
+        expect_data_record(DATA_MISMATCH, tag, word, first[256 + 32*word +: 32], beat[32*word +: 32], 1'b0, -1);
+        beats_handled[s] += 2;
+        fault_done($sformatf("read data against an earlier read in slice %0d", s), 1);
       end
       if (stamp_checked < 20) fail($sformatf("errors: only %0d record stamps checked", stamp_checked));
       stamp_check = 1'b0;
@@ -1754,6 +1769,10 @@ module emuwren_csb_tb;
       else if (home_state[line] == STATE_S && home_sharers[line][agent])
         opcode = (home_sharers[line] == (8'b1 << agent) || $urandom_range(1)) ? UPGRADE : EVICT;
       else opcode = $urandom_range(1) ? RD_SHARED : RD_UNIQUE;
+      burst_request(line, agent, opcode);
+    endtask
+
+    task automatic burst_request(int line, int agent, int opcode);
       void'(issue_request(line, agent, opcode));
       start_transaction(line, agent);
       while (line_active[line] == agent) void'(home_step(line, 1'b1));
@@ -1988,6 +2007,46 @@ module emuwren_csb_tb;
       end
       check_log("report storm over four slices");
       check_counts("report storm over four slices");
+
+      // Each slice alone: state and data records together fill its FIFO, then data records alone follow.
+      // The FIFO then frees a place every cycle, so no data record made after the last state record
+      // may be dropped.
+      for (int s = 0; s < 4; s++) begin
+        longint last_state;
+        clear_counters();
+        for (int i = 0; i < 160; i++) begin
+          if (i < 40) begin
+            line = slice_line(s, 40 + i);
+            m = inject(1'b0, EVICT, i % 8, $urandom, $urandom, $urandom, $urandom, line, -1);
+            expect_message_record(ILLEGAL_REQUEST, m, line, 0, 1'b1);
+            line = slice_line(s, 100 + i);
+            m = inject(1'b1, COMP, (i + 5) % 8, $urandom, $urandom, GRANT_S, 1, line, -1);
+            expect_message_record(NO_ENTRY, m, line, 0, 1'b1);
+          end
+          tag = build_tag(5 + i % 3, i & 1, i % 8, i / 128, slice_line(s, 128 + i % 128), window_base);
+          send_beat(tag, {8{$urandom}});
+          beats_handled[s]++;
+          stamp_check = 1'b1;
+          expect_data_record(UNEXPECTED_DATA, tag, 0, 0, 0, 1'b1, -1);
+          stamp_check = 1'b0;
+        end
+        drain(4000);
+        last_state = -1;
+        foreach (records_taken[i]) if (records_taken[i][3:0] < 10 && longint'(records_taken[i][127:96]) > last_state)
+          last_state = records_taken[i][127:96];
+        dropped = 0;
+        foreach (expected_records[i]) begin
+          if (!expected_records[i].stamp_data) fail($sformatf("storm in slice %0d: a state record was dropped", s));
+          else if (beat_launch[expected_records[i].stamp_tag] + stamp_offset[1] > last_state)
+            fail($sformatf("storm in slice %0d: data record made after the last state record was dropped", s));
+          dropped++;
+        end
+        expected_records.delete();
+        $display("storm in slice %0d: %0d records on rpt_*, %0d dropped", s, records_seen, dropped);
+        reg_read(SLICE_BASE + 12'h100 * s + RECORD_DROPPED, value);
+        if (value != dropped) fail($sformatf("storm in slice %0d: RECORD_DROPPED %0d, expected %0d", s, value, dropped));
+        if (records_seen + dropped != 240) fail($sformatf("storm in slice %0d: records do not add up", s));
+      end
     endtask
 
     task automatic background_traffic(int lines[$]);
@@ -2355,6 +2414,10 @@ module emuwren_csb_tb;
       for (int n = 0; n < 12; n++) begin
         if (group_seen[20 + n] == 1) fail($sformatf("entry %0d: completion and age limit gave one record", n));
         if (group_seen[20 + n] == 2) $display("entry %0d aged out before its completion", n);
+        if (group_seen[20 + n] == 0) begin
+          home_state[lines[n]] = STATE_S;
+          home_sharers[lines[n]][agents[n]] = 1'b1;
+        end
       end
       expected_records.delete();
       check_tables("completion against the age limit");
@@ -2363,6 +2426,9 @@ module emuwren_csb_tb;
       // clear each bit of the stored fields
       for (int round = 0; round < 3; round++) begin
         for (int s = 0; s < 4; s++) age_every_place(s, round, limit);
+      end
+      for (int round = 0; round < 2; round++) begin
+        for (int s = 0; s < 4; s++) age_snooped_places(s, round, limit);
       end
       check_tables("after every place aged out");
       check_counts("after every place aged out");
@@ -2397,7 +2463,7 @@ module emuwren_csb_tb;
       oldest = ages.max();
       $display("slice %0d round %0d: %0d entries aged out %0d to %0d cycles after their requests", slice, round,
                ages.size(), youngest[0], oldest[0]);
-      if (youngest[0] != oldest[0]) fail($sformatf("slice %0d round %0d: entries of an idle slice aged out at different ages", slice, round));
+      if (round < 3 && youngest[0] != oldest[0]) fail($sformatf("slice %0d round %0d: entries of an idle slice aged out at different ages", slice, round));
     endfunction
 
     task automatic age_every_place(int slice, int round, int limit);
@@ -2445,6 +2511,52 @@ module emuwren_csb_tb;
       end while (!all_seen && waited < limit * 256 + 1000);
       judge_place_ages(slice, round, limit, place_lines, place_agents, place_requests);
       expect_no_pending_records($sformatf("age-out of every place in slice %0d", slice));
+    endtask
+
+    // Every place ages out with invalidating snoops outstanding, each agent's bit set in some round
+    task automatic age_snooped_places(int slice, int round, int limit);
+      int place_lines[$];
+      int place_agents[$];
+      int place_requests[$];
+      int line;
+      int agent;
+      int waited;
+      bit all_seen;
+      for (int k = 0; k < PENDING_DEPTH; k++) begin
+        line = slice_line(slice, (53 * k + 13 * slice + 3 + 64 * round) % 256);
+        agent = (k + 4 * round) % 8;
+        if (home_state[line] == STATE_M) burst_request(line, home_owner[line], WRITEBACK);
+        if (agent_holds(line, agent)) burst_request(line, agent, EVICT);
+        for (int b = 0; b < 8; b++) if (b != agent && !agent_holds(line, b)) burst_request(line, b, RD_SHARED);
+        place_lines.push_back(line);
+        place_agents.push_back(agent);
+      end
+      drain(6000);
+      for (int k = 0; k < PENDING_DEPTH; k++) begin
+        line = place_lines[k];
+        agent = place_agents[k];
+        group_seen[32 + k] = 0;
+        group_cycle[32 + k] = -1;
+        expect_age_record(line, agent, agent_txn_next[agent], 32 + k);
+        expected_records[expected_records.size() - 1].droppable = 1'b0;
+        expected_records[expected_records.size() - 1].value[52:45] = 8'hFF ^ (8'h1 << agent);
+        place_requests.push_back(issue_request(line, agent, RD_UNIQUE));
+        start_transaction(line, agent);
+        for (int t = 0; t < 8; t++) if (txn_to_snoop[line][agent][t]) send_snoop(line, agent, t);
+      end
+      waited = 0;
+      do begin
+        core_cycles(16);
+        waited += 16;
+        all_seen = 1'b1;
+        for (int k = 0; k < PENDING_DEPTH; k++) if (group_seen[32 + k] == 0) all_seen = 1'b0;
+      end while (!all_seen && waited < limit * 256 + 1000);
+      judge_place_ages(slice, round + 3, limit, place_lines, place_agents, place_requests);
+      foreach (place_lines[k]) begin
+        txn_snoops[place_lines[k]][place_agents[k]] = 0;
+        home_snooping[place_lines[k]] = 0;
+      end
+      expect_no_pending_records($sformatf("age-out with snoops in slice %0d", slice));
     endtask
 
     task automatic age_under_traffic(int limit);
