@@ -19,4 +19,12 @@ expect_fail() {
 
 expect_fail vt_mix python3 scripts/check_vt_mix.py tests/cases/vt_mix_slvt_heavy.v
 
+if python3 tests/cases/register_without_reset.py build/checks/reset_bad/csb_reg_port.sv >/dev/null; then
+  expect_fail reset_x python3 scripts/check_reset.py --work build/checks/reset_bad \
+    --replace rtl/top/csb_reg_port.sv=build/checks/reset_bad/csb_reg_port.sv
+else
+  echo "FAIL reset_x: no bad input made"
+  status=1
+fi
+
 exit $status
