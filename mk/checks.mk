@@ -35,12 +35,12 @@ checks-bad-inputs: check-scan-bad check-top-floorplan-bad
 
 check-scan-bad: check-scan-slice
 	python3 tests/cases/broken_scan_chain.py $(CHECKS_DIR)/scan/csb_slice/csb_slice.v \
-	  $(dir $(CHECK_SLICE_DB))scan_chains.txt $(CHECKS_DIR)/scan_cut/csb_slice.v --chain 3
+	  build/csb_slice/3_place/scan_chains.txt $(CHECKS_DIR)/scan_cut/csb_slice.v --chain 3
 	! python3 scripts/scan_shift.py --level csb_slice --database $(CHECK_SLICE_DB) \
 	  --netlist $(CHECKS_DIR)/scan_cut/csb_slice.v --work $(CHECKS_DIR)/scan_cut > $(CHECKS_DIR)/scan_cut/check.log 2>&1
 	grep "^FAIL chain 3: scan_out stays unknown" $(CHECKS_DIR)/scan_cut/check.log
 	python3 tests/cases/broken_scan_chain.py $(CHECKS_DIR)/scan/csb_slice/csb_slice.v \
-	  $(dir $(CHECK_SLICE_DB))scan_chains.txt $(CHECKS_DIR)/scan_swap/csb_slice.v --chain 5 --swap
+	  build/csb_slice/3_place/scan_chains.txt $(CHECKS_DIR)/scan_swap/csb_slice.v --chain 5 --swap
 	! python3 scripts/scan_shift.py --level csb_slice --database $(CHECK_SLICE_DB) \
 	  --netlist $(CHECKS_DIR)/scan_swap/csb_slice.v --work $(CHECKS_DIR)/scan_swap > $(CHECKS_DIR)/scan_swap/check.log 2>&1
 	grep "^FAIL chain 5: 1 flops shifted" $(CHECKS_DIR)/scan_swap/check.log

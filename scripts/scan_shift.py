@@ -157,9 +157,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=["csb_slice", "emuwren_csb"], required=True)
     parser.add_argument("--database", help="default build/LEVEL/3_place/3_place.odb")
-    parser.add_argument("--chains", help="chain list of the flow, default scan_chains.txt beside the database")
+    parser.add_argument("--chains", help="chain list of the flow, default build/LEVEL/3_place/scan_chains.txt")
     parser.add_argument("--slice-database", default="build/csb_slice/3_place/3_place.odb")
-    parser.add_argument("--slice-chains", help="default scan_chains.txt beside the slice database")
+    parser.add_argument("--slice-chains", default="build/csb_slice/3_place/scan_chains.txt")
     parser.add_argument("--netlist", help="simulate this netlist of the level instead of writing one")
     parser.add_argument("--slice-netlist", help="simulate this slice netlist instead of writing one")
     parser.add_argument("--work", help="default build/checks/scan/LEVEL")
@@ -172,12 +172,12 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     # Expected chains
-    listed = read_chains(args.chains or database.parent / "scan_chains.txt")
+    listed = read_chains(args.chains or f"build/{args.level}/3_place/scan_chains.txt")
     expected = dict(listed)
     netlists = []
     if args.level == "emuwren_csb":
         slice_database = Path(args.slice_database)
-        slice_listed = read_chains(args.slice_chains or slice_database.parent / "scan_chains.txt")
+        slice_listed = read_chains(args.slice_chains)
         slice_netlist = Path(args.slice_netlist) if args.slice_netlist else work / "csb_slice.v"
         if not args.slice_netlist:
             write_netlist(slice_database.resolve(), slice_netlist, work)
