@@ -162,13 +162,10 @@ def main():
     # Icarus 13 rejects a packed two-dimensional select with two loop indices as an assignment target,
     # so the age matrix of csb_dispatch is compiled as an unpacked array of the same rows.
     for index, source in enumerate(sources):
-        if source.name == "csb_dispatch.sv":
-            text = source.read_text()
-            rows = text.replace("logic [4:0][4:0] older;", "logic [4:0] older [5];")
-            if rows == text:
-                sys.exit(f"ERROR the age matrix declaration of {source} has changed, revise the workaround")
-            sources[index] = work / "csb_dispatch.sv"
-            sources[index].write_text(rows)
+        text = source.read_text()
+        if "logic [4:0][4:0] older;" in text:
+            sources[index] = work / source.name
+            sources[index].write_text(text.replace("logic [4:0][4:0] older;", "logic [4:0] older [5];"))
 
     # Clock gate cell, copied from the kit's _R model
     cells = re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_L", KIT_SEQUENTIAL.read_text())

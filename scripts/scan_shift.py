@@ -50,8 +50,9 @@ def run(command, log, directory=None):
 def write_netlist(database, netlist, work):
     script = work / "write_netlist.py"
     script.write_text(WRITER)
-    run(["openroad", "-python", "-no_splash", "-exit", script, database, netlist], work / f"{netlist.stem}.write.log")
-    for line in (work / f"{netlist.stem}.write.log").read_text().splitlines():
+    log = work / f"{netlist.stem}.write.log"
+    run(["openroad", "-python", "-no_splash", "-exit", script, database, netlist], log)
+    for line in log.read_text().splitlines():
         if line.startswith("renamed net"):
             print(f"{netlist.stem}: {line}")
 
