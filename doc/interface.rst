@@ -703,7 +703,9 @@ A reset of one domain alone has these outcomes:
   checker is disabled. A register access in progress ends with ``reg_error`` and has no lasting effect.
   The register port sees the reset on its next ``clk_reg`` edge, so an access whose ``reg_ack`` rises on
   that edge may end either way.
-  Accesses during the reset and the initialization that follows end with ``reg_error``.
+  Accesses during the reset and the initialization that follows end with ``reg_error``. The register
+  port learns that the core is ready two ``clk_reg`` cycles after ``tr_ready`` rises, so an access that
+  starts within those two cycles may still end with ``reg_error``.
 - ``rst_reg_n`` alone: the core and the trace link run on. An access cut by the reset may or may not be
   performed in the core, so its outcome is unknown to the requester. The first access after the reset
   ends is served normally.
