@@ -550,7 +550,8 @@ Handshake
 
 The register port is a four-phase handshake on ``clk_reg``. The requester raises ``reg_req`` with
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable. The port raises ``reg_ack`` with ``reg_error`` and
-``reg_rdata`` valid, and holds them while ``reg_ack`` is high. The requester then lowers ``reg_req``, and
+``reg_rdata`` valid, and holds them while ``reg_ack`` is high. ``reg_error`` is never high while
+``reg_ack`` is low. The requester then lowers ``reg_req``, and
 the port lowers ``reg_ack``. The requester may raise ``reg_req`` again only after it has seen
 ``reg_ack`` low. An access takes about 12 ``clk_reg`` cycles.
 
@@ -672,7 +673,9 @@ A write to the top's ``AGE_LIMIT`` is also written to every slice's ``SLICE_AGE_
 and ``enable`` reach every slice's ``SLICE_CONTROL``. The slice acknowledges an ``init`` write once its
 pending table is clear, with ``ready`` low until its memories are rewritten. Before it sends ``init``,
 the top waits until its ingress buffers are empty and every slice has returned all its queue credits, and
-it sets its count of each slice's entries to zero when the slice acknowledges.
+it sets its count of each slice's entries to zero when the slice acknowledges. So no message is in a
+slice when ``init`` arrives. The checker is not ``active`` while any slice initializes, whether by
+``enable`` or by a direct ``SLICE_CONTROL`` write, and traffic to every slice is discarded meanwhile.
 
 Counters wrap at 2\ :sup:`32`.
 

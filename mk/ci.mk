@@ -17,3 +17,8 @@ ci-floorplan-check: build/csb_slice/3_place/3_place.odb
 # The top through global placement and scan stitching, for its early constraint check
 .PHONY: ci-top-place
 ci-top-place: build/emuwren_csb/3_place/3_2_scan.odb
+
+# The placed top, then the channel and pin order check against the committed order file
+.PHONY: ci-top-floorplan-check
+ci-top-floorplan-check: build/emuwren_csb/3_place/3_place.odb
+	$(MAKE) check-top-floorplan
