@@ -41,3 +41,32 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.0]
+
+# Clock-domain crossings of the register port and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.core_req", "u_core_regs.core_ack", "core_ready"]
+reason = "four-phase handshake between clk_reg and clk_core: request, acknowledge and core-ready are levels held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_write", "u_reg_port.core_addr", "u_reg_port.core_wdata", "u_core_regs.core_error", "u_core_regs.core_rdata"]
+reason = "held stable while the request or the acknowledge is up, and captured only behind that level's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous reset pins; each reaches only its reset synchronizers, and rst_core_n also a synchronizer in the clk_reg domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["tr_ready"]
+reason = "tr_ready must fall with the reset pin before any clock edge, so the pin gates the registered ready flag"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "in scan shift scan_en holds the synchronized resets inactive"
