@@ -77,3 +77,10 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
      - ``signoff --only mutants`` on ``emuwren_csb``
      - 23 of 30 caught (bar 26), 14 of 20 in control logic (bar 14)
      - `M1 mutants <m1_mutants.rst>`_
+   * - C1
+     - 6e7e6f4
+     - ``.ci/run`` in a clean clone with an empty HOME
+     - 12 of 12 steps pass in about 13 minutes; bench 12 of 12, coverage 99.7% of lines and 99.4% of
+       branches, mutants 29 of 30 and 18 of 20, early checks pass at both levels
+     - `M1 mutants <m1_mutants.rst>`_
+

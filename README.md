@@ -29,7 +29,7 @@ Placement figures have ideal clocks and rest on the SRAMs' typical-only timing v
 | register port budget | 2.5 ns each way | in the constraints; signoff early `sdc` passes | 3beec4c |
 | modes | func and shift, full scan, clock gating | both modes constrained; 8 chains per slice and 8 at the top, all flops but the reset synchronizers | P2, P3 at 3beec4c |
 | slice utilization | 52% | 51.9% at the floorplan (58% after placement) | P2 at 3beec4c |
-| plain channel between slices | at most 12 um | 11.96 um by the floorplan script; own check open | P3 at 3beec4c |
+| plain channel between slices | at most 12 um | 11.96 um (`make check-top-floorplan`) | C1 at 6e7e6f4 |
 | SLVT share | at most 35% of cells | 0% (LVT only) | P2, P3 at 3beec4c |
 | static IR drop | 3% per rail (1.0% slice, 2.0% top) | not run | |
 | slice port budgets | at every slice port | 705.6 ps to the top, 470.4 ps to the slice; signoff early `sdc` passes | 3beec4c |
@@ -38,7 +38,8 @@ Placement figures have ideal clocks and rest on the SRAMs' typical-only timing v
 | cells per slice | about 24,000 (limit 48,000) | 17,143 at synthesis, 23,502 placed, with `PENDING_DEPTH` 24 | P2 at 3beec4c |
 | cells of the top's own logic | about 14,000 (limit 28,000) | 18,085 at synthesis, 26,043 placed | P3 at 3beec4c |
 | bench | every run passes | 12 of 12 at both levels | B2 at 3beec4c |
-| mutants | 26 of 30, 14 of 20 | 23 of 30, 14 of 20 | M1 at 554edab |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | C1 at 6e7e6f4 |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | C1 at 6e7e6f4 |
 | slice and top GDS, DRC, LVS | clean | not run | |
 
 Runs are recorded in [runs/](runs/README.rst).
@@ -46,11 +47,13 @@ Runs are recorded in [runs/](runs/README.rst).
 ## Closed and open
 
 Closed: the specification and interface, the review table, the reference model and both Murphi models,
-the full-size RTL of both levels, the testbench with all twelve runs passing, constraints for both modes at
-both levels, and the flow through placement with scan stitching for both levels.
+the full-size RTL of both levels, the testbench with all twelve runs passing, coverage and mutants,
+constraints for both modes at both levels, the flow through placement with scan stitching for both levels,
+the scan shift simulation of the placed databases through every chain, the four-state reset simulation,
+and the channel width and south pin order checks.
 
 Open: clock trees, routing, GDS and views from a routed slice; the full sign-off runs; flat timing; IR
-drop; coverage; the scan shift and four-state reset simulations; the mutant bar of 26 of 30. Open items of
+drop; the scan shift simulation of the final databases. Open items of
 the sign-off command stand in `signoff/pending`.
 
 ## Tools
@@ -68,6 +71,8 @@ which it installs.
   levels.
 - `make slice-place`, `make top-place` run the flow through placement (`NUM_THREADS`, default 8).
 - `make model` runs the Murphi models and the reference model's tests (outside CI).
+- `make checks` runs the project's own checks on the placed databases: scan shift through every chain of
+  both levels, the four-state reset simulation, channel widths and the south pin order.
 
 ## Layout
 
