@@ -27,4 +27,6 @@ else
   status=1
 fi
 
+expect_fail flat_timing python3 scripts/flat_summary.py tests/cases/flat_negative_setup.rpt
+
 exit $status
