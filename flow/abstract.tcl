@@ -1,4 +1,4 @@
-# Views of the placed slice for the top: an abstract LEF, or a Liberty view of one corner
+# Views of the slice for the top: an abstract LEF, or a Liberty view of one corner
 source flow/open.tcl
 
 if {$::env(VIEW) eq "lef"} {
@@ -28,9 +28,22 @@ if {$::env(VIEW) eq "lef"} {
   puts -nonewline $file [join $clipped "\n"]
   close $file
 } else {
-  # The view is written without a driver on the clock port
+  # The view is written without a driver on the clock port. A routed slice is timed with its tree and
+  # extracted parasitics, a placed one with ideal clocks.
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
   set ::csb_liberty_view 1
+  set ::clock_tree_built $routed
   read_sdc $::env(SDC_FILE)
-  estimate_parasitics -placement
+  if {$routed} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+  } else {
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) $::env(OUTPUT)
 }

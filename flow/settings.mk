@@ -69,3 +69,35 @@ export MACRO_ROW_HALO := 1.08
 # Placement
 export PLACE_DENSITY_SLICE := 0.62
 export PLACE_DENSITY_TOP := 0.55
+
+# Clock tree: LVT buffers, clock wires estimated on M5
+export CTS_WIRE_LAYER := M5
+export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+export CTS_BUFFERS := BUFx12_ASAP7_75t_L
+
+# Repair after the tree, in ps. Hold inside a slice reads a few ps worse in flat timing than alone.
+# The setup margin covers what global routing adds over the placement estimate. Slews are held
+# below 60% of the library's limit, since long nets near the limit cost 100 ps and more a stage.
+export SETUP_MARGIN := 60
+export SLEW_MARGIN := 40
+export CAP_MARGIN := 20
+export HOLD_MARGIN := 15
+export HOLD_BUFFER_PERCENT := 30
+
+# Routing: signals from M2, slices up to M6 and the top up to M7; M8 and M9 carry power
+export MIN_ROUTING_LAYER := M2
+export MIN_CLOCK_ROUTING_LAYER := M4
+SLICE_MAX_ROUTING_LAYER := M6
+TOP_MAX_ROUTING_LAYER := M7
+export ROUTING_ADJUSTMENT := 0.25
+export DETAIL_ROUTE_ITERATIONS := 64
+export DECAP_CELLS := DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+  DECAPx1_ASAP7_75t_L
+
+# Final: filler in every gap left after decap, extraction, and GDS
+export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call VT_TAG,$(vt))_220121a.gds)
+# The kit's SRAMs have no layout
+export GDS_ALLOW_EMPTY := fake.*

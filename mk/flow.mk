@@ -14,7 +14,8 @@ TOP_RTL = $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv))
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 OPENROAD_PYTHON := openroad -python -no_splash -exit -threads $(NUM_THREADS)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-views top-synth top-floorplan top-place ci-place FORCE
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views top-synth top-floorplan \
+  top-place top-cts top-route top-final ci-place FORCE
 FORCE:
 
 # A stage's stamp holds a hash of its scripts, its settings and the stamp of the stage before it. It is
@@ -36,13 +37,30 @@ $(BUILD_DIR)/lib/%.lib: $(KIT_LIB_DIR)/%.lib
 # Session environment of one level
 level_env = DESIGN=$(1) STAGE_DIR=$(2) \
   CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(3)" \
-  LIBS="$(SLOW_LIBS) $(MACRO_LIBS) $(4)" SDC_FILE=constraints/$(1).func.sdc
+  LIBS="$(SLOW_LIBS) $(MACRO_LIBS) $(4)" FAST_CORNER_LIBS="$(FAST_LIBS) $(MACRO_LIBS) $(5)" \
+  SDC_FILE=constraints/$(1).func.sdc
 
 SYNTH_SETTINGS = $(VT_LIST) $(DONT_USE_CELLS) $(SYNTH_PERIOD) $(ABC_DRIVER_CELL) $(ABC_LOAD_FF)
 FLOORPLAN_SETTINGS = $(SCAN_SWAP) $(SLICE_UTILIZATION) $(SLICE_ASPECT) $(SLICE_DATA_CHANNEL) \
   $(SLICE_MACRO_HALO) $(SLICE_STATE_GAP) $(SLICE_STATE_EAST) $(SLICE_PIN_LAYERS) $(MACRO_ROW_HALO) \
   $(TOP_STRIP) $(TOP_CHANNEL) $(TOP_SPINE) $(TOP_SOUTH_PIN_LAYERS) $(TOP_WEST_PIN_LAYERS)
 PLACE_SETTINGS = $(SCAN_CHAINS) $(SCAN_END_EXCLUDE) $(PLACE_DENSITY_SLICE) $(PLACE_DENSITY_TOP) $(NUM_THREADS)
+CTS_SETTINGS = $(CTS_WIRE_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) \
+  $(SETUP_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(NUM_THREADS)
+ROUTE_SETTINGS = $(MIN_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(SLICE_MAX_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) \
+  $(ROUTING_ADJUSTMENT) $(DETAIL_ROUTE_ITERATIONS) $(DECAP_CELLS) $(NUM_THREADS)
+FINAL_SETTINGS = $(FILL_CELLS) $(GDS_ALLOW_EMPTY) $(CELL_GDS)
+
+# Views of the slice for the top come from the routed slice. CI places the top against views of the
+# placed slice instead, because it does not route the slice.
+SLICE_VIEW_STAGE := 6_final
+SLICE_VIEW_DB := $(SLICE_DIR)/6_final/final.odb
+SLICE_VIEW_DIR := $(SLICE_DIR)/views
+ifneq ($(filter ci-top-place,$(MAKECMDGOALS)),)
+SLICE_VIEW_STAGE := 3_place
+SLICE_VIEW_DB := $(SLICE_DIR)/3_place/3_place.odb
+SLICE_VIEW_DIR := $(SLICE_DIR)/3_place/views
+endif
 
 # ---------------------------------------------------------------- slice
 
@@ -83,18 +101,52 @@ $(SLICE_DIR)/3_place/3_place.odb: $(SLICE_DIR)/3_place/3_2_scan.odb
 	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$@ IMAGE=$(@D)/$(SLICE).png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit -log $(@D)/3_4_image.log flow/image.tcl
 
-# Abstract of the placed slice: LEF, and a Liberty view per corner, each written in a session of its own
-SLICE_VIEWS := $(SLICE_DIR)/views/$(SLICE).lef $(foreach corner,SS TT FF,$(SLICE_DIR)/views/$(SLICE)_$(corner).lib)
+$(SLICE_DIR)/4_cts/stamp: FORCE
+	$(call stamp,$(SLICE_DIR)/3_place/stamp flow/open_corners.tcl flow/report_corners.tcl flow/cts.tcl \
+	  constraints/$(SLICE).func.sdc,$(CTS_SETTINGS))
 
-$(SLICE_DIR)/views/$(SLICE).lef: $(SLICE_DIR)/3_place/3_place.odb flow/abstract.tcl
+$(SLICE_DIR)/4_cts/4_cts.odb: $(SLICE_DIR)/4_cts/stamp $(SLICE_DIR)/3_place/3_place.odb $(FAST_LIBS)
+	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$(SLICE_DIR)/3_place/3_place.odb OUTPUT_DB=$@ \
+	  $(OPENROAD) -log $(@D)/4_cts.log flow/cts.tcl
+
+$(SLICE_DIR)/5_route/stamp: FORCE
+	$(call stamp,$(SLICE_DIR)/4_cts/stamp flow/open_corners.tcl flow/report_corners.tcl flow/global_route.tcl \
+	  flow/detail_route.tcl,$(ROUTE_SETTINGS))
+
+$(SLICE_DIR)/5_route/5_1_grt.odb: $(SLICE_DIR)/5_route/stamp $(SLICE_DIR)/4_cts/4_cts.odb
+	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$(SLICE_DIR)/4_cts/4_cts.odb OUTPUT_DB=$@ \
+	  MAX_ROUTING_LAYER=$(SLICE_MAX_ROUTING_LAYER) $(OPENROAD) -log $(@D)/5_1_grt.log flow/global_route.tcl
+
+$(SLICE_DIR)/5_route/5_2_route.odb: $(SLICE_DIR)/5_route/5_1_grt.odb
+	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$< OUTPUT_DB=$@ \
+	  MAX_ROUTING_LAYER=$(SLICE_MAX_ROUTING_LAYER) $(OPENROAD) -log $(@D)/5_2_route.log flow/detail_route.tcl
+
+$(SLICE_DIR)/6_final/stamp: FORCE
+	$(call stamp,$(SLICE_DIR)/5_route/stamp flow/final.tcl flow/stream_gds.py flow/image.tcl,$(FINAL_SETTINGS))
+
+$(SLICE_DIR)/6_final/final.odb: $(SLICE_DIR)/6_final/stamp $(SLICE_DIR)/5_route/5_2_route.odb
+	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$(SLICE_DIR)/5_route/5_2_route.odb OUTPUT_DB=$@ \
+	  OUTPUT_DEF=$(@D)/final.def $(OPENROAD) -log $(@D)/6_final.log flow/final.tcl
+	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$@ IMAGE=$(@D)/$(SLICE).png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit -log $(@D)/6_image.log flow/image.tcl
+
+$(SLICE_DIR)/6_final/final.gds: $(SLICE_DIR)/6_final/final.odb
+	$(call level_env,$(SLICE),$(@D)) INPUT_DEF=$(@D)/final.def OUTPUT_GDS=$@ GDS_FILES="$(CELL_GDS)" \
+	  $(PYTHON_EXE) flow/stream_gds.py > $(@D)/gds.log 2>&1 || { tail $(@D)/gds.log; exit 1; }
+	@tail -1 $(@D)/gds.log
+
+# Views of the slice for the top: LEF, and a Liberty view per corner, each written in a session of its own
+SLICE_VIEWS := $(SLICE_VIEW_DIR)/$(SLICE).lef $(foreach corner,SS TT FF,$(SLICE_VIEW_DIR)/$(SLICE)_$(corner).lib)
+
+$(SLICE_VIEW_DIR)/$(SLICE).lef: $(SLICE_VIEW_DB) flow/abstract.tcl
 	@mkdir -p $(@D)
 	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$< VIEW=lef OUTPUT=$@ \
 	  $(OPENROAD) -log $(@D)/lef.log flow/abstract.tcl
 
-$(SLICE_DIR)/views/$(SLICE)_SS.lib: VIEW_LIBS = $(SLOW_LIBS)
-$(SLICE_DIR)/views/$(SLICE)_TT.lib: VIEW_LIBS = $(TYPICAL_LIBS)
-$(SLICE_DIR)/views/$(SLICE)_FF.lib: VIEW_LIBS = $(FAST_LIBS)
-$(SLICE_DIR)/views/$(SLICE)_%.lib: $(SLICE_DIR)/3_place/3_place.odb flow/abstract.tcl $(TYPICAL_LIBS) $(FAST_LIBS)
+$(SLICE_VIEW_DIR)/$(SLICE)_SS.lib: VIEW_LIBS = $(SLOW_LIBS)
+$(SLICE_VIEW_DIR)/$(SLICE)_TT.lib: VIEW_LIBS = $(TYPICAL_LIBS)
+$(SLICE_VIEW_DIR)/$(SLICE)_FF.lib: VIEW_LIBS = $(FAST_LIBS)
+$(SLICE_VIEW_DIR)/$(SLICE)_%.lib: $(SLICE_VIEW_DB) flow/abstract.tcl $(TYPICAL_LIBS) $(FAST_LIBS)
 	@mkdir -p $(@D)
 	$(call level_env,$(SLICE),$(@D)) LIBS="$(VIEW_LIBS) $(MACRO_LIBS)" INPUT_DB=$< VIEW=liberty \
 	  CORNER=$* OUTPUT=$@ $(OPENROAD) -log $(@D)/liberty_$*.log flow/abstract.tcl
@@ -103,6 +155,9 @@ slice-synth: $(SLICE_DIR)/1_synth/synth.v
 slice-floorplan: $(SLICE_DIR)/2_floorplan/2_floorplan.odb
 slice-place: $(SLICE_DIR)/3_place/3_place.odb
 slice-views: $(SLICE_VIEWS)
+slice-cts: $(SLICE_DIR)/4_cts/4_cts.odb
+slice-route: $(SLICE_DIR)/5_route/5_2_route.odb
+slice-final: $(SLICE_DIR)/6_final/final.odb $(SLICE_DIR)/6_final/final.gds
 
 # Global placement and scan chains of the slice, with the checks that gate a landing
 ci-place: $(SLICE_DIR)/3_place/3_2_scan.odb
@@ -111,8 +166,8 @@ ci-place: $(SLICE_DIR)/3_place/3_2_scan.odb
 
 # ---------------------------------------------------------------- top
 
-TOP_MACRO_LEFS = $(SLICE_DIR)/views/$(SLICE).lef
-TOP_MACRO_LIBS = $(SLICE_DIR)/views/$(SLICE)_SS.lib
+TOP_MACRO_LEFS = $(SLICE_VIEW_DIR)/$(SLICE).lef
+TOP_MACRO_LIBS = $(SLICE_VIEW_DIR)/$(SLICE)_SS.lib
 
 $(TOP_DIR)/1_synth/stamp: FORCE
 	$(call stamp,$(TOP_RTL) flow/synth.tcl,$(SYNTH_SETTINGS))
@@ -123,8 +178,8 @@ $(TOP_DIR)/1_synth/synth.v: $(TOP_DIR)/1_synth/stamp $(SLOW_LIBS)
 	  yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 	@grep -E " cells$$|Chip area for module" $(@D)/synth_stat.txt | tail -2
 
-$(TOP_DIR)/2_floorplan/stamp: FORCE
-	$(call stamp,$(TOP_DIR)/1_synth/stamp $(SLICE_DIR)/3_place/stamp flow/open.tcl flow/scan_swap.py \
+$(TOP_DIR)/2_floorplan/stamp: FORCE $(SLICE_DIR)/$(SLICE_VIEW_STAGE)/stamp
+	$(call stamp,$(TOP_DIR)/1_synth/stamp $(SLICE_DIR)/$(SLICE_VIEW_STAGE)/stamp flow/open.tcl flow/scan_swap.py \
 	  flow/floorplan_top.tcl flow/pdn_top.tcl $(TOP_SOUTH_PINS) constraints/$(TOP).func.sdc,$(FLOORPLAN_SETTINGS))
 
 $(TOP_DIR)/2_floorplan/2_floorplan.odb: $(TOP_DIR)/2_floorplan/stamp $(TOP_DIR)/1_synth/synth.v $(SLICE_VIEWS)
@@ -151,6 +206,51 @@ $(TOP_DIR)/3_place/3_place.odb: $(TOP_DIR)/3_place/3_2_scan.odb
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS)) INPUT_DB=$@ IMAGE=$(@D)/$(TOP).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -log $(@D)/3_4_image.log flow/image.tcl
 
+# The top's tree is balanced against the slice's insertion delay, which its Liberty views carry
+TOP_FAST_MACRO_LIBS = $(SLICE_VIEW_DIR)/$(SLICE)_FF.lib
+
+$(TOP_DIR)/4_cts/stamp: FORCE
+	$(call stamp,$(TOP_DIR)/3_place/stamp flow/open_corners.tcl flow/report_corners.tcl flow/cts.tcl \
+	  constraints/$(TOP).func.sdc,$(CTS_SETTINGS))
+
+$(TOP_DIR)/4_cts/4_cts.odb: $(TOP_DIR)/4_cts/stamp $(TOP_DIR)/3_place/3_place.odb $(FAST_LIBS)
+	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
+	  INPUT_DB=$(TOP_DIR)/3_place/3_place.odb OUTPUT_DB=$@ $(OPENROAD) -log $(@D)/4_cts.log flow/cts.tcl
+
+$(TOP_DIR)/5_route/stamp: FORCE
+	$(call stamp,$(TOP_DIR)/4_cts/stamp flow/open_corners.tcl flow/report_corners.tcl flow/global_route.tcl \
+	  flow/detail_route.tcl,$(ROUTE_SETTINGS))
+
+$(TOP_DIR)/5_route/5_1_grt.odb: $(TOP_DIR)/5_route/stamp $(TOP_DIR)/4_cts/4_cts.odb
+	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
+	  INPUT_DB=$(TOP_DIR)/4_cts/4_cts.odb OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
+	  $(OPENROAD) -log $(@D)/5_1_grt.log flow/global_route.tcl
+
+$(TOP_DIR)/5_route/5_2_route.odb: $(TOP_DIR)/5_route/5_1_grt.odb
+	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
+	  INPUT_DB=$< OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
+	  $(OPENROAD) -log $(@D)/5_2_route.log flow/detail_route.tcl
+
+$(TOP_DIR)/6_final/stamp: FORCE
+	$(call stamp,$(TOP_DIR)/5_route/stamp flow/final.tcl flow/stream_gds.py flow/image.tcl,$(FINAL_SETTINGS))
+
+$(TOP_DIR)/6_final/final.odb: $(TOP_DIR)/6_final/stamp $(TOP_DIR)/5_route/5_2_route.odb
+	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
+	  INPUT_DB=$(TOP_DIR)/5_route/5_2_route.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/final.def \
+	  $(OPENROAD) -log $(@D)/6_final.log flow/final.tcl
+	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS)) INPUT_DB=$@ IMAGE=$(@D)/$(TOP).png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -log $(@D)/6_image.log flow/image.tcl
+
+# The slice's GDS holds its cells, so the top's stream takes it beside the kit's cells
+$(TOP_DIR)/6_final/final.gds: $(TOP_DIR)/6_final/final.odb $(SLICE_DIR)/6_final/final.gds
+	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS)) INPUT_DEF=$(@D)/final.def OUTPUT_GDS=$@ \
+	  GDS_FILES="$(CELL_GDS) $(SLICE_DIR)/6_final/final.gds" \
+	  $(PYTHON_EXE) flow/stream_gds.py > $(@D)/gds.log 2>&1 || { tail $(@D)/gds.log; exit 1; }
+	@tail -1 $(@D)/gds.log
+
 top-synth: $(TOP_DIR)/1_synth/synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan/2_floorplan.odb
 top-place: $(TOP_DIR)/3_place/3_place.odb
+top-cts: $(TOP_DIR)/4_cts/4_cts.odb
+top-route: $(TOP_DIR)/5_route/5_2_route.odb
+top-final: $(TOP_DIR)/6_final/final.odb $(TOP_DIR)/6_final/final.gds

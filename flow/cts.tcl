@@ -1,0 +1,88 @@
+# Clock tree, repair of setup and hold at both corners, and detailed placement
+source flow/open_corners.tcl
+source flow/report_corners.tcl
+read_sdc $::env(SDC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The platform's clock wire estimate (51 ohm/um) is far above the M5 that the tree's trunks take
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# SRAM clock pins leave their net while the tree is built. The builder would give them a macro tree of
+# their own that reaches them well ahead of the registers; they join the register tree afterwards.
+set sram_masters [list $::env(SRAM_DATA_MASTER) $::env(SRAM_STATE_MASTER)]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "is_clock==1"] {
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins held out of the tree: [llength $sram_clocks]"
+
+# The builder's balancing loads stop it with CTS-0118 when two corners are loaded
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# Each SRAM clock pin goes on the register tree of its own clock, onto the leaf net whose buffer
+# stands nearest to it. The builder's other tree from the same root feeds the clock gates and is
+# two levels shallower.
+foreach entry $sram_clocks {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance inf
+  foreach net [$block getNets] {
+    if {![string match "clknet_leaf_*_${root}_regs" [$net getName]]} {
+      continue
+    }
+    lassign [[lindex [$net getITerms] 0] getAvgXY] found x y
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        lassign [$driver getAvgXY] found x y
+      }
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf net of $root for [$iterm getName]"
+  }
+  $iterm connect $best
+  puts [format "%s on %s, driver %.1f um away" [$iterm getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Port budgets count from the built tree, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_corners "after the tree"
+report_macro_clocks
+
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+report_corners "after repair"
+report_clock_skew -setup
+report_clock_skew -hold
+report_clock_latency
+report_macro_clocks
+set report $::env(STAGE_DIR)/4_cts_timing.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay min -group_path_count 10 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+global_connect
+write_db $::env(OUTPUT_DB)
