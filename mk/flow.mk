@@ -56,7 +56,7 @@ FINAL_SETTINGS = $(FILL_CELLS) $(GDS_ALLOW_EMPTY) $(CELL_GDS)
 SLICE_VIEW_STAGE := 6_final
 SLICE_VIEW_DB := $(SLICE_DIR)/6_final/final.odb
 SLICE_VIEW_DIR := $(SLICE_DIR)/views
-ifneq ($(filter ci-top-place,$(MAKECMDGOALS)),)
+ifneq ($(filter ci-top-place ci-top-floorplan-check,$(MAKECMDGOALS)),)
 SLICE_VIEW_STAGE := 3_place
 SLICE_VIEW_DB := $(SLICE_DIR)/3_place/3_place.odb
 SLICE_VIEW_DIR := $(SLICE_DIR)/3_place/views
@@ -111,21 +111,25 @@ $(SLICE_DIR)/4_cts/4_cts.odb: $(SLICE_DIR)/4_cts/stamp $(SLICE_DIR)/3_place/3_pl
 
 $(SLICE_DIR)/5_route/stamp: FORCE
 	$(call stamp,$(SLICE_DIR)/4_cts/stamp flow/open_corners.tcl flow/report_corners.tcl flow/global_route.tcl \
-	  flow/detail_route.tcl,$(ROUTE_SETTINGS))
+	  flow/route_guides.tcl flow/detail_route.tcl,$(ROUTE_SETTINGS))
 
 $(SLICE_DIR)/5_route/5_1_grt.odb: $(SLICE_DIR)/5_route/stamp $(SLICE_DIR)/4_cts/4_cts.odb
 	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$(SLICE_DIR)/4_cts/4_cts.odb OUTPUT_DB=$@ \
 	  MAX_ROUTING_LAYER=$(SLICE_MAX_ROUTING_LAYER) $(OPENROAD) -log $(@D)/5_1_grt.log flow/global_route.tcl
 
-$(SLICE_DIR)/5_route/5_2_route.odb: $(SLICE_DIR)/5_route/5_1_grt.odb
+$(SLICE_DIR)/5_route/5_2_guides.odb: $(SLICE_DIR)/5_route/5_1_grt.odb
 	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$< OUTPUT_DB=$@ \
-	  MAX_ROUTING_LAYER=$(SLICE_MAX_ROUTING_LAYER) $(OPENROAD) -log $(@D)/5_2_route.log flow/detail_route.tcl
+	  MAX_ROUTING_LAYER=$(SLICE_MAX_ROUTING_LAYER) $(OPENROAD) -log $(@D)/5_2_guides.log flow/route_guides.tcl
+
+$(SLICE_DIR)/5_route/5_3_route.odb: $(SLICE_DIR)/5_route/5_2_guides.odb
+	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$< OUTPUT_DB=$@ \
+	  MAX_ROUTING_LAYER=$(SLICE_MAX_ROUTING_LAYER) $(OPENROAD) -log $(@D)/5_3_route.log flow/detail_route.tcl
 
 $(SLICE_DIR)/6_final/stamp: FORCE
 	$(call stamp,$(SLICE_DIR)/5_route/stamp flow/final.tcl flow/stream_gds.py flow/image.tcl,$(FINAL_SETTINGS))
 
-$(SLICE_DIR)/6_final/final.odb: $(SLICE_DIR)/6_final/stamp $(SLICE_DIR)/5_route/5_2_route.odb
-	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$(SLICE_DIR)/5_route/5_2_route.odb OUTPUT_DB=$@ \
+$(SLICE_DIR)/6_final/final.odb: $(SLICE_DIR)/6_final/stamp $(SLICE_DIR)/5_route/5_3_route.odb
+	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$(SLICE_DIR)/5_route/5_3_route.odb OUTPUT_DB=$@ \
 	  OUTPUT_DEF=$(@D)/final.def $(OPENROAD) -log $(@D)/6_final.log flow/final.tcl
 	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$@ IMAGE=$(@D)/$(SLICE).png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit -log $(@D)/6_image.log flow/image.tcl
@@ -156,7 +160,7 @@ slice-floorplan: $(SLICE_DIR)/2_floorplan/2_floorplan.odb
 slice-place: $(SLICE_DIR)/3_place/3_place.odb
 slice-views: $(SLICE_VIEWS)
 slice-cts: $(SLICE_DIR)/4_cts/4_cts.odb
-slice-route: $(SLICE_DIR)/5_route/5_2_route.odb
+slice-route: $(SLICE_DIR)/5_route/5_3_route.odb
 slice-final: $(SLICE_DIR)/6_final/final.odb $(SLICE_DIR)/6_final/final.gds
 
 # Global placement and scan chains of the slice, with the checks that gate a landing
@@ -219,24 +223,29 @@ $(TOP_DIR)/4_cts/4_cts.odb: $(TOP_DIR)/4_cts/stamp $(TOP_DIR)/3_place/3_place.od
 
 $(TOP_DIR)/5_route/stamp: FORCE
 	$(call stamp,$(TOP_DIR)/4_cts/stamp flow/open_corners.tcl flow/report_corners.tcl flow/global_route.tcl \
-	  flow/detail_route.tcl,$(ROUTE_SETTINGS))
+	  flow/route_guides.tcl flow/detail_route.tcl,$(ROUTE_SETTINGS))
 
 $(TOP_DIR)/5_route/5_1_grt.odb: $(TOP_DIR)/5_route/stamp $(TOP_DIR)/4_cts/4_cts.odb
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
 	  INPUT_DB=$(TOP_DIR)/4_cts/4_cts.odb OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
 	  $(OPENROAD) -log $(@D)/5_1_grt.log flow/global_route.tcl
 
-$(TOP_DIR)/5_route/5_2_route.odb: $(TOP_DIR)/5_route/5_1_grt.odb
+$(TOP_DIR)/5_route/5_2_guides.odb: $(TOP_DIR)/5_route/5_1_grt.odb
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
 	  INPUT_DB=$< OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
-	  $(OPENROAD) -log $(@D)/5_2_route.log flow/detail_route.tcl
+	  $(OPENROAD) -log $(@D)/5_2_guides.log flow/route_guides.tcl
+
+$(TOP_DIR)/5_route/5_3_route.odb: $(TOP_DIR)/5_route/5_2_guides.odb
+	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
+	  INPUT_DB=$< OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
+	  $(OPENROAD) -log $(@D)/5_3_route.log flow/detail_route.tcl
 
 $(TOP_DIR)/6_final/stamp: FORCE
 	$(call stamp,$(TOP_DIR)/5_route/stamp flow/final.tcl flow/stream_gds.py flow/image.tcl,$(FINAL_SETTINGS))
 
-$(TOP_DIR)/6_final/final.odb: $(TOP_DIR)/6_final/stamp $(TOP_DIR)/5_route/5_2_route.odb
+$(TOP_DIR)/6_final/final.odb: $(TOP_DIR)/6_final/stamp $(TOP_DIR)/5_route/5_3_route.odb
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
-	  INPUT_DB=$(TOP_DIR)/5_route/5_2_route.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/final.def \
+	  INPUT_DB=$(TOP_DIR)/5_route/5_3_route.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/final.def \
 	  $(OPENROAD) -log $(@D)/6_final.log flow/final.tcl
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS)) INPUT_DB=$@ IMAGE=$(@D)/$(TOP).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -log $(@D)/6_image.log flow/image.tcl
@@ -252,5 +261,5 @@ top-synth: $(TOP_DIR)/1_synth/synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan/2_floorplan.odb
 top-place: $(TOP_DIR)/3_place/3_place.odb
 top-cts: $(TOP_DIR)/4_cts/4_cts.odb
-top-route: $(TOP_DIR)/5_route/5_2_route.odb
+top-route: $(TOP_DIR)/5_route/5_3_route.odb
 top-final: $(TOP_DIR)/6_final/final.odb $(TOP_DIR)/6_final/final.gds
