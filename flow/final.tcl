@@ -1,8 +1,7 @@
-# Filler, supplies, the final database and DEF, and timing on extracted parasitics at both corners
+# Supplies, the final database and DEF, and timing on extracted parasitics at both corners
 source flow/open_corners.tcl
 source flow/report_corners.tcl
 
-filler_placement -prefix FILLER_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 

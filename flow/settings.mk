@@ -89,13 +89,15 @@ export MIN_ROUTING_LAYER := M2
 export MIN_CLOCK_ROUTING_LAYER := M4
 SLICE_MAX_ROUTING_LAYER := M6
 TOP_MAX_ROUTING_LAYER := M7
-export ROUTING_ADJUSTMENT := 0.25
+# The platform's 0.25 left 386 overflows once hold repair had added its buffers, at the east pins
+# and beside the shadow SRAMs
+export ROUTING_ADJUSTMENT := 0.15
 export DETAIL_ROUTE_ITERATIONS := 64
 export DECAP_CELLS := DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
   DECAPx1_ASAP7_75t_L
-
-# Final: filler in every gap left after decap, extraction, and GDS
 export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# Final: extraction and GDS
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call VT_TAG,$(vt))_220121a.gds)

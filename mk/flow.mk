@@ -48,8 +48,9 @@ PLACE_SETTINGS = $(SCAN_CHAINS) $(SCAN_END_EXCLUDE) $(PLACE_DENSITY_SLICE) $(PLA
 CTS_SETTINGS = $(CTS_WIRE_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) \
   $(SETUP_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(NUM_THREADS)
 ROUTE_SETTINGS = $(MIN_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(SLICE_MAX_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) \
-  $(ROUTING_ADJUSTMENT) $(DETAIL_ROUTE_ITERATIONS) $(DECAP_CELLS) $(NUM_THREADS)
-FINAL_SETTINGS = $(FILL_CELLS) $(GDS_ALLOW_EMPTY) $(CELL_GDS)
+  $(ROUTING_ADJUSTMENT) $(NUM_THREADS)
+DETAIL_ROUTE_SETTINGS = $(DECAP_CELLS) $(FILL_CELLS) $(DETAIL_ROUTE_ITERATIONS)
+FINAL_SETTINGS = $(GDS_ALLOW_EMPTY) $(CELL_GDS)
 
 # Views of the slice for the top come from the routed slice. CI places the top against views of the
 # placed slice instead, because it does not route the slice.
@@ -110,15 +111,18 @@ $(SLICE_DIR)/4_cts/4_cts.odb: $(SLICE_DIR)/4_cts/stamp $(SLICE_DIR)/3_place/3_pl
 	  $(OPENROAD) -log $(@D)/4_cts.log flow/cts.tcl
 
 $(SLICE_DIR)/5_route/stamp: FORCE
-	$(call stamp,$(SLICE_DIR)/4_cts/stamp flow/open_corners.tcl flow/report_corners.tcl flow/global_route.tcl \
-	  flow/route_guides.tcl flow/detail_route.tcl,$(ROUTE_SETTINGS))
+	$(call stamp,$(SLICE_DIR)/4_cts/stamp flow/open_corners.tcl flow/report_corners.tcl flow/global_route.tcl,$(ROUTE_SETTINGS))
+
+# Routing after the repair has a stamp of its own, so that it restarts without a new repair
+$(SLICE_DIR)/5_route/guides.stamp: FORCE
+	$(call stamp,$(SLICE_DIR)/5_route/stamp flow/route_guides.tcl flow/detail_route.tcl,$(DETAIL_ROUTE_SETTINGS))
 
 $(SLICE_DIR)/5_route/5_1_grt.odb: $(SLICE_DIR)/5_route/stamp $(SLICE_DIR)/4_cts/4_cts.odb
 	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$(SLICE_DIR)/4_cts/4_cts.odb OUTPUT_DB=$@ \
 	  MAX_ROUTING_LAYER=$(SLICE_MAX_ROUTING_LAYER) $(OPENROAD) -log $(@D)/5_1_grt.log flow/global_route.tcl
 
-$(SLICE_DIR)/5_route/5_2_guides.odb: $(SLICE_DIR)/5_route/5_1_grt.odb
-	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$< OUTPUT_DB=$@ \
+$(SLICE_DIR)/5_route/5_2_guides.odb: $(SLICE_DIR)/5_route/guides.stamp $(SLICE_DIR)/5_route/5_1_grt.odb
+	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$(@D)/5_1_grt.odb OUTPUT_DB=$@ \
 	  MAX_ROUTING_LAYER=$(SLICE_MAX_ROUTING_LAYER) $(OPENROAD) -log $(@D)/5_2_guides.log flow/route_guides.tcl
 
 $(SLICE_DIR)/5_route/5_3_route.odb: $(SLICE_DIR)/5_route/5_2_guides.odb
@@ -126,7 +130,7 @@ $(SLICE_DIR)/5_route/5_3_route.odb: $(SLICE_DIR)/5_route/5_2_guides.odb
 	  MAX_ROUTING_LAYER=$(SLICE_MAX_ROUTING_LAYER) $(OPENROAD) -log $(@D)/5_3_route.log flow/detail_route.tcl
 
 $(SLICE_DIR)/6_final/stamp: FORCE
-	$(call stamp,$(SLICE_DIR)/5_route/stamp flow/final.tcl flow/stream_gds.py flow/image.tcl,$(FINAL_SETTINGS))
+	$(call stamp,$(SLICE_DIR)/5_route/guides.stamp flow/final.tcl flow/stream_gds.py flow/image.tcl,$(FINAL_SETTINGS))
 
 $(SLICE_DIR)/6_final/final.odb: $(SLICE_DIR)/6_final/stamp $(SLICE_DIR)/5_route/5_3_route.odb
 	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$(SLICE_DIR)/5_route/5_3_route.odb OUTPUT_DB=$@ \
@@ -222,17 +226,20 @@ $(TOP_DIR)/4_cts/4_cts.odb: $(TOP_DIR)/4_cts/stamp $(TOP_DIR)/3_place/3_place.od
 	  INPUT_DB=$(TOP_DIR)/3_place/3_place.odb OUTPUT_DB=$@ $(OPENROAD) -log $(@D)/4_cts.log flow/cts.tcl
 
 $(TOP_DIR)/5_route/stamp: FORCE
-	$(call stamp,$(TOP_DIR)/4_cts/stamp flow/open_corners.tcl flow/report_corners.tcl flow/global_route.tcl \
-	  flow/route_guides.tcl flow/detail_route.tcl,$(ROUTE_SETTINGS))
+	$(call stamp,$(TOP_DIR)/4_cts/stamp flow/open_corners.tcl flow/report_corners.tcl flow/global_route.tcl,$(ROUTE_SETTINGS))
+
+# Routing after the repair has a stamp of its own, so that it restarts without a new repair
+$(TOP_DIR)/5_route/guides.stamp: FORCE
+	$(call stamp,$(TOP_DIR)/5_route/stamp flow/route_guides.tcl flow/detail_route.tcl,$(DETAIL_ROUTE_SETTINGS))
 
 $(TOP_DIR)/5_route/5_1_grt.odb: $(TOP_DIR)/5_route/stamp $(TOP_DIR)/4_cts/4_cts.odb
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
 	  INPUT_DB=$(TOP_DIR)/4_cts/4_cts.odb OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
 	  $(OPENROAD) -log $(@D)/5_1_grt.log flow/global_route.tcl
 
-$(TOP_DIR)/5_route/5_2_guides.odb: $(TOP_DIR)/5_route/5_1_grt.odb
+$(TOP_DIR)/5_route/5_2_guides.odb: $(TOP_DIR)/5_route/guides.stamp $(TOP_DIR)/5_route/5_1_grt.odb
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
-	  INPUT_DB=$< OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
+	  INPUT_DB=$(@D)/5_1_grt.odb OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
 	  $(OPENROAD) -log $(@D)/5_2_guides.log flow/route_guides.tcl
 
 $(TOP_DIR)/5_route/5_3_route.odb: $(TOP_DIR)/5_route/5_2_guides.odb
@@ -241,7 +248,7 @@ $(TOP_DIR)/5_route/5_3_route.odb: $(TOP_DIR)/5_route/5_2_guides.odb
 	  $(OPENROAD) -log $(@D)/5_3_route.log flow/detail_route.tcl
 
 $(TOP_DIR)/6_final/stamp: FORCE
-	$(call stamp,$(TOP_DIR)/5_route/stamp flow/final.tcl flow/stream_gds.py flow/image.tcl,$(FINAL_SETTINGS))
+	$(call stamp,$(TOP_DIR)/5_route/guides.stamp flow/final.tcl flow/stream_gds.py flow/image.tcl,$(FINAL_SETTINGS))
 
 $(TOP_DIR)/6_final/final.odb: $(TOP_DIR)/6_final/stamp $(TOP_DIR)/5_route/5_3_route.odb
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
