@@ -42,6 +42,17 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
      - not run
      - 17,190 core (9,959 placed, 58%)
      - `P2 and P3 placement <p2_p3_placement.rst>`_
+   * - T1
+     - 3bb9926
+     - csb_slice
+     - clock tree, repaired at SS and FF
+     - +101.3
+     - 0
+     - +12.6 (SS), +2.6 (FF)
+     - not run
+     - not run
+     - 17,190 core
+     - `T1 slice clock tree <t1_slice_cts.rst>`_
    * - P3
      - 3beec4c
      - emuwren_csb

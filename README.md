@@ -52,9 +52,14 @@ constraints for both modes at both levels, the flow through placement with scan 
 the scan shift simulation of the placed databases through every chain, the four-state reset simulation,
 and the channel width and south pin order checks.
 
-Open: clock trees, routing, GDS and views from a routed slice; the full sign-off runs; flat timing; IR
-drop; the scan shift simulation of the final databases. Open items of
-the sign-off command stand in `signoff/pending`.
+Open: the slice has a clock tree (T1: setup +101 ps, hold +12.6 ps at SS and +2.6 ps at FF, estimates,
+with 229 to 247 ps of skew still to balance), and its routing is not finished; the top's tree, routing,
+GDS and views from a routed slice; the full sign-off runs; flat timing (`make flat-timing` is written but
+has not run on final databases); IR drop; the scan shift simulation of the final databases. No full
+sign-off run has been made yet, so `signoff/pending` does not exist. A netlist written from the placed
+databases shows a tie cell still on a moved scan output port (`scan_out[0]` of the slice, `scan_out[32]`
+of the top), left by the scan stitcher; the scan check renames it in its own session, and the flow fix is
+open.
 
 ## Tools
 
