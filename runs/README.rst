@@ -53,6 +53,17 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
      - not run
      - 17,190 core
      - `T1 slice clock tree <t1_slice_cts.rst>`_
+   * - R1
+     - 5721adb
+     - csb_slice
+     - detailed route and GDS
+     - +31.5
+     - 0
+     - +16.9 (SS), +7.5 (FF)
+     - 0
+     - 0 (router), 0 antenna
+     - 17,190 core, 29,070 cells
+     - `R1 slice routed <r1_slice_route.rst>`_
    * - P3
      - 3beec4c
      - emuwren_csb

@@ -19,8 +19,8 @@ Placement figures have ideal clocks and rest on the SRAMs' typical-only timing v
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns setup met | slice WNS +183 ps, top +149 ps, TNS 0 (estimate, placement) | P2, P3 at 3beec4c |
-| hold at FF | met | not run | |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns setup met | routed slice WNS +31.5 ps (R1 at 5721adb); placed top +149 ps (P3 at 3beec4c); TNS 0; flow timing, estimates | R1, P3 |
+| hold at FF | met | routed slice +7.5 ps (flow timing, estimate); top not run | R1 at 5721adb |
 | register port clock | 200 MHz, asynchronous | constrained; crossings bounded by set_max_delay | P3 at 3beec4c |
 | scan shift | 100 MHz | shift-mode constraints pass signoff's early check; not timed | |
 | uncertainty | 35 ps setup, 8 ps hold | in both levels' constraints | |
@@ -40,7 +40,8 @@ Placement figures have ideal clocks and rest on the SRAMs' typical-only timing v
 | bench | every run passes | 12 of 12 at both levels | B2 at 3beec4c |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | C1 at 6e7e6f4 |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | C1 at 6e7e6f4 |
-| slice and top GDS, DRC, LVS | clean | not run | |
+| slice GDS | routed, clean | routed with 0 router violations and 0 antenna violations, GDS written; sign-off DRC and LVS not run | R1 at 5721adb |
+| top GDS, DRC, LVS | clean | not run | |
 
 Runs are recorded in [runs/](runs/README.rst).
 
@@ -52,8 +53,9 @@ constraints for both modes at both levels, the flow through placement with scan 
 the scan shift simulation of the placed databases through every chain, the four-state reset simulation,
 and the channel width and south pin order checks.
 
-Open: the slice has a clock tree (T1: setup +101 ps, hold +12.6 ps at SS and +2.6 ps at FF, estimates,
-with 229 to 247 ps of skew still to balance), and its routing is not finished; the top's tree, routing,
+Open: the slice is routed with no router or antenna violation and its GDS is written (R1), but the
+sign-off command has not been run on it, and its tree still has 229 to 247 ps of skew to balance; the
+top's tree, routing,
 GDS and views from a routed slice; the full sign-off runs; flat timing (`make flat-timing` is written but
 has not run on final databases); IR drop; the scan shift simulation of the final databases. No full
 sign-off run has been made yet, so `signoff/pending` does not exist. A netlist written from the placed
