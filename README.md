@@ -10,8 +10,8 @@ the report merger and a register port, and four copies of the hardened slice `cs
 ![emuwren_csb after placement](runs/emuwren_csb_place.png)
 
 The design is **not signed off**. Both levels are synthesized at full size, scan-stitched and placed at
-1.176 ns with setup met; clock trees, routing, GDS and the full sign-off runs are open. The table says what
-each figure rests on.
+1.176 ns with setup met, and the slice is routed to GDS with no router violation; the top's clock tree and
+routing and every full sign-off run are open. The table says what each figure rests on.
 
 ## Targets and measured results
 
