@@ -105,4 +105,9 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
      - 12 of 12 steps pass in about 13 minutes; bench 12 of 12, coverage 99.7% of lines and 99.4% of
        branches, mutants 29 of 30 and 18 of 20, early checks pass at both levels
      - `M1 mutants <m1_mutants.rst>`_
+   * - S1
+     - 5721adb
+     - ``signoff run signoff/csb_slice.toml`` on the routed slice
+     - SIGNOFF FAIL: clocks, equiv, rtl, structure and record fail; DRC, LVS, slack, IR drop pass
+     - `S1 first sign-off run of the slice <s1_slice_signoff.rst>`_
 

@@ -40,7 +40,7 @@ Placement figures have ideal clocks and rest on the SRAMs' typical-only timing v
 | bench | every run passes | 12 of 12 at both levels | B2 at 3beec4c |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | C1 at 6e7e6f4 |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | C1 at 6e7e6f4 |
-| slice GDS | routed, clean | routed with 0 router violations and 0 antenna violations, GDS written; sign-off DRC and LVS not run | R1 at 5721adb |
+| slice GDS | routed, clean | routed with 0 router and 0 antenna violations; sign-off DRC and LVS pass, sign-off as a whole fails | R1, S1 at 5721adb |
 | top GDS, DRC, LVS | clean | not run | |
 
 Runs are recorded in [runs/](runs/README.rst).
@@ -53,12 +53,14 @@ constraints for both modes at both levels, the flow through placement with scan 
 the scan shift simulation of the placed databases through every chain, the four-state reset simulation,
 and the channel width and south pin order checks.
 
-Open: the slice is routed with no router or antenna violation and its GDS is written (R1), but the
-sign-off command has not been run on it, and its tree still has 229 to 247 ps of skew to balance; the
-top's tree, routing,
+Open: the slice is routed with no router or antenna violation and its GDS is written (R1). Its first
+sign-off run (S1) fails: the scan stitcher puts chain 0 onto a net shared with `pt_release[1]` and unused
+SRAM data inputs, two clock pins have 69.6 ps of slew against 60 ps, 26 next states of the pending table's
+age counters differ from the RTL, unread inputs are not listed, and no record row exists. DRC, LVS, slack
+and IR drop pass there. Also open: the top's tree, routing,
 GDS and views from a routed slice; the full sign-off runs; flat timing (`make flat-timing` is written but
-has not run on final databases); IR drop; the scan shift simulation of the final databases. No full
-sign-off run has been made yet, so `signoff/pending` does not exist. A netlist written from the placed
+has not run on final databases); IR drop; the scan shift simulation of the final databases. The misses of
+S1 are not yet listed in `signoff/pending`. A netlist written from the placed
 databases shows a tie cell still on a moved scan output port (`scan_out[0]` of the slice, `scan_out[32]`
 of the top), left by the scan stitcher; the scan check renames it in its own session, and the flow fix is
 open.
