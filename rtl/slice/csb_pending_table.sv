@@ -52,7 +52,6 @@ module csb_pending_table #(
   logic [5:0]               txn       [PENDING_DEPTH];
   logic [2:0]               opcode    [PENDING_DEPTH];
   logic [7:0]               snoops    [PENDING_DEPTH];
-  logic [7:0]               remaining [PENDING_DEPTH];
   logic [7:0]               phase     [PENDING_DEPTH];
 
   logic [7:0]               prescaler;
@@ -119,6 +118,7 @@ module csb_pending_table #(
     logic [2:0] stored_opcode;
     logic [7:0] stored_snoops;
     logic [7:0] stored_phase;
+    logic [7:0] stored_remaining;
 
     // The entry's age passes a multiple of 256 cycles when the prescaler comes back to this phase
     always_ff @(posedge content_clk) begin
@@ -143,11 +143,11 @@ module csb_pending_table #(
     // Remaining age in units of 256 cycles; a limit of 0 never makes the entry due
     always_ff @(posedge clk) begin
       if (alloc_select[k]) begin
-        remaining[k] <= age_limit;
+        stored_remaining <= age_limit;
         due[k] <= 1'b0;
-      end else if (valid[k] && (prescaler == phase[k]) && (remaining[k] != 8'd0)) begin
-        remaining[k] <= remaining[k] - 8'd1;
-        due[k] <= (remaining[k] == 8'd1);
+      end else if (valid[k] && (prescaler == phase[k]) && (stored_remaining != 8'd0)) begin
+        stored_remaining <= stored_remaining - 8'd1;
+        due[k] <= (stored_remaining == 8'd1);
       end
     end
   end
