@@ -43,6 +43,25 @@ def output_net(flop):
     return term.getNet()
 
 
+def detach(port):
+    """Take an output port off its net. A net that keeps other pins loses the port's name, which would
+    otherwise short the port onto that net in a netlist written from the database."""
+    net = port.getNet()
+    if net is None:
+        return
+    port.disconnect()
+    if not net.getITerms() and not net.getBTerms():
+        odb.dbNet.destroy(net)
+    elif net.getName() == port.getName():
+        base = "scan_detached_" + port.getName().replace("[", "_").replace("]", "")
+        name = base
+        suffix = 0
+        while block.findNet(name) is not None:
+            suffix += 1
+            name = f"{base}_{suffix}"
+        net.rename(name)
+
+
 # Scan flops by clock domain
 domains = {}
 for inst in block.getInsts():
@@ -94,7 +113,7 @@ for clock in sorted(domains, key=lambda name: -len(domains[name])):
         for flop in order:
             flop.findITerm("SI").connect(net)
             net = output_net(flop)
-        scan_out.disconnect()
+        detach(scan_out)
         scan_out.connect(net)
         report.append(f"chain {chain} {clock} {len(order)} flops, {order[0].getName()} to {order[-1].getName()}")
         chain += 1
@@ -115,7 +134,7 @@ for inst in block.getInsts():
             term.connect(net)
         index = 8 * int(inst.getName()[len("u_slice"):]) + int(name[len("scan_out["):-1])
         port = block.findBTerm(f"scan_out[{index}]")
-        port.disconnect()
+        detach(port)
         port.connect(net)
         report.append(f"chain {index} through {inst.getName()}")
 
@@ -128,6 +147,12 @@ for inst in list(block.getInsts()):
             odb.dbInst.destroy(inst)
             if net is not None:
                 odb.dbNet.destroy(net)
+
+# A net that bears a port's name must hold that port
+for net in block.getNets():
+    port = block.findBTerm(net.getName())
+    if port is not None and port.getNet() is None or port is not None and port.getNet().getName() != net.getName():
+        raise SystemExit(f"net {net.getName()} bears the name of a port that is not on it")
 
 with open(os.path.join(os.environ["STAGE_DIR"], "scan_chains.txt"), "w") as file:
     file.write("\n".join(report) + "\n")

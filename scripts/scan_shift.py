@@ -21,8 +21,8 @@ FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)\b")
 PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+);", re.MULTILINE)
 
 # Netlist writer, run under openroad -python. A net that carries a port's name without being
-# connected to that port (a tie net left behind when the stitcher moved the port to its chain) is
-# renamed first, because write_verilog would print it as the port bit and short the two.
+# connected to that port would be printed as the port bit by write_verilog, shorting the two; the
+# database is then faulty and the check stops.
 WRITER = """
 import sys
 from openroad import Design, Tech
@@ -34,8 +34,8 @@ block = design.getBlock()
 for net in list(block.getNets()):
     bterm = block.findBTerm(net.getName())
     if bterm is not None and bterm.getNet() is not None and bterm.getNet().getName() != net.getName():
-        print(f"renamed net {net.getName()}: it carries the name of a port it does not drive")
-        net.rename(net.getName() + "_internal")
+        print(f"shorted net {net.getName()}: it carries the name of a port it does not drive")
+        sys.exit(3)
 design.evalTclString("write_verilog " + sys.argv[2])
 """
 
@@ -51,10 +51,13 @@ def write_netlist(database, netlist, work):
     script = work / "write_netlist.py"
     script.write_text(WRITER)
     log = work / f"{netlist.stem}.write.log"
-    run(["openroad", "-python", "-no_splash", "-exit", script, database, netlist], log)
-    for line in log.read_text().splitlines():
-        if line.startswith("renamed net"):
-            print(f"{netlist.stem}: {line}")
+    netlist.unlink(missing_ok=True)
+    with open(log, "w") as file:
+        subprocess.run(["openroad", "-python", "-no_splash", "-exit", script, database, netlist],
+                       stdout=file, stderr=subprocess.STDOUT)
+    shorted = [line for line in log.read_text().splitlines() if line.startswith("shorted net")]
+    if shorted or not netlist.exists():
+        sys.exit(f"FAIL {netlist.stem}: " + ("; ".join(shorted) or f"no netlist written, see {log}"))
 
 
 def read_chains(path):
