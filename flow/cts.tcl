@@ -27,36 +27,72 @@ puts "SRAM clock pins held out of the tree: [llength $sram_clocks]"
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# Each SRAM clock pin goes on the register tree of its own clock, onto the leaf net whose buffer
-# stands nearest to it. The builder's other tree from the same root feeds the clock gates and is
-# two levels shallower.
+# Each SRAM gets a clock buffer of its own beside its clock pins, at the leaf level of the register tree
+# of its clock: the buffer copies the leaf buffer that stands nearest to the pins and shares its input.
+# The builder's other tree from the same root feeds the clock gates and is two levels shallower. A leaf
+# net that took the SRAM pins directly had 70 ps of clock slew at the typical corner.
+set sram_groups [dict create]
 foreach entry $sram_clocks {
   lassign $entry iterm root
-  lassign [$iterm getAvgXY] found pin_x pin_y
+  dict lappend sram_groups [list [[$iterm getInst] getName] $root] $iterm
+}
+set sram_index 0
+dict for {key iterms} $sram_groups {
+  lassign $key inst_name root
+  set pin_x 0
+  set pin_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set pin_x [expr {$pin_x + $x / [llength $iterms]}]
+    set pin_y [expr {$pin_y + $y / [llength $iterms]}]
+  }
   set best ""
   set best_distance inf
   foreach net [$block getNets] {
     if {![string match "clknet_leaf_*_${root}_regs" [$net getName]]} {
       continue
     }
-    lassign [[lindex [$net getITerms] 0] getAvgXY] found x y
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} {
-        lassign [$driver getAvgXY] found x y
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        lassign [$term getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+          set best [$term getInst]
+          set best_distance $distance
+        }
       }
-    }
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
     }
   }
   if {$best eq ""} {
-    error "no leaf net of $root for [$iterm getName]"
+    error "no leaf buffer of $root for $inst_name"
   }
-  $iterm connect $best
-  puts [format "%s on %s, driver %.1f um away" [$iterm getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  set input_term ""
+  foreach term [$best getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      set input_term $term
+    }
+  }
+  set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_sram_${sram_index}_${root}"]
+  set net [odb::dbNet_create $block "clknet_sram_${sram_index}_${root}"]
+  $net setSigType CLOCK
+  foreach term [$buffer getITerms] {
+    if {[$term isInputSignal]} {
+      $term connect [$input_term getNet]
+    } elseif {[$term isOutputSignal]} {
+      $term connect $net
+    }
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s clock pins on %s, a copy of %s (%.1f um away)" $inst_name [$net getName] [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
+  incr sram_index
 }
+# The new buffers move to legal sites
+detailed_placement
 
 # Port budgets count from the built tree, so the constraints are read again
 set ::clock_tree_built 1
