@@ -31,11 +31,23 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# Since RTL freeze the core is fixed (SLICE_CORE, width and height in um), so that the slice's LEF and
+# the top's floorplan stay put; the netlist must still fill it to within a point of the planned
+# utilization.
 set core_area [expr {($cell_area + $macro_area) / $::env(SLICE_UTILIZATION)}]
 set row_pitch 0.54
 set site_pitch 0.216
 set core_height [expr {$row_pitch * round(sqrt($core_area * $::env(SLICE_ASPECT)) / $row_pitch)}]
 set core_width [expr {$site_pitch * ceil($core_area / $core_height / $site_pitch)}]
+puts [format "core at %.2f utilization from this netlist: %.3f x %.3f um" $::env(SLICE_UTILIZATION) $core_width $core_height]
+if {[info exists ::env(SLICE_CORE)] && $::env(SLICE_CORE) ne ""} {
+  lassign $::env(SLICE_CORE) core_width core_height
+  set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+  if {abs($utilization - $::env(SLICE_UTILIZATION)) > 0.01} {
+    error [format "the frozen core %.3f x %.3f um gives a utilization of %.3f, more than 0.01 from %.2f" \
+      $core_width $core_height $utilization $::env(SLICE_UTILIZATION)]
+  }
+}
 
 # The core stands a row pair inside the die, because rails on the die edge lose their vias
 set margin_x $site_pitch

@@ -48,6 +48,9 @@ export SCAN_END_EXCLUDE := *sync.stage1*
 
 # Floorplan: slice
 export SLICE_UTILIZATION := 0.52
+# Core frozen with the RTL: 2,770.2 um2 of cells and 6,179.7 um2 of SRAM over 114.912 x 149.580 um is
+# 52.1% (the netlist of the RTL freeze; floorplan log)
+export SLICE_CORE := 114.912 149.580
 export SLICE_ASPECT := 1.303
 export SLICE_DATA_CHANNEL := 10.0
 export SLICE_MACRO_HALO := 1.0
@@ -83,6 +86,10 @@ export SLEW_MARGIN := 40
 export CAP_MARGIN := 20
 export HOLD_MARGIN := 15
 export HOLD_BUFFER_PERCENT := 30
+# The top's trace inputs have a minimum input delay of 0 at the registers' mean clock arrival, and its
+# tree spreads 80 ps around that mean, so every trace input bit on a late register needs hold
+# buffers; at 30% the repair stopped at 9,151 buffers (RSZ-0060)
+export TOP_HOLD_BUFFER_PERCENT := 70
 
 # Routing: signals from M2, slices up to M6 and the top up to M7; M8 and M9 carry power
 export MIN_ROUTING_LAYER := M2

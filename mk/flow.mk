@@ -41,7 +41,7 @@ level_env = DESIGN=$(1) STAGE_DIR=$(2) \
   SDC_FILE=constraints/$(1).func.sdc
 
 SYNTH_SETTINGS = $(VT_LIST) $(DONT_USE_CELLS) $(SYNTH_PERIOD) $(ABC_DRIVER_CELL) $(ABC_LOAD_FF)
-FLOORPLAN_SETTINGS = $(SCAN_SWAP) $(SLICE_UTILIZATION) $(SLICE_ASPECT) $(SLICE_DATA_CHANNEL) \
+FLOORPLAN_SETTINGS = $(SCAN_SWAP) $(SLICE_UTILIZATION) $(SLICE_CORE) $(SLICE_ASPECT) $(SLICE_DATA_CHANNEL) \
   $(SLICE_MACRO_HALO) $(SLICE_STATE_GAP) $(SLICE_STATE_EAST) $(SLICE_PIN_LAYERS) $(MACRO_ROW_HALO) \
   $(TOP_STRIP) $(TOP_CHANNEL) $(TOP_SPINE) $(TOP_SOUTH_PIN_LAYERS) $(TOP_WEST_PIN_LAYERS)
 PLACE_SETTINGS = $(SCAN_CHAINS) $(SCAN_END_EXCLUDE) $(PLACE_DENSITY_SLICE) $(PLACE_DENSITY_TOP) $(NUM_THREADS)
@@ -219,11 +219,12 @@ TOP_FAST_MACRO_LIBS = $(SLICE_VIEW_DIR)/$(SLICE)_FF.lib
 
 $(TOP_DIR)/4_cts/stamp: FORCE
 	$(call stamp,$(TOP_DIR)/3_place/stamp flow/open_corners.tcl flow/report_corners.tcl flow/cts.tcl \
-	  constraints/$(TOP).func.sdc,$(CTS_SETTINGS))
+	  constraints/$(TOP).func.sdc $(TOP_MACRO_LIBS) $(TOP_FAST_MACRO_LIBS),$(CTS_SETTINGS) $(TOP_HOLD_BUFFER_PERCENT))
 
 $(TOP_DIR)/4_cts/4_cts.odb: $(TOP_DIR)/4_cts/stamp $(TOP_DIR)/3_place/3_place.odb $(FAST_LIBS)
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
-	  INPUT_DB=$(TOP_DIR)/3_place/3_place.odb OUTPUT_DB=$@ $(OPENROAD) -log $(@D)/4_cts.log flow/cts.tcl
+	  INPUT_DB=$(TOP_DIR)/3_place/3_place.odb OUTPUT_DB=$@ HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) \
+	  $(OPENROAD) -log $(@D)/4_cts.log flow/cts.tcl
 
 $(TOP_DIR)/5_route/stamp: FORCE
 	$(call stamp,$(TOP_DIR)/4_cts/stamp flow/open_corners.tcl flow/report_corners.tcl flow/global_route.tcl,$(ROUTE_SETTINGS))
@@ -235,7 +236,7 @@ $(TOP_DIR)/5_route/guides.stamp: FORCE
 $(TOP_DIR)/5_route/5_1_grt.odb: $(TOP_DIR)/5_route/stamp $(TOP_DIR)/4_cts/4_cts.odb
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
 	  INPUT_DB=$(TOP_DIR)/4_cts/4_cts.odb OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
-	  $(OPENROAD) -log $(@D)/5_1_grt.log flow/global_route.tcl
+	  HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) $(OPENROAD) -log $(@D)/5_1_grt.log flow/global_route.tcl
 
 $(TOP_DIR)/5_route/5_2_guides.odb: $(TOP_DIR)/5_route/guides.stamp $(TOP_DIR)/5_route/5_1_grt.odb
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
