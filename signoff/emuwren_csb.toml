@@ -70,3 +70,27 @@ scheme = "other"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "in scan shift scan_en holds the synchronized resets inactive"
+
+# Trace message bits that the checker never reads
+[[allow]]
+what = "unread_input"
+names = [
+  "tr_m0_data[7]", "tr_m0_data[11]", "tr_m0_data[21]", "tr_m0_data[22]", "tr_m0_data[23]", "tr_m0_data[24]", "tr_m0_data[25]", "tr_m0_data[26]",
+  "tr_m0_data[27]", "tr_m0_data[28]", "tr_m0_data[29]", "tr_m0_data[30]", "tr_m0_data[31]", "tr_m0_data[32]", "tr_m0_data[33]", "tr_m0_data[34]",
+  "tr_m0_data[35]", "tr_m0_data[36]", "tr_m0_data[37]", "tr_m0_data[80]", "tr_m0_data[81]", "tr_m0_data[82]", "tr_m0_data[83]", "tr_m0_data[84]",
+  "tr_m0_data[85]", "tr_m0_data[86]", "tr_m0_data[87]", "tr_m0_data[88]", "tr_m0_data[89]", "tr_m0_data[90]", "tr_m0_data[91]", "tr_m0_data[92]",
+  "tr_m0_data[93]", "tr_m0_data[94]", "tr_m0_data[95]", "tr_m0_data[96]", "tr_m0_data[97]", "tr_m0_data[98]", "tr_m0_data[99]", "tr_m0_data[100]",
+  "tr_m0_data[101]", "tr_m0_data[102]", "tr_m0_data[103]", "tr_m0_data[104]", "tr_m0_data[105]", "tr_m0_data[106]", "tr_m0_data[107]", "tr_m0_data[108]",
+  "tr_m0_data[109]", "tr_m0_data[110]", "tr_m0_data[111]", "tr_m0_data[112]", "tr_m0_data[113]", "tr_m0_data[114]", "tr_m0_data[115]", "tr_m0_data[116]",
+  "tr_m0_data[117]", "tr_m0_data[118]", "tr_m0_data[119]", "tr_m0_data[120]", "tr_m0_data[121]", "tr_m0_data[122]", "tr_m0_data[123]", "tr_m0_data[124]",
+  "tr_m0_data[125]", "tr_m0_data[126]", "tr_m0_data[127]", "tr_m1_data[7]", "tr_m1_data[11]", "tr_m1_data[21]", "tr_m1_data[22]", "tr_m1_data[23]",
+  "tr_m1_data[24]", "tr_m1_data[25]", "tr_m1_data[26]", "tr_m1_data[27]", "tr_m1_data[28]", "tr_m1_data[29]", "tr_m1_data[30]", "tr_m1_data[31]",
+  "tr_m1_data[32]", "tr_m1_data[33]", "tr_m1_data[34]", "tr_m1_data[35]", "tr_m1_data[36]", "tr_m1_data[37]", "tr_m1_data[80]", "tr_m1_data[81]",
+  "tr_m1_data[82]", "tr_m1_data[83]", "tr_m1_data[84]", "tr_m1_data[85]", "tr_m1_data[86]", "tr_m1_data[87]", "tr_m1_data[88]", "tr_m1_data[89]",
+  "tr_m1_data[90]", "tr_m1_data[91]", "tr_m1_data[92]", "tr_m1_data[93]", "tr_m1_data[94]", "tr_m1_data[95]", "tr_m1_data[96]", "tr_m1_data[97]",
+  "tr_m1_data[98]", "tr_m1_data[99]", "tr_m1_data[100]", "tr_m1_data[101]", "tr_m1_data[102]", "tr_m1_data[103]", "tr_m1_data[104]", "tr_m1_data[105]",
+  "tr_m1_data[106]", "tr_m1_data[107]", "tr_m1_data[108]", "tr_m1_data[109]", "tr_m1_data[110]", "tr_m1_data[111]", "tr_m1_data[112]", "tr_m1_data[113]",
+  "tr_m1_data[114]", "tr_m1_data[115]", "tr_m1_data[116]", "tr_m1_data[117]", "tr_m1_data[118]", "tr_m1_data[119]", "tr_m1_data[120]", "tr_m1_data[121]",
+  "tr_m1_data[122]", "tr_m1_data[123]", "tr_m1_data[124]", "tr_m1_data[125]", "tr_m1_data[126]", "tr_m1_data[127]",
+]
+reason = "message bits 7, 11 and 31:21 are reserved, address bits 5:0 are ignored, and bits 127:80 are trace metadata"
