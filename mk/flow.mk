@@ -186,8 +186,10 @@ $(TOP_DIR)/1_synth/synth.v: $(TOP_DIR)/1_synth/stamp $(SLOW_LIBS)
 	  yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 	@grep -E " cells$$|Chip area for module" $(@D)/synth_stat.txt | tail -2
 
-$(TOP_DIR)/2_floorplan/stamp: FORCE $(SLICE_DIR)/$(SLICE_VIEW_STAGE)/stamp
-	$(call stamp,$(TOP_DIR)/1_synth/stamp $(SLICE_DIR)/$(SLICE_VIEW_STAGE)/stamp flow/open.tcl flow/scan_swap.py \
+# The top restarts from its floorplan when the slice's LEF changes, from placement when its slow view
+# changes, and from the clock tree when any of its views does
+$(TOP_DIR)/2_floorplan/stamp: FORCE $(TOP_MACRO_LEFS)
+	$(call stamp,$(TOP_DIR)/1_synth/stamp $(TOP_MACRO_LEFS) flow/open.tcl flow/scan_swap.py \
 	  flow/floorplan_top.tcl flow/pdn_top.tcl $(TOP_SOUTH_PINS) constraints/$(TOP).func.sdc,$(FLOORPLAN_SETTINGS))
 
 $(TOP_DIR)/2_floorplan/2_floorplan.odb: $(TOP_DIR)/2_floorplan/stamp $(TOP_DIR)/1_synth/synth.v $(SLICE_VIEWS)
@@ -196,8 +198,8 @@ $(TOP_DIR)/2_floorplan/2_floorplan.odb: $(TOP_DIR)/2_floorplan/stamp $(TOP_DIR)/
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS)) INPUT_DB=$(@D)/2_1_scan.odb OUTPUT_DB=$@ \
 	  $(OPENROAD) -log $(@D)/2_2_floorplan.log flow/floorplan_top.tcl
 
-$(TOP_DIR)/3_place/stamp: FORCE
-	$(call stamp,$(TOP_DIR)/2_floorplan/stamp flow/open.tcl flow/global_place.tcl flow/scan_stitch.py \
+$(TOP_DIR)/3_place/stamp: FORCE $(TOP_MACRO_LIBS)
+	$(call stamp,$(TOP_DIR)/2_floorplan/stamp $(TOP_MACRO_LIBS) flow/open.tcl flow/global_place.tcl flow/scan_stitch.py \
 	  flow/place.tcl flow/image.tcl,$(PLACE_SETTINGS))
 
 $(TOP_DIR)/3_place/3_1_global.odb: $(TOP_DIR)/3_place/stamp $(TOP_DIR)/2_floorplan/2_floorplan.odb
@@ -217,7 +219,7 @@ $(TOP_DIR)/3_place/3_place.odb: $(TOP_DIR)/3_place/3_2_scan.odb
 # The top's tree is balanced against the slice's insertion delay, which its Liberty views carry
 TOP_FAST_MACRO_LIBS = $(SLICE_VIEW_DIR)/$(SLICE)_FF.lib
 
-$(TOP_DIR)/4_cts/stamp: FORCE
+$(TOP_DIR)/4_cts/stamp: FORCE $(TOP_MACRO_LIBS) $(TOP_FAST_MACRO_LIBS)
 	$(call stamp,$(TOP_DIR)/3_place/stamp flow/open_corners.tcl flow/report_corners.tcl flow/cts.tcl \
 	  constraints/$(TOP).func.sdc $(TOP_MACRO_LIBS) $(TOP_FAST_MACRO_LIBS),$(CTS_SETTINGS) $(TOP_HOLD_BUFFER_PERCENT))
 
