@@ -61,10 +61,12 @@ initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]] -site $::env(SITE)
 source $::env(MAKE_TRACKS)
 
-# Data shadow SRAMs: a row along the south edge, pins facing west into their register channels
+# Data shadow SRAMs: a row along the south edge, pins facing west into their register channels. The
+# westmost channel holds only the first SRAM's pin escapes, so it is narrower, and the column east of
+# the row, which takes the data beat's inputs and their hold buffers, is wider.
 set data_rams [instances_of $::env(SRAM_DATA_MASTER)]
 set channel $::env(SLICE_DATA_CHANNEL)
-set x [expr {$margin_x + $channel}]
+set x [expr {$margin_x + $::env(SLICE_DATA_WEST)}]
 foreach ram $data_rams {
   place_macro -macro_name [$ram getName] -location [list $x $margin_y] -orientation R0
   set x [expr {$x + [microns [[$ram getMaster] getWidth]] + $channel}]

@@ -53,6 +53,9 @@ export SLICE_UTILIZATION := 0.52
 export SLICE_CORE := 114.912 149.580
 export SLICE_ASPECT := 1.303
 export SLICE_DATA_CHANNEL := 10.0
+# An 8 um column east of the data row overflowed in global routing after hold repair (5,209 overflows
+# at the data beat's pins); 6 um west of the row leaves it 12 um
+export SLICE_DATA_WEST := 6.0
 export SLICE_MACRO_HALO := 1.0
 export SLICE_STATE_GAP := 20.0
 export SLICE_STATE_EAST := 12.0
