@@ -20,6 +20,7 @@ FORCE:
 
 # A stage's stamp holds a hash of its scripts, its settings and the stamp of the stage before it. It is
 # rewritten only when that hash changes, so make restarts from the first stage whose inputs changed.
+# Each stamp names the one before it as a prerequisite, so that it is hashed after that one is renewed.
 define stamp
 	@mkdir -p $(dir $@)
 	@{ sha256sum $(1); echo '$(2)'; } | sha256sum | cut -d' ' -f1 > $@.new
@@ -74,7 +75,7 @@ $(SLICE_DIR)/1_synth/synth.v: $(SLICE_DIR)/1_synth/stamp $(SLOW_LIBS)
 	  yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 	@grep -E " cells$$|Chip area for module" $(@D)/synth_stat.txt | tail -2
 
-$(SLICE_DIR)/2_floorplan/stamp: FORCE
+$(SLICE_DIR)/2_floorplan/stamp: FORCE $(SLICE_DIR)/1_synth/stamp
 	$(call stamp,$(SLICE_DIR)/1_synth/stamp flow/open.tcl flow/scan_swap.py flow/floorplan_slice.tcl \
 	  flow/pdn_slice.tcl constraints/$(SLICE).func.sdc,$(FLOORPLAN_SETTINGS))
 
@@ -84,7 +85,7 @@ $(SLICE_DIR)/2_floorplan/2_floorplan.odb: $(SLICE_DIR)/2_floorplan/stamp $(SLICE
 	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$(@D)/2_1_scan.odb OUTPUT_DB=$@ \
 	  $(OPENROAD) -log $(@D)/2_2_floorplan.log flow/floorplan_slice.tcl
 
-$(SLICE_DIR)/3_place/stamp: FORCE
+$(SLICE_DIR)/3_place/stamp: FORCE $(SLICE_DIR)/2_floorplan/stamp
 	$(call stamp,$(SLICE_DIR)/2_floorplan/stamp flow/open.tcl flow/global_place.tcl flow/scan_stitch.py \
 	  flow/place.tcl flow/image.tcl,$(PLACE_SETTINGS))
 
@@ -102,7 +103,7 @@ $(SLICE_DIR)/3_place/3_place.odb: $(SLICE_DIR)/3_place/3_2_scan.odb
 	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$@ IMAGE=$(@D)/$(SLICE).png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit -log $(@D)/3_4_image.log flow/image.tcl
 
-$(SLICE_DIR)/4_cts/stamp: FORCE
+$(SLICE_DIR)/4_cts/stamp: FORCE $(SLICE_DIR)/3_place/stamp
 	$(call stamp,$(SLICE_DIR)/3_place/stamp flow/open_corners.tcl flow/report_corners.tcl flow/cts.tcl \
 	  constraints/$(SLICE).func.sdc,$(CTS_SETTINGS))
 
@@ -110,11 +111,11 @@ $(SLICE_DIR)/4_cts/4_cts.odb: $(SLICE_DIR)/4_cts/stamp $(SLICE_DIR)/3_place/3_pl
 	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$(SLICE_DIR)/3_place/3_place.odb OUTPUT_DB=$@ \
 	  $(OPENROAD) -log $(@D)/4_cts.log flow/cts.tcl
 
-$(SLICE_DIR)/5_route/stamp: FORCE
+$(SLICE_DIR)/5_route/stamp: FORCE $(SLICE_DIR)/4_cts/stamp
 	$(call stamp,$(SLICE_DIR)/4_cts/stamp flow/open_corners.tcl flow/report_corners.tcl flow/global_route.tcl,$(ROUTE_SETTINGS))
 
 # Routing after the repair has a stamp of its own, so that it restarts without a new repair
-$(SLICE_DIR)/5_route/guides.stamp: FORCE
+$(SLICE_DIR)/5_route/guides.stamp: FORCE $(SLICE_DIR)/5_route/stamp
 	$(call stamp,$(SLICE_DIR)/5_route/stamp flow/route_guides.tcl flow/detail_route.tcl,$(DETAIL_ROUTE_SETTINGS))
 
 $(SLICE_DIR)/5_route/5_1_grt.odb: $(SLICE_DIR)/5_route/stamp $(SLICE_DIR)/4_cts/4_cts.odb
@@ -129,7 +130,7 @@ $(SLICE_DIR)/5_route/5_3_route.odb: $(SLICE_DIR)/5_route/5_2_guides.odb
 	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$< OUTPUT_DB=$@ \
 	  MAX_ROUTING_LAYER=$(SLICE_MAX_ROUTING_LAYER) $(OPENROAD) -log $(@D)/5_3_route.log flow/detail_route.tcl
 
-$(SLICE_DIR)/6_final/stamp: FORCE
+$(SLICE_DIR)/6_final/stamp: FORCE $(SLICE_DIR)/5_route/guides.stamp
 	$(call stamp,$(SLICE_DIR)/5_route/guides.stamp flow/final.tcl flow/stream_gds.py flow/image.tcl,$(FINAL_SETTINGS))
 
 $(SLICE_DIR)/6_final/final.odb: $(SLICE_DIR)/6_final/stamp $(SLICE_DIR)/5_route/5_3_route.odb
@@ -188,7 +189,7 @@ $(TOP_DIR)/1_synth/synth.v: $(TOP_DIR)/1_synth/stamp $(SLOW_LIBS)
 
 # The top restarts from its floorplan when the slice's LEF changes, from placement when its slow view
 # changes, and from the clock tree when any of its views does
-$(TOP_DIR)/2_floorplan/stamp: FORCE $(TOP_MACRO_LEFS)
+$(TOP_DIR)/2_floorplan/stamp: FORCE $(TOP_DIR)/1_synth/stamp $(TOP_MACRO_LEFS)
 	$(call stamp,$(TOP_DIR)/1_synth/stamp $(TOP_MACRO_LEFS) flow/open.tcl flow/scan_swap.py \
 	  flow/floorplan_top.tcl flow/pdn_top.tcl $(TOP_SOUTH_PINS) constraints/$(TOP).func.sdc,$(FLOORPLAN_SETTINGS))
 
@@ -198,7 +199,7 @@ $(TOP_DIR)/2_floorplan/2_floorplan.odb: $(TOP_DIR)/2_floorplan/stamp $(TOP_DIR)/
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS)) INPUT_DB=$(@D)/2_1_scan.odb OUTPUT_DB=$@ \
 	  $(OPENROAD) -log $(@D)/2_2_floorplan.log flow/floorplan_top.tcl
 
-$(TOP_DIR)/3_place/stamp: FORCE $(TOP_MACRO_LIBS)
+$(TOP_DIR)/3_place/stamp: FORCE $(TOP_DIR)/2_floorplan/stamp $(TOP_MACRO_LIBS)
 	$(call stamp,$(TOP_DIR)/2_floorplan/stamp $(TOP_MACRO_LIBS) flow/open.tcl flow/global_place.tcl flow/scan_stitch.py \
 	  flow/place.tcl flow/image.tcl,$(PLACE_SETTINGS))
 
@@ -219,7 +220,7 @@ $(TOP_DIR)/3_place/3_place.odb: $(TOP_DIR)/3_place/3_2_scan.odb
 # The top's tree is balanced against the slice's insertion delay, which its Liberty views carry
 TOP_FAST_MACRO_LIBS = $(SLICE_VIEW_DIR)/$(SLICE)_FF.lib
 
-$(TOP_DIR)/4_cts/stamp: FORCE $(TOP_MACRO_LIBS) $(TOP_FAST_MACRO_LIBS)
+$(TOP_DIR)/4_cts/stamp: FORCE $(TOP_DIR)/3_place/stamp $(TOP_MACRO_LIBS) $(TOP_FAST_MACRO_LIBS)
 	$(call stamp,$(TOP_DIR)/3_place/stamp flow/open_corners.tcl flow/report_corners.tcl flow/cts.tcl \
 	  constraints/$(TOP).func.sdc $(TOP_MACRO_LIBS) $(TOP_FAST_MACRO_LIBS),$(CTS_SETTINGS) $(TOP_HOLD_BUFFER_PERCENT))
 
@@ -228,11 +229,11 @@ $(TOP_DIR)/4_cts/4_cts.odb: $(TOP_DIR)/4_cts/stamp $(TOP_DIR)/3_place/3_place.od
 	  INPUT_DB=$(TOP_DIR)/3_place/3_place.odb OUTPUT_DB=$@ HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) \
 	  $(OPENROAD) -log $(@D)/4_cts.log flow/cts.tcl
 
-$(TOP_DIR)/5_route/stamp: FORCE
+$(TOP_DIR)/5_route/stamp: FORCE $(TOP_DIR)/4_cts/stamp
 	$(call stamp,$(TOP_DIR)/4_cts/stamp flow/open_corners.tcl flow/report_corners.tcl flow/global_route.tcl,$(ROUTE_SETTINGS))
 
 # Routing after the repair has a stamp of its own, so that it restarts without a new repair
-$(TOP_DIR)/5_route/guides.stamp: FORCE
+$(TOP_DIR)/5_route/guides.stamp: FORCE $(TOP_DIR)/5_route/stamp
 	$(call stamp,$(TOP_DIR)/5_route/stamp flow/route_guides.tcl flow/detail_route.tcl,$(DETAIL_ROUTE_SETTINGS))
 
 $(TOP_DIR)/5_route/5_1_grt.odb: $(TOP_DIR)/5_route/stamp $(TOP_DIR)/4_cts/4_cts.odb
@@ -250,7 +251,7 @@ $(TOP_DIR)/5_route/5_3_route.odb: $(TOP_DIR)/5_route/5_2_guides.odb
 	  INPUT_DB=$< OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
 	  $(OPENROAD) -log $(@D)/5_3_route.log flow/detail_route.tcl
 
-$(TOP_DIR)/6_final/stamp: FORCE
+$(TOP_DIR)/6_final/stamp: FORCE $(TOP_DIR)/5_route/guides.stamp
 	$(call stamp,$(TOP_DIR)/5_route/guides.stamp flow/final.tcl flow/stream_gds.py flow/image.tcl,$(FINAL_SETTINGS))
 
 $(TOP_DIR)/6_final/final.odb: $(TOP_DIR)/6_final/stamp $(TOP_DIR)/5_route/5_3_route.odb
