@@ -1,9 +1,14 @@
 # Full sign-off: both levels to GDS, the sign-off command at each level, flat timing and the own checks.
 # It takes hours and runs outside CI.
 
-FLAT_DIR := build/flat
-FLAT_LIBS_SS = $(SLOW_LIBS) $(MACRO_LIBS)
-FLAT_LIBS_FF = $(FAST_LIBS) $(MACRO_LIBS)
+FLAT_DIR := $(BUILD_DIR)/flat
+FLAT_MODES := func shift
+FLAT_CORNERS := SS TT FF
+FLAT_LIB_DIR := $(FLAT_DIR)/lib
+flat_libs = $(patsubst $(BUILD_DIR)/lib/%,$(FLAT_LIB_DIR)/%,$(1)) $(MACRO_LIBS)
+FLAT_LIBS_SS = $(call flat_libs,$(SLOW_LIBS))
+FLAT_LIBS_TT = $(call flat_libs,$(TYPICAL_LIBS))
+FLAT_LIBS_FF = $(call flat_libs,$(FAST_LIBS))
 RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 .PHONY: signoff signoff-slice signoff-top flat-timing
@@ -16,20 +21,32 @@ signoff-slice: slice-final slice-views
 signoff-top: top-final signoff-slice
 	signoff run signoff/emuwren_csb.toml
 
-$(FLAT_DIR)/%.spef: build/%/6_final/final.odb
+$(FLAT_DIR)/%.spef: $(BUILD_DIR)/%/6_final/final.odb scripts/flat_extract.tcl
 	@mkdir -p $(@D)
 	INPUT_DB=$< OUTPUT_SPEF=$@ OUTPUT_VERILOG=$(FLAT_DIR)/$*.v RCX_RULES=$(RCX_RULES) \
 	  openroad -no_init -no_splash -exit -threads $(NUM_THREADS) -log $(FLAT_DIR)/$*.extract.log scripts/flat_extract.tcl
 
-# One session for each mode and corner
-FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,SS FF,$(FLAT_DIR)/$(mode)_$(corner).rpt))
+# The kit's clock gate has its only rising CLK to GCLK arc without a condition, beside two falling arcs
+# with conditions on ENA and SE. With scan_en held at 1 OpenSTA takes the conditional arc as the one
+# in force and disables the other, so no rising clock passes a gate in shift and the registers behind
+# it go unchecked. The flat sessions read a copy without those two conditions.
+$(FLAT_LIB_DIR)/%.lib: $(BUILD_DIR)/lib/%.lib
+	@mkdir -p $(@D)
+	sed -e '/when : "(ENA) + (!ENA \* SE)";/d' -e '/when : "(!ENA \* !SE)";/d' $< > $@
 
-$(FLAT_DIR)/%.rpt: $(FLAT_DIR)/csb_slice.spef $(FLAT_DIR)/emuwren_csb.spef $(SLOW_LIBS) $(FAST_LIBS)
+# One session for each mode and corner. A session that stops early leaves an Error line in its report,
+# on which the summary fails.
+FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).rpt))
+
+$(FLAT_DIR)/%.rpt: $(FLAT_DIR)/csb_slice.spef $(FLAT_DIR)/emuwren_csb.spef $(FLAT_LIBS_SS) $(FLAT_LIBS_TT) $(FLAT_LIBS_FF) \
+  scripts/flat_timing.tcl constraints/emuwren_csb.func.sdc constraints/emuwren_csb.shift.sdc
 	SLICE_VERILOG=$(FLAT_DIR)/csb_slice.v TOP_VERILOG=$(FLAT_DIR)/emuwren_csb.v \
 	  SLICE_SPEF=$(FLAT_DIR)/csb_slice.spef TOP_SPEF=$(FLAT_DIR)/emuwren_csb.spef \
 	  SDC_FILE=constraints/emuwren_csb.$(word 1,$(subst _, ,$*)).sdc \
 	  LIBS="$(FLAT_LIBS_$(word 2,$(subst _, ,$*)))" \
-	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $@ 2>&1 || true
+	  sta -no_init -no_splash -exit -threads $(NUM_THREADS) scripts/flat_timing.tcl > $@.log 2>&1 \
+	  || echo "Error: the timing session stopped with status $$?" >> $@.log
+	mv $@.log $@
 
 flat-timing: $(FLAT_REPORTS)
-	python3 scripts/flat_summary.py $(FLAT_REPORTS)
+	set -o pipefail; python3 scripts/flat_summary.py $(FLAT_REPORTS) | tee $(FLAT_DIR)/summary.txt

@@ -1,34 +1,70 @@
 #!/usr/bin/env python3
-"""Reads every flat timing report of every mode and corner and fails on a missing figure or negative slack."""
+"""Tabulates the flat timing reports of every mode and corner, and fails on a missing figure or negative slack."""
 
 import argparse
 import re
 import sys
+from pathlib import Path
+
+SLACK_NAMES = ["setup_wns", "setup_tns", "hold_wns", "hold_tns"]
+COUNT_NAMES = ["clock_pins", "unclocked_pins"]
+GROUPS = ["all", "top", "u_slice0", "u_slice1", "u_slice2", "u_slice3"]
+FIGURE = re.compile(r"^FLAT (\w+) (-?[\d.]+|INF|-INF)$", re.MULTILINE)
+CLOCK = re.compile(r"^FLAT clock (\S+) (\S+) pins (\d+) min (-?[\d.]+) max (-?[\d.]+) mean (-?[\d.]+) skew (-?[\d.]+)$",
+                   re.MULTILINE)
+ERROR = re.compile(r"^Error|\[ERROR", re.MULTILINE)
 
 parser = argparse.ArgumentParser()
 parser.add_argument("reports", nargs="+", help="MODE_CORNER.rpt files")
+parser.add_argument("--clock", default="clk_core", help="clock that must reach the top and every slice instance")
 args = parser.parse_args()
 
 failures = []
-print(f"{'report':36s} {'setup WNS':>10s} {'setup TNS':>10s} {'hold WNS':>9s} {'hold TNS':>9s}  (ps)")
+slack_rows = []
+clock_rows = []
 for path in args.reports:
+    name = Path(path).stem
     try:
-        text = open(path).read()
+        text = Path(path).read_text()
     except OSError as error:
-        failures.append(f"{path}: {error}")
+        failures.append(f"{name}: no report ({error.strerror})")
         continue
-    figures = dict(re.findall(r"^FLAT (\w+) (-?[\d.]+|INF|-INF)$", text, re.MULTILINE))
-    missing = {"setup_wns", "hold_wns", "setup_tns", "hold_tns"} - figures.keys()
+    if ERROR.search(text):
+        failures.append(f"{name}: the timing session reported an error")
+
+    # Slack
+    figures = dict(FIGURE.findall(text))
+    missing = [figure for figure in SLACK_NAMES + COUNT_NAMES if figure not in figures]
     if missing:
-        failures.append(f"{path}: no {', '.join(sorted(missing))}")
+        failures.append(f"{name}: no {', '.join(missing)}")
+    slack_rows.append([name] + [figures.get(figure, "-") for figure in SLACK_NAMES])
+    for figure in ("setup_wns", "hold_wns"):
+        if figure in figures and float(figures[figure]) < 0:
+            failures.append(f"{name}: {figure} {figures[figure]} ps")
+    if int(figures.get("unclocked_pins", "0")) > 0:
+        failures.append(f"{name}: {figures['unclocked_pins']} register clock pins see no clock")
+
+    # Clock arrival
+    clocks = CLOCK.findall(text)
+    if not clocks:
+        failures.append(f"{name}: no clock report")
         continue
-    if re.search(r"^Error|\[ERROR", text, re.MULTILINE):
-        failures.append(f"{path}: the timing session reported an error")
-    print(f"{path:36s} {figures['setup_wns']:>10s} {figures['setup_tns']:>10s} "
-          f"{figures['hold_wns']:>9s} {figures['hold_tns']:>9s}")
-    for name in ("setup_wns", "hold_wns"):
-        if float(figures[name]) < 0:
-            failures.append(f"{path}: {name} {figures[name]} ps")
+    reached = {(clock, group) for clock, group, *_ in clocks}
+    absent = [group for group in GROUPS if (args.clock, group) not in reached]
+    if absent:
+        failures.append(f"{name}: no {args.clock} arrival for {', '.join(absent)}")
+    for clock, group, *values in clocks:
+        clock_rows.append([name, clock, group] + values)
+
+print(f"{'report':12s} {'setup WNS':>10s} {'setup TNS':>11s} {'hold WNS':>10s} {'hold TNS':>11s}  (ps)")
+for row in slack_rows:
+    print(f"{row[0]:12s} {row[1]:>10s} {row[2]:>11s} {row[3]:>10s} {row[4]:>11s}")
+print()
+print(f"{'report':12s} {'clock':10s} {'instance':10s} {'pins':>6s} {'min':>8s} {'max':>8s} {'mean':>8s} {'skew':>7s}  "
+      "(ps, clock arrival at the pin)")
+for row in clock_rows:
+    print(f"{row[0]:12s} {row[1]:10s} {row[2]:10s} {row[3]:>6s} {row[4]:>8s} {row[5]:>8s} {row[6]:>8s} {row[7]:>7s}")
+print()
 
 for failure in failures:
     print("FAIL " + failure)

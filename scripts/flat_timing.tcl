@@ -7,10 +7,12 @@ read_verilog $::env(SLICE_VERILOG)
 read_verilog $::env(TOP_VERILOG)
 link_design emuwren_csb
 
+set instances {u_slice0 u_slice1 u_slice2 u_slice3}
 read_spef $::env(TOP_SPEF)
-foreach instance {u_slice0 u_slice1 u_slice2 u_slice3} {
+foreach instance $instances {
   read_spef -path $instance $::env(SLICE_SPEF)
 }
+report_parasitic_annotation
 
 # The top's constraints, and the slice's SRAM derate, which the top's file leaves to the slice views
 set ::clock_tree_built 1
@@ -20,9 +22,89 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_propagated_clock [all_clocks]
 
+# Paths
 report_checks -path_delay max -group_path_count 5 -digits 1 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 5 -digits 1 -format full_clock_expanded
-puts "FLAT setup_wns [format %.1f [sta::worst_slack_cmd max]]"
-puts "FLAT hold_wns [format %.1f [sta::worst_slack_cmd min]]"
-puts "FLAT setup_tns [format %.1f [sta::total_negative_slack_cmd max]]"
-puts "FLAT hold_tns [format %.1f [sta::total_negative_slack_cmd min]]"
+
+# Slack in ps
+puts "FLAT setup_wns [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]"
+puts "FLAT hold_wns [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]"
+puts "FLAT setup_tns [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]]"
+puts "FLAT hold_tns [format %.1f [expr {[sta::total_negative_slack_cmd min] * 1e12}]]"
+
+# The edge at which a register or macro clock pin captures, or nothing for a clock gate, whose output
+# is a clock
+proc active_edge {vertex} {
+  set active ""
+  set edges [$vertex out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] ni {"Reg Clk to Q" "Latch En to Q"}} continue
+    if {[sta::is_clock [$edge to_pin]]} {
+      set active ""
+      break
+    }
+    set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+  }
+  $edges finish
+  return $active
+}
+
+# Clock arrival at every register and macro clock pin of both levels, in ps after the clock's edge.
+# The figure is midway between the early and the late arrival, which takes the OCV derate out, as the
+# port budgets count it.
+set edge_by_pin_type {}
+set arrivals {}
+set register_pins 0
+set unclocked_pins 0
+foreach pin [sta::all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set pin_type "[get_property [$pin instance] ref_name]/[get_property $pin lib_pin_name]"
+  if {![dict exists $edge_by_pin_type $pin_type]} {
+    dict set edge_by_pin_type $pin_type [active_edge $vertex]
+  }
+  set edge [dict get $edge_by_pin_type $pin_type]
+  if {$edge eq ""} continue
+  incr register_pins
+
+  set name [get_full_name $pin]
+  set group top
+  regexp {^(u_slice\d+)/} $name -> group
+  set found {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator $edge $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock } [$path tag] -> clock mark]} continue
+      set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+      dict lappend found $clock [expr {([$path arrival] - [[sta::find_clock $clock] time $source_edge]) * 1e12}]
+    }
+    $paths finish
+  }
+  if {![dict size $found]} {
+    incr unclocked_pins
+    continue
+  }
+  dict for {clock times} $found {
+    set latency [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+    dict lappend arrivals [list $clock all] [list $latency $name]
+    dict lappend arrivals [list $clock $group] [list $latency $name]
+  }
+}
+
+# Insertion delay and skew by clock, over both levels and for each instance
+puts "FLAT clock_pins $register_pins"
+puts "FLAT unclocked_pins $unclocked_pins"
+foreach clock [lsort -unique [lmap key [dict keys $arrivals] {lindex $key 0}]] {
+  foreach group [concat all top $instances] {
+    if {![dict exists $arrivals [list $clock $group]]} continue
+    set sorted [lsort -real -index 0 [dict get $arrivals [list $clock $group]]]
+    set times [lmap entry $sorted {lindex $entry 0}]
+    lassign [lindex $sorted 0] earliest earliest_pin
+    lassign [lindex $sorted end] latest latest_pin
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "FLAT clock %s %s pins %d min %.1f max %.1f mean %.1f skew %.1f" $clock $group [llength $times] \
+      $earliest $latest $mean [expr {$latest - $earliest}]]
+    puts "  earliest $earliest_pin, latest $latest_pin"
+  }
+}

@@ -29,4 +29,14 @@ fi
 
 expect_fail flat_timing python3 scripts/flat_summary.py tests/cases/flat_negative_setup.rpt
 
+expect_fail flat_timing_clock_report python3 scripts/flat_summary.py tests/cases/flat_missing_clock_report.rpt
+
+# The clean figures pass, so each bad input fails on its own fault
+if python3 scripts/flat_summary.py tests/cases/flat_clean.rpt >/dev/null; then
+  echo "ok   flat_timing: passed its clean input"
+else
+  echo "FAIL flat_timing: rejected its clean input"
+  status=1
+fi
+
 exit $status
