@@ -11,9 +11,9 @@ FLAT_LIBS_TT = $(call flat_libs,$(TYPICAL_LIBS))
 FLAT_LIBS_FF = $(call flat_libs,$(FAST_LIBS))
 RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
-.PHONY: signoff signoff-slice signoff-top flat-timing
+.PHONY: signoff signoff-slice signoff-top flat-timing check-credit-loops
 
-signoff: signoff-slice signoff-top flat-timing checks
+signoff: signoff-slice signoff-top flat-timing check-credit-loops checks
 
 signoff-slice: slice-final slice-views
 	signoff run signoff/csb_slice.toml
@@ -50,3 +50,7 @@ $(FLAT_DIR)/%.rpt: $(FLAT_DIR)/csb_slice.spef $(FLAT_DIR)/emuwren_csb.spef $(FLA
 
 flat-timing: $(FLAT_REPORTS)
 	set -o pipefail; python3 scripts/flat_summary.py $(FLAT_REPORTS) | tee $(FLAT_DIR)/summary.txt
+
+# Credit loops of the message channels in the bench's full-rate workload run
+check-credit-loops:
+	python3 scripts/check_credit_loops.py --work $(BUILD_DIR)/checks/credit_loops --jobs $(NUM_THREADS)

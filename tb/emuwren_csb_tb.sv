@@ -2685,6 +2685,11 @@ module emuwren_csb_tb;
       end
       strict_loop = 1'b0;
       $display("credit loops in cycles of 3: channel 0 %0d, channel 1 %0d", loop_exact[0], loop_exact[1]);
+      for (int c = 0; c < 2; c++)
+        $display("channel %0d full-rate credit loops by cycles 3 to 15: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", c,
+                 loop_histogram[c][3], loop_histogram[c][4], loop_histogram[c][5], loop_histogram[c][6], loop_histogram[c][7],
+                 loop_histogram[c][8], loop_histogram[c][9], loop_histogram[c][10], loop_histogram[c][11], loop_histogram[c][12],
+                 loop_histogram[c][13], loop_histogram[c][14], loop_histogram[c][15]);
       if (loop_exact[0] < 300 || loop_exact[1] < 300) fail("credit loop phase did not run at full rate");
 
       // Lines at random over the window, both message channels and the data channel at full rate

@@ -39,4 +39,13 @@ else
   status=1
 fi
 
+expect_fail credit_loops python3 scripts/check_credit_loops.py --log tests/cases/credit_loops_six_cycles.log
+
+if python3 scripts/check_credit_loops.py --log tests/cases/credit_loops_six_cycles.log --max 6 >/dev/null; then
+  echo "ok   credit_loops: passed the same log with a limit of 6 cycles"
+else
+  echo "FAIL credit_loops: rejected a 6-cycle loop with a limit of 6 cycles"
+  status=1
+fi
+
 exit $status
