@@ -26,13 +26,14 @@ $(FLAT_DIR)/%.spef: $(BUILD_DIR)/%/6_final/final.odb scripts/flat_extract.tcl
 	INPUT_DB=$< OUTPUT_SPEF=$@ OUTPUT_VERILOG=$(FLAT_DIR)/$*.v RCX_RULES=$(RCX_RULES) \
 	  openroad -no_init -no_splash -exit -threads $(NUM_THREADS) -log $(FLAT_DIR)/$*.extract.log scripts/flat_extract.tcl
 
-# The kit's clock gate has its only rising CLK to GCLK arc without a condition, beside two falling arcs
-# with conditions on ENA and SE. With scan_en held at 1 OpenSTA takes the conditional arc as the one
-# in force and disables the other, so no rising clock passes a gate in shift and the registers behind
-# it go unchecked. The flat sessions read a copy without those two conditions.
+# The kit's clock gate has its only rising CLK to GCLK arc without a condition, beside falling arcs
+# with conditions on ENA and SE. With scan_en held at 1 OpenSTA takes the falling arc whose condition
+# holds as the one in force and disables the other, so no rising clock passes a gate in shift and the
+# registers behind it go unchecked. The flat sessions read a copy without that condition, as the
+# sign-off command does for its own sessions.
 $(FLAT_LIB_DIR)/%.lib: $(BUILD_DIR)/lib/%.lib
 	@mkdir -p $(@D)
-	sed -e '/when : "(ENA) + (!ENA \* SE)";/d' -e '/when : "(!ENA \* !SE)";/d' $< > $@
+	sed -e '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
 
 # One session for each mode and corner. A session that stops early leaves an Error line in its report,
 # on which the summary fails.
