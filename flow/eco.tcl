@@ -25,13 +25,13 @@ proc net_pins {} {
   return $pins
 }
 
-remove_fillers
 set before [net_pins]
 set old_insts {}
 foreach inst [$block getInsts] {
   lappend old_insts $inst
 }
 
+remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
