@@ -101,3 +101,8 @@ reason = "message bits 11 and 31:21 are reserved, address bits 5:0 are ignored, 
 [power]
 macro_mw.fakeram_256x128 = 6.0
 macro_mw.fakeregfile_128x64 = 3.0
+
+[[allow]]
+what = "constant_output"
+names = ["pt_release[1]"]
+reason = "stage X retires at most one pending entry a cycle, an age-out included, so the release count never reaches 2; the port keeps the two bits that the slice interface fixes"
