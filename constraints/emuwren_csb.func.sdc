@@ -45,26 +45,28 @@ set_input_delay {*}$reg -min 0 $reg_inputs
 set_output_delay {*}$reg -max 2500 $reg_outputs
 set_output_delay {*}$reg -min 0 $reg_outputs
 
-# Scan ports are static here. The inputs arrive at the mean clock arrival: they feed only the flops'
-# scan inputs, which scan_en deselects, and the chains into the north slices cross the whole die, so a
-# tester budget would only stand for shift, where it is timed. The outputs keep their hold check but
-# no setup check, because the tester reads them only in scan shift. Chain 39 holds the clk_reg flops,
-# so its ports are timed against clk_reg.
+# Scan ports are static here. The inputs carry the trace port's budget and their hold check, and the
+# outputs their hold check, but neither has a setup check: with scan_en held at 0 a scan input reaches
+# only flop scan inputs that the mux deselects (sign-off's rtl check proves every register's next state
+# equal to the RTL, which reads no scan input, at scan_en = 0), and the tester reads the outputs only in
+# scan shift, where both are timed. Chain 39 holds the clk_reg flops, so its ports are timed against
+# clk_reg.
 set core_scan_inputs [get_ports scan_en]
 set core_scan_outputs {}
 for {set chain 0} {$chain < 39} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max 0 $core_scan_inputs
+set_input_delay {*}$core -max 470 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
-set_input_delay {*}$reg -max 0 [get_ports {scan_in[39]}]
+set_input_delay {*}$reg -max 470 [get_ports {scan_in[39]}]
 set_input_delay {*}$reg -min 0 [get_ports {scan_in[39]}]
 set_output_delay {*}$core -max 0 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_output_delay {*}$reg -max 0 [get_ports {scan_out[39]}]
 set_output_delay {*}$reg -min 0 [get_ports {scan_out[39]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # Resets assert asynchronously at the synchronizers' reset pins. The bound of one core cycle keeps
 # the assertion from reaching any register later than the next edge; hold has no meaning there.

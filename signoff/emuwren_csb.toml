@@ -35,12 +35,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after synthesis"
 
-# Scan ports are static tester pins in func; they keep a nominal check and their hold check, and the
-# tester's budget applies in shift
+# Scan ports are static tester pins in func: they keep a budget and their hold check
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.0]
 
 # Clock-domain crossings of the register port and the asynchronous resets
