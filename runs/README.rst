@@ -76,6 +76,29 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
      - 89,020 core (73,778 placed, 83%)
      - `P2 and P3 placement <p2_p3_placement.rst>`_
 
+   * - R2
+     - 959ecfa
+     - csb_slice
+     - frozen RTL, synthesis to GDS
+     - +73.8
+     - 0
+     - +10.6 (SS), -1.2 (FF)
+     - 0
+     - 0 (router), 0 antenna
+     - 17,189 core, 29,851 cells
+     - `R2 slice routed after RTL freeze <r2_slice_route.rst>`_
+   * - T2
+     - 7bf11f5
+     - emuwren_csb
+     - clock tree and global route; detailed route running
+     - +146.7
+     - 0
+     - +14.6 (SS), +5.3 (FF)
+     - 0
+     - not reached
+     - 89,020 die
+     - `T2 top clock tree and routing <t2_top_tree_route.rst>`_
+
 .. list-table:: Bench and mutant runs
    :header-rows: 1
 
@@ -110,4 +133,14 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
      - ``signoff run signoff/csb_slice.toml`` on the routed slice
      - SIGNOFF FAIL: clocks, equiv, rtl, structure and record fail; DRC, LVS, slack, IR drop pass
      - `S1 first sign-off run of the slice <s1_slice_signoff.rst>`_
+   * - F1
+     - 286fb89
+     - RTL freeze; outlines of both levels
+     - slice core 114.912 x 149.580 um at 52.1%; top die 271.134 x 328.320 um
+     - `F1 RTL freeze <f1_rtl_freeze.rst>`_
+   * - S2
+     - b05da34
+     - ``signoff run signoff/csb_slice.toml --record`` on the routed slice of R2
+     - SIGNOFF OPEN: 26 checks pass; slack open on a 1.2 ps hold miss at FF (pending)
+     - `S2 sign-off run of the frozen slice <s2_slice_signoff.rst>`_
 

@@ -9,61 +9,65 @@ the report merger and a register port, and four copies of the hardened slice `cs
 
 ![emuwren_csb after placement](runs/emuwren_csb_place.png)
 
-The design is **not signed off**. Both levels are synthesized at full size, scan-stitched and placed at
-1.176 ns with setup met, and the slice is routed to GDS with no router violation; the top's clock tree and
-routing and every full sign-off run are open. The table says what each figure rests on.
+The design is **not signed off**. The RTL is frozen (F1). The slice is routed to GDS and its full sign-off
+run is OPEN on one item, a 1.2 ps hold miss at FF (S2). The top is placed, has its clock tree and is
+being routed against the routed slice's views; its GDS, its full sign-off run and flat timing are open.
+The table says what each figure rests on.
 
 ## Targets and measured results
 
-Placement figures have ideal clocks and rest on the SRAMs' typical-only timing view, so they are estimates.
+Flow figures (placement, tree, global route) rest on the flow's own extraction and the SRAMs'
+typical-only timing view, so they are estimates; sign-off figures are the command's own (S2).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns setup met | routed slice WNS +31.5 ps (R1 at 5721adb); placed top +149 ps (P3 at 3beec4c); TNS 0; flow timing, estimates | R1, P3 |
-| hold at FF | met | routed slice +7.5 ps (flow timing, estimate); top not run | R1 at 5721adb |
-| register port clock | 200 MHz, asynchronous | constrained; crossings bounded by set_max_delay | P3 at 3beec4c |
-| scan shift | 100 MHz | shift-mode constraints pass signoff's early check; not timed | |
-| uncertainty | 35 ps setup, 8 ps hold | in both levels' constraints | |
-| trace input delay | 470 ps | in the constraints; signoff early `sdc` passes | 3beec4c |
-| credit and report output delay | 470 ps, 590 ps | in the constraints; signoff early `sdc` passes | 3beec4c |
-| register port budget | 2.5 ns each way | in the constraints; signoff early `sdc` passes | 3beec4c |
-| modes | func and shift, full scan, clock gating | both modes constrained; 8 chains per slice and 8 at the top, all flops but the reset synchronizers | P2, P3 at 3beec4c |
-| slice utilization | 52% | 51.9% at the floorplan (58% after placement) | P2 at 3beec4c |
-| plain channel between slices | at most 12 um | 11.96 um (`make check-top-floorplan`) | C1 at 6e7e6f4 |
-| SLVT share | at most 35% of cells | 0% (LVT only) | P2, P3 at 3beec4c |
-| static IR drop | 3% per rail (1.0% slice, 2.0% top) | not run | |
-| slice port budgets | at every slice port | 705.6 ps to the top, 470.4 ps to the slice; signoff early `sdc` passes | 3beec4c |
-| flat timing across both levels | every mode and corner | not run | |
-| throughput | at least 1990 messages per 1000 cycles | 1998 | B2 at 3beec4c |
-| cells per slice | about 24,000 (limit 48,000) | 17,143 at synthesis, 23,502 placed, with `PENDING_DEPTH` 24 | P2 at 3beec4c |
-| cells of the top's own logic | about 14,000 (limit 28,000) | 18,085 at synthesis, 26,043 placed | P3 at 3beec4c |
-| bench | every run passes | 12 of 12 at both levels | B2 at 3beec4c |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | C1 at 6e7e6f4 |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches | C1 at 6e7e6f4 |
-| slice GDS | routed, clean | routed with 0 router and 0 antenna violations; sign-off DRC and LVS pass, sign-off as a whole fails | R1, S1 at 5721adb |
-| top GDS, DRC, LVS | clean | not run | |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns setup met | slice +73.8 ps, TNS 0 (sign-off); top +146.7 ps after global route and repair (flow, estimate) | S2 at b05da34; T2 at 7bf11f5 |
+| hold, every corner | met | slice +9.6 ps SS, +10.3 ps TT, **-1.2 ps FF** on 2 of 9,491 endpoints (pending); top +5.3 ps FF after global route and repair (flow, estimate) | S2; T2 |
+| register port clock | 200 MHz, asynchronous | constrained; crossings bounded by set_max_delay; slice crossings pass | S2 |
+| scan shift | 100 MHz | slice shift mode: setup +3.715 ns, hold as in func (sign-off) | S2 |
+| uncertainty | 35 ps setup, 8 ps hold | in both levels' constraints; sign-off `sdc` passes | S2 |
+| trace input delay | 470 ps | in the constraints; top early `sdc` passes | f1f31f7 |
+| credit and report output delay | 470 ps, 590 ps | in the constraints; top early `sdc` passes | f1f31f7 |
+| register port budget | 2.5 ns each way | in the constraints; top early `sdc` passes | f1f31f7 |
+| modes | func and shift, full scan, clock gating | both modes signed at the slice; 8 chains per slice and 8 at the top; slice chains shift through all 4,404 flops of the routed slice | S2, R2 |
+| slice utilization | 52%, fixing the outline at RTL freeze | 52.1% (cells and SRAMs over the frozen core 114.912 x 149.580 um) | F1 |
+| plain channel between slices | at most 12 um | 11.964 um (`make check-top-floorplan`) | T2 |
+| SLVT share | at most 35% of cells | 0% (LVT only; `make ci-floorplan-check`) | CI |
+| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.40% VDD, 0.41% VSS with 6 mW and 3 mW per SRAM; top not run | S2 |
+| slice port budgets | at every slice port | 705.6 ps to the top, 470.4 ps to the slice; slice port skew 24.3 ps (limit 58.8) | S2 |
+| flat timing across both levels | every mode and corner | not run: needs the routed top | |
+| credit loops | at most 5 cycles | 4 cycles on both message channels at full rate (`make check-credit-loops`) | a6bd45f |
+| throughput | at least 1990 messages per 1000 cycles | 1998 | S2 |
+| cells per slice | about 24,000 (limit 48,000) | 17,484 at synthesis; 29,851 routed, of them 5,299 hold buffers | S2, R2 |
+| cells of the top's own logic | about 14,000 (limit 28,000) | 18,085 at synthesis; 9,902 hold buffers added by the tree and global route stages | P3, T2 |
+| bench | every run passes | 12 of 12 at both levels, on RTL and on the slice's netlist | S2, CI |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | S2, CI |
+| coverage | 90% of lines and branches | slice 100% of lines, 99.4% of branches; in CI at the top | S2, CI |
+| slice GDS, DRC, LVS | clean | 0 DRC markers of 258 rules, LVS clean, 0 router violations | S2 |
+| top GDS, DRC, LVS | clean | not run: top routing in progress | |
+| power | reported | slice 54.5 mW on the workload at TT (estimate: SRAM power is the stated figure) | S2 |
 
-Runs are recorded in [runs/](runs/README.rst).
+Runs are recorded in [runs/](runs/README.rst); sign-off figures are in `runs/signoff.csv`, and open
+items in `signoff/pending`.
 
 ## Closed and open
 
 Closed: the specification and interface, the review table, the reference model and both Murphi models,
-the full-size RTL of both levels, the testbench with all twelve runs passing, coverage and mutants,
-constraints for both modes at both levels, the flow through placement with scan stitching for both levels,
-the scan shift simulation of the placed databases through every chain, the four-state reset simulation,
-and the channel width and south pin order checks.
+the full-size RTL of both levels and its freeze (F1), the testbench with all twelve runs passing, coverage
+and mutants (in CI), constraints for both modes at both levels, the slice from synthesis to GDS with every
+sign-off check but one passing (S2), the top through placement and its clock tree, the scan shift
+simulation of the routed slice through every chain, the four-state reset simulation, the channel width,
+south pin order and credit loop checks.
 
-Open: the slice is routed with no router or antenna violation and its GDS is written (R1). Its first
-sign-off run (S1) fails: the scan stitcher puts chain 0 onto a net shared with `pt_release[1]` and unused
-SRAM data inputs, two clock pins have 69.6 ps of slew against 60 ps, 26 next states of the pending table's
-age counters differ from the RTL, unread inputs are not listed, and no record row exists. DRC, LVS, slack
-and IR drop pass there. Also open: the top's tree, routing,
-GDS and views from a routed slice; the full sign-off runs; flat timing (`make flat-timing` is written but
-has not run on final databases); IR drop; the scan shift simulation of the final databases. The misses of
-S1 are not yet listed in `signoff/pending`. A netlist written from the placed
-databases shows a tie cell still on a moved scan output port (`scan_out[0]` of the slice, `scan_out[32]`
-of the top), left by the scan stitcher; the scan check renames it in its own session, and the flow fix is
-open.
+Open:
+- the slice's hold miss at FF (1.2 ps on two scan inputs). A hold ECO stage on the routed database crashed
+  in detailed routing and was taken out of the flow.
+- the top's detailed routing, GDS, views, full sign-off run, and its IR drop;
+- flat timing of both levels (`make flat-timing`, written and tested on an earlier routed slice);
+- the scan shift simulation of the routed top;
+- the top was placed and given its tree with the trace budget replaced by 0 on the scan inputs in func;
+  the committed constraints time them with the budget and no setup check, so a rebuild restarts the top
+  from its floorplan.
 
 ## Tools
 
