@@ -90,12 +90,12 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
    * - T2
      - 7bf11f5
      - emuwren_csb
-     - clock tree and global route; detailed route running
+     - clock tree and global route; detailed route stopped
      - +146.7
      - 0
      - +14.6 (SS), +5.3 (FF)
      - 0
-     - not reached
+     - 15 router violations after 45 iterations
      - 89,020 die
      - `T2 top clock tree and routing <t2_top_tree_route.rst>`_
 

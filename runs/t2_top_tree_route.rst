@@ -28,8 +28,14 @@ buffer bound of the slice the repair stopped at 9,151 buffers (RSZ-0060); the to
 
 Scan chains 32 to 38 hold 812 or 813 ``clk_core`` flops each and chain 39 the 86 ``clk_reg`` flops.
 
-Detailed routing went from 14,278 violations after the first iteration to 2,311, 1,602, 74 and then stayed
-between 46 and 26 for the iterations seen when this record was written. A trial of the same top at
-commit 7bf11f5 against the views of R1 stalled the same way, at 21 to 27 violations after 29 iterations.
+Detailed routing went from 14,278 violations after the first iteration to 2,311, 1,602, 74 and 46, then
+stayed between 29 and 15 from the seventh iteration on (15 after the 45th). The iterations on the
+stubborn tiles grew long: the 46th had run for 16 minutes, with 13 violations left at 90%, when the run
+was stopped, 2 hours after detailed routing started, so that the session could end. No routed database
+of the top exists; its GDS, sign-off run and flat timing are open. A trial of the same top at commit
+7bf11f5 against the views of R1 stalled the same way, at 21 to 27 violations after 29 iterations. The
+router's report of the remaining violations was not written, because the router stops only at its
+iteration limit (64) or at zero violations; the next run needs a lower limit or a look at the stubborn
+tiles' place (slice pin access at the spine, or the supply vias of the slice grid) first.
 
 These are the flow's own figures on placement and global-route parasitics, so they are estimates.

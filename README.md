@@ -11,7 +11,8 @@ the report merger and a register port, and four copies of the hardened slice `cs
 
 The design is **not signed off**. The RTL is frozen (F1). The slice is routed to GDS and its full sign-off
 run is OPEN on one item, a 1.2 ps hold miss at FF (S2). The top is placed, has its clock tree and is
-being routed against the routed slice's views; its GDS, its full sign-off run and flat timing are open.
+globally routed against the routed slice's views, but its detailed routing did not converge (15
+violations after 45 iterations, stopped, T2); its GDS, its full sign-off run and flat timing are open.
 The table says what each figure rests on.
 
 ## Targets and measured results
@@ -35,7 +36,7 @@ typical-only timing view, so they are estimates; sign-off figures are the comman
 | SLVT share | at most 35% of cells | 0% (LVT only; `make ci-floorplan-check`) | CI |
 | static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.40% VDD, 0.41% VSS with 6 mW and 3 mW per SRAM; top not run | S2 |
 | slice port budgets | at every slice port | 705.6 ps to the top, 470.4 ps to the slice; slice port skew 24.3 ps (limit 58.8) | S2 |
-| flat timing across both levels | every mode and corner | not run: needs the routed top | |
+| flat timing across both levels | every mode and corner | not run: needs the routed top (`make flat-timing` is written) | T2 |
 | credit loops | at most 5 cycles | 4 cycles on both message channels at full rate (`make check-credit-loops`) | a6bd45f |
 | throughput | at least 1990 messages per 1000 cycles | 1998 | S2 |
 | cells per slice | about 24,000 (limit 48,000) | 17,484 at synthesis; 29,851 routed, of them 5,299 hold buffers | S2, R2 |
@@ -44,7 +45,7 @@ typical-only timing view, so they are estimates; sign-off figures are the comman
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | S2, CI |
 | coverage | 90% of lines and branches | slice 100% of lines, 99.4% of branches; in CI at the top | S2, CI |
 | slice GDS, DRC, LVS | clean | 0 DRC markers of 258 rules, LVS clean, 0 router violations | S2 |
-| top GDS, DRC, LVS | clean | not run: top routing in progress | |
+| top GDS, DRC, LVS | clean | not reached: detailed routing stopped at 15 violations after 45 iterations | T2 |
 | power | reported | slice 54.5 mW on the workload at TT (estimate: SRAM power is the stated figure) | S2 |
 
 Runs are recorded in [runs/](runs/README.rst); sign-off figures are in `runs/signoff.csv`, and open
@@ -62,7 +63,7 @@ south pin order and credit loop checks.
 Open:
 - the slice's hold miss at FF (1.2 ps on two scan inputs). A hold ECO stage on the routed database crashed
   in detailed routing and was taken out of the flow.
-- the top's detailed routing, GDS, views, full sign-off run, and its IR drop;
+- the top's detailed routing (stalls at 15 to 29 violations), GDS, full sign-off run, and its IR drop;
 - flat timing of both levels (`make flat-timing`, written and tested on an earlier routed slice);
 - the scan shift simulation of the routed top;
 - the top was placed and given its tree with the trace budget replaced by 0 on the scan inputs in func;
@@ -82,10 +83,15 @@ which it installs.
   inputs, `signoff run --only lock,design,bench` at both levels with mutants at the top, the slice and the
   top through global placement, the floorplan and scan target check, and `signoff run --early` at both
   levels.
-- `make slice-place`, `make top-place` run the flow through placement (`NUM_THREADS`, default 8).
+- `make slice-final slice-views` takes the slice to GDS and writes its LEF and one Liberty view per
+  corner; `make top-final` does the same for the top (`NUM_THREADS`, default 8, which placement results
+  depend on). A stage restarts when the content of its inputs changes.
+- `make signoff` rebuilds both levels, runs the sign-off command at each level, flat timing
+  (`make flat-timing`), the credit loop check (`make check-credit-loops`) and `make checks`. It takes hours.
 - `make model` runs the Murphi models and the reference model's tests (outside CI).
-- `make checks` runs the project's own checks on the placed databases: scan shift through every chain of
-  both levels, the four-state reset simulation, channel widths and the south pin order.
+- `make checks` runs the project's own checks: scan shift through every chain of both levels (on the placed
+  databases unless `CHECK_SLICE_DB` and `CHECK_TOP_DB` name others), the four-state reset simulation,
+  channel widths and the south pin order.
 
 ## Layout
 
