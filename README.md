@@ -66,6 +66,13 @@ Open:
 - the top's detailed routing (stalls at 15 to 29 violations), GDS, full sign-off run, and its IR drop;
 - flat timing of both levels (`make flat-timing`, written and tested on an earlier routed slice);
 - the scan shift simulation of the routed top;
+- credit loops in the workload's random-line phase: about 92% take 5 cycles and a few 6 or 7, while the
+  interface specification allows loops over four cycles only when channel 0 is throttled or a slice
+  queue is full; `make check-credit-loops` judges the full-rate phase only (4 cycles) and prints the rest.
+- the kit's clock gate has its one rising clock arc without a condition beside conditioned falling arcs,
+  so OpenSTA passes no rising clock through a gate with scan_en at 1, and shift-mode timing on the kit's
+  libraries leaves about 78% of the registers untimed. Flat timing reads a copy without that condition;
+  the flow repairs only in func, and its own shift figures would miss the same registers.
 - the top was placed and given its tree with the trace budget replaced by 0 on the scan inputs in func;
   the committed constraints time them with the budget and no setup check, so a rebuild restarts the top
   from its floorplan.
