@@ -66,13 +66,15 @@ tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_
 
 source flow/pdn_top.tcl
 
-# Horizontal pin layers keep clear of the M6 power straps
+# Horizontal pin layers keep clear of the M6 power straps. The straps start a little inside the core
+# (0.456 and 0.648 um, with the core's west edge at 0.216 um); a test against the core edge itself
+# found none, and 15 west pins landed in or beside a strap, where detailed routing could not reach them.
 set strap_bands {}
 set core_west [[$block getCoreArea] xMin]
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M6" && [$box xMin] <= $core_west} {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M6" && [$box xMin] <= $core_west + $dbu} {
         lappend strap_bands [list [microns [$box yMin]] [microns [$box yMax]]]
       }
     }
@@ -82,7 +84,7 @@ foreach net {VDD VSS} {
 proc m6_free {y bands} {
   foreach band $bands {
     lassign $band low high
-    if {$y > $low - 0.1 && $y < $high + 0.1} {
+    if {$y > $low - 0.2 && $y < $high + 0.2} {
       return 0
     }
   }
@@ -144,6 +146,10 @@ foreach {names low high} [list $strip_pins $margin_y [expr {$strip - 0.5}] \
   }
 }
 puts "west pins: [llength $channel_pins] in the channel, [llength $strip_pins] in the strip"
+if {[llength $strap_bands] == 0} {
+  error "no M6 strap found at the west edge"
+}
+puts "M6 strap bands kept clear at the west edge: [llength $strap_bands]"
 
 report_design_area
 write_db $::env(OUTPUT_DB)
