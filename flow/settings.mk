@@ -103,6 +103,10 @@ TOP_MAX_ROUTING_LAYER := M7
 # and beside the shadow SRAMs
 export ROUTING_ADJUSTMENT := 0.15
 export DETAIL_ROUTE_ITERATIONS := 64
+# Hold ECO on the routed database: the routed slice missed hold at FF by 1.2 ps on two scan inputs
+export ECO_HOLD_MARGIN := 5
+# One buffer before each pin: about 10 ps at FF, and none of the endpoints is near its setup limit
+export ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_L
 export DECAP_CELLS := DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
   DECAPx1_ASAP7_75t_L
 export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -51,6 +51,7 @@ CTS_SETTINGS = $(CTS_WIRE_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) \
 ROUTE_SETTINGS = $(MIN_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(SLICE_MAX_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) \
   $(ROUTING_ADJUSTMENT) $(NUM_THREADS)
 DETAIL_ROUTE_SETTINGS = $(DECAP_CELLS) $(FILL_CELLS) $(DETAIL_ROUTE_ITERATIONS)
+ECO_SETTINGS = $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ROUTE_SETTINGS) $(DETAIL_ROUTE_SETTINGS)
 FINAL_SETTINGS = $(GDS_ALLOW_EMPTY) $(CELL_GDS)
 
 # Views of the slice for the top come from the routed slice. CI places the top against views of the
@@ -130,11 +131,20 @@ $(SLICE_DIR)/5_route/5_3_route.odb: $(SLICE_DIR)/5_route/5_2_guides.odb
 	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$< OUTPUT_DB=$@ \
 	  MAX_ROUTING_LAYER=$(SLICE_MAX_ROUTING_LAYER) $(OPENROAD) -log $(@D)/5_3_route.log flow/detail_route.tcl
 
-$(SLICE_DIR)/6_final/stamp: FORCE $(SLICE_DIR)/5_route/guides.stamp
-	$(call stamp,$(SLICE_DIR)/5_route/guides.stamp flow/final.tcl flow/stream_gds.py flow/image.tcl,$(FINAL_SETTINGS))
+# Hold ECO on the routed database; it changes nothing where hold is met
+$(SLICE_DIR)/5_route/eco.stamp: FORCE $(SLICE_DIR)/5_route/guides.stamp
+	$(call stamp,$(SLICE_DIR)/5_route/guides.stamp flow/eco.tcl,$(ECO_SETTINGS))
 
-$(SLICE_DIR)/6_final/final.odb: $(SLICE_DIR)/6_final/stamp $(SLICE_DIR)/5_route/5_3_route.odb
-	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$(SLICE_DIR)/5_route/5_3_route.odb OUTPUT_DB=$@ \
+$(SLICE_DIR)/5_route/5_4_eco.odb: $(SLICE_DIR)/5_route/eco.stamp $(SLICE_DIR)/5_route/5_3_route.odb
+	$(call level_env,$(SLICE),$(@D)) \
+	  INPUT_DB=$(SLICE_DIR)/5_route/5_3_route.odb OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(SLICE_MAX_ROUTING_LAYER) \
+	  $(OPENROAD) -log $(@D)/5_4_eco.log flow/eco.tcl
+
+$(SLICE_DIR)/6_final/stamp: FORCE $(SLICE_DIR)/5_route/eco.stamp
+	$(call stamp,$(SLICE_DIR)/5_route/eco.stamp flow/final.tcl flow/stream_gds.py flow/image.tcl,$(FINAL_SETTINGS))
+
+$(SLICE_DIR)/6_final/final.odb: $(SLICE_DIR)/6_final/stamp $(SLICE_DIR)/5_route/5_4_eco.odb
+	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$(SLICE_DIR)/5_route/5_4_eco.odb OUTPUT_DB=$@ \
 	  OUTPUT_DEF=$(@D)/final.def $(OPENROAD) -log $(@D)/6_final.log flow/final.tcl
 	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$@ IMAGE=$(@D)/$(SLICE).png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit -log $(@D)/6_image.log flow/image.tcl
@@ -165,7 +175,7 @@ slice-floorplan: $(SLICE_DIR)/2_floorplan/2_floorplan.odb
 slice-place: $(SLICE_DIR)/3_place/3_place.odb
 slice-views: $(SLICE_VIEWS)
 slice-cts: $(SLICE_DIR)/4_cts/4_cts.odb
-slice-route: $(SLICE_DIR)/5_route/5_3_route.odb
+slice-route: $(SLICE_DIR)/5_route/5_4_eco.odb
 slice-final: $(SLICE_DIR)/6_final/final.odb $(SLICE_DIR)/6_final/final.gds
 
 # Global placement and scan chains of the slice, with the checks that gate a landing
@@ -251,6 +261,7 @@ $(TOP_DIR)/5_route/5_3_route.odb: $(TOP_DIR)/5_route/5_2_guides.odb
 	  INPUT_DB=$< OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
 	  $(OPENROAD) -log $(@D)/5_3_route.log flow/detail_route.tcl
 
+# The top has no ECO stage: a hold ECO needs a full detailed route, which takes the top over two hours
 $(TOP_DIR)/6_final/stamp: FORCE $(TOP_DIR)/5_route/guides.stamp
 	$(call stamp,$(TOP_DIR)/5_route/guides.stamp flow/final.tcl flow/stream_gds.py flow/image.tcl,$(FINAL_SETTINGS))
 
