@@ -98,6 +98,17 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
      - 15 router violations after 45 iterations
      - 89,020 die
      - `T2 top clock tree and routing <t2_top_tree_route.rst>`_
+   * - R3
+     - fc05d38
+     - csb_slice
+     - hold ECO on the routed database, GDS
+     - +66.9
+     - 0
+     - +10.5 (SS), +4.1 (FF)
+     - 0
+     - 0 (router), 0 antenna
+     - 17,189 core, 29,863 cells
+     - `R3 slice hold ECO <r3_slice_eco.rst>`_
 
 .. list-table:: Bench and mutant runs
    :header-rows: 1
@@ -143,4 +154,9 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
      - ``signoff run signoff/csb_slice.toml --record`` on the routed slice of R2
      - SIGNOFF OPEN: 26 checks pass; slack open on a 1.2 ps hold miss at FF (pending)
      - `S2 sign-off run of the frozen slice <s2_slice_signoff.rst>`_
+   * - S3
+     - fc05d38
+     - ``signoff run signoff/csb_slice.toml --record`` on the routed slice of R3
+     - **SIGNOFF PASS**: 27 checks pass; setup +66.9 ps, hold +4.1 ps (FF)
+     - `S3 sign-off run of the slice after the hold ECO <s3_slice_signoff.rst>`_
 
