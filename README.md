@@ -9,44 +9,44 @@ the report merger and a register port, and four copies of the hardened slice `cs
 
 ![emuwren_csb after placement](runs/emuwren_csb_place.png)
 
-The design is **not signed off**. The RTL is frozen (F1). The slice is routed to GDS and its full sign-off
-run is OPEN on one item, a 1.2 ps hold miss at FF (S2). The top is placed, has its clock tree and is
-globally routed against the routed slice's views, but its detailed routing did not converge (15
-violations after 45 iterations, stopped, T2); its GDS, its full sign-off run and flat timing are open.
-The table says what each figure rests on.
+The design is **not signed off**. The RTL is frozen (F1). The slice is routed to GDS, repaired for hold by
+a scripted ECO on its routed database (R3), and its full sign-off run is **SIGNOFF PASS** (S3). The top's
+detailed routing did not converge in T2 (15 violations after 45 iterations, all at west pins inside the
+M6 straps); the floorplan now keeps those pins clear, and the top's GDS, its full sign-off run and flat
+timing are open. The table says what each figure rests on.
 
 ## Targets and measured results
 
 Flow figures (placement, tree, global route) rest on the flow's own extraction and the SRAMs'
-typical-only timing view, so they are estimates; sign-off figures are the command's own (S2).
+typical-only timing view, so they are estimates; sign-off figures are the command's own (S3).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns setup met | slice +73.8 ps, TNS 0 (sign-off); top +146.7 ps after global route and repair (flow, estimate) | S2 at b05da34; T2 at 7bf11f5 |
-| hold, every corner | met | slice +9.6 ps SS, +10.3 ps TT, **-1.2 ps FF** on 2 of 9,491 endpoints (pending); top +5.3 ps FF after global route and repair (flow, estimate) | S2; T2 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns setup met | slice +66.9 ps, TNS 0 (sign-off); top +146.7 ps after global route and repair (flow, estimate) | S3 at fc05d38; T2 at 7bf11f5 |
+| hold, every corner | met | slice +9.3 ps SS, +11.5 ps TT, +4.1 ps FF, in func and shift (sign-off); top +5.3 ps FF after global route and repair (flow, estimate) | S3; T2 |
 | register port clock | 200 MHz, asynchronous | constrained; crossings bounded by set_max_delay; slice crossings pass | S2 |
-| scan shift | 100 MHz | slice shift mode: setup +3.715 ns, hold as in func (sign-off) | S2 |
-| uncertainty | 35 ps setup, 8 ps hold | in both levels' constraints; sign-off `sdc` passes | S2 |
+| scan shift | 100 MHz | slice shift mode: setup +3.712 ns, hold as in func (sign-off) | S3 |
+| uncertainty | 35 ps setup, 8 ps hold | in both levels' constraints; sign-off `sdc` passes | S3 |
 | trace input delay | 470 ps | in the constraints; top early `sdc` passes | f1f31f7 |
 | credit and report output delay | 470 ps, 590 ps | in the constraints; top early `sdc` passes | f1f31f7 |
 | register port budget | 2.5 ns each way | in the constraints; top early `sdc` passes | f1f31f7 |
-| modes | func and shift, full scan, clock gating | both modes signed at the slice; 8 chains per slice and 8 at the top; slice chains shift through all 4,404 flops of the routed slice | S2, R2 |
+| modes | func and shift, full scan, clock gating | both modes signed at the slice; 8 chains per slice and 8 at the top; slice chains shift through all 4,404 flops of the routed slice | S3, R3 |
 | slice utilization | 52%, fixing the outline at RTL freeze | 52.1% (cells and SRAMs over the frozen core 114.912 x 149.580 um) | F1 |
 | plain channel between slices | at most 12 um | 11.964 um (`make check-top-floorplan`) | T2 |
 | SLVT share | at most 35% of cells | 0% (LVT only; `make ci-floorplan-check`) | CI |
-| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.40% VDD, 0.41% VSS with 6 mW and 3 mW per SRAM; top not run | S2 |
-| slice port budgets | at every slice port | 705.6 ps to the top, 470.4 ps to the slice; slice port skew 24.3 ps (limit 58.8) | S2 |
+| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.40% VDD, 0.41% VSS with 6 mW and 3 mW per SRAM (estimate: SRAM power is the stated figure); top not run | S3 |
+| slice port budgets | at every slice port | 705.6 ps to the top, 470.4 ps to the slice; slice port skew 24.5 ps (limit 58.8) | S3 |
 | flat timing across both levels | every mode and corner | not run: needs the routed top (`make flat-timing` is written) | T2 |
 | credit loops | at most 5 cycles | 4 cycles on both message channels at full rate (`make check-credit-loops`) | a6bd45f |
-| throughput | at least 1990 messages per 1000 cycles | 1998 | S2 |
-| cells per slice | about 24,000 (limit 48,000) | 17,484 at synthesis; 29,851 routed, of them 5,299 hold buffers | S2, R2 |
+| throughput | at least 1990 messages per 1000 cycles | 1998 | S3 |
+| cells per slice | about 24,000 (limit 48,000) | 17,484 at synthesis; 29,863 routed, of them 5,311 hold buffers | S3, R3 |
 | cells of the top's own logic | about 14,000 (limit 28,000) | 18,085 at synthesis; 9,902 hold buffers added by the tree and global route stages | P3, T2 |
-| bench | every run passes | 12 of 12 at both levels, on RTL and on the slice's netlist | S2, CI |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | S2, CI |
-| coverage | 90% of lines and branches | slice 100% of lines, 99.4% of branches; in CI at the top | S2, CI |
-| slice GDS, DRC, LVS | clean | 0 DRC markers of 258 rules, LVS clean, 0 router violations | S2 |
+| bench | every run passes | every run passes at both levels (sign-off bench check 15 of 15 items and gate-level 24 of 24 at the slice) | S3, CI |
+| mutants | 26 of 30, 14 of 20 | slice 29 of 30, 18 of 20; top 29 of 30, 18 of 20; 3 survivors at each level | S3, CI |
+| coverage | 90% of lines and branches | slice 100% of lines, 99.4% of branches; in CI at the top | S3, CI |
+| slice GDS, DRC, LVS | clean | 0 DRC markers judged of 258 rules, LVS clean, 0 router violations | S3, R3 |
 | top GDS, DRC, LVS | clean | not reached: detailed routing stopped at 15 violations after 45 iterations | T2 |
-| power | reported | slice 54.5 mW on the workload at TT (estimate: SRAM power is the stated figure) | S2 |
+| power | reported | slice 54.5 mW on the workload at TT (estimate: SRAM power is the stated figure) | S3 |
 
 Runs are recorded in [runs/](runs/README.rst); sign-off figures are in `runs/signoff.csv`, and open
 items in `signoff/pending`.
@@ -55,14 +55,13 @@ items in `signoff/pending`.
 
 Closed: the specification and interface, the review table, the reference model and both Murphi models,
 the full-size RTL of both levels and its freeze (F1), the testbench with all twelve runs passing, coverage
-and mutants (in CI), constraints for both modes at both levels, the slice from synthesis to GDS with every
-sign-off check but one passing (S2), the top through placement and its clock tree, the scan shift
+and mutants (in CI), constraints for both modes at both levels, the slice from synthesis to GDS with its
+hold ECO and a SIGNOFF PASS run (R3, S3), the top through placement and its clock tree, the scan shift
 simulation of the routed slice through every chain, the four-state reset simulation, the channel width,
 south pin order and credit loop checks.
 
 Open:
-- the slice's hold miss at FF (1.2 ps on two scan inputs). A hold ECO stage on the routed database crashed
-  in detailed routing and was taken out of the flow.
+- three surviving mutants at each level (listed in S3 and in CI's report), which need better bench checks;
 - the top's detailed routing (stalls at 15 to 29 violations), GDS, full sign-off run, and its IR drop;
 - flat timing of both levels (`make flat-timing`, written and tested on an earlier routed slice);
 - the scan shift simulation of the routed top;
