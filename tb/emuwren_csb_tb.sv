@@ -2440,6 +2440,7 @@ module emuwren_csb_tb;
       enable_checker(window_base);
       clear_counters();
       age_under_traffic(limit);
+      age_under_full_load(limit);
     endtask
 
     function automatic void judge_place_ages(int slice, int round, int limit, int place_lines[$], int place_agents[$],
@@ -2612,6 +2613,60 @@ module emuwren_csb_tb;
       settle("age-outs under traffic");
       check_tables("age-outs under traffic");
       check_counts("age-outs under traffic");
+    endtask
+
+    // An entry comes due while slice 0 checks a message in every cycle, so its record needs the
+    // queue to give way; the age limit holds as on an idle slice
+    task automatic age_under_full_load(int limit);
+      int line;
+      int agent;
+      int opcode;
+      int request;
+      int age;
+      int start_messages;
+      longint start;
+      longint due;
+      completion_order_line.delete();
+      completion_order_agent.delete();
+      line = slice_line(0, 250);
+      agent = 5;
+      if (home_state[line] == STATE_M && home_owner[line] == agent) opcode = WRITEBACK;
+      else if (home_state[line] == STATE_S && home_sharers[line][agent]) opcode = EVICT;
+      else opcode = RD_SHARED;
+      group_seen[60] = 0;
+      group_cycle[60] = -1;
+      expect_age_record(line, agent, agent_txn_next[agent], 60);
+      expected_records[expected_records.size() - 1].droppable = 1'b0;
+      request = issue_request(line, agent, opcode);
+      void'(completion_order_line.pop_back());
+      void'(completion_order_agent.pop_back());
+      wait_traced(line, agent);
+      start = observed_sent[request];
+      due = start + limit * 256;
+
+      // Both message channels into slice 0 from before the entry is due until well after it
+      while (cycle < due - 100) @(posedge clk_core);
+      start_messages = pins_sent[0] + pins_sent[1];
+      while (cycle < due + 200) begin
+        @(posedge clk_core);
+        for (int k = 0; k < 4 && ch0_queue.size() < 3; k++) workload_request(1'b1, 0);
+        for (int k = 0; k < 4 && ch1_queue.size() < 3 && completion_order_line.size() > 6; k++) workload_completion();
+      end
+      $display("full load on slice 0: %0d messages in 300 cycles", pins_sent[0] + pins_sent[1] - start_messages);
+      if (pins_sent[0] + pins_sent[1] - start_messages < 300) fail("slice 0 was not loaded in every cycle around the age-out");
+      while (completion_order_line.size() > 0) begin
+        @(posedge clk_core);
+        for (int k = 0; k < 4 && ch1_queue.size() < 3 && completion_order_line.size() > 0; k++) workload_completion();
+      end
+      settle("age-out under full load");
+
+      age = int'(group_cycle[60] - start);
+      if (group_seen[60] != 1) fail($sformatf("entry under full load aged out %0d times", group_seen[60]));
+      else if (age < limit * 256 || age > limit * 256 + 40)
+        fail($sformatf("entry aged out %0d cycles after its request with slice 0 loaded in every cycle, limit %0d x 256", age, limit));
+      close_transaction(line, agent);
+      check_tables("age-out under full load");
+      check_counts("age-out under full load");
     endtask
 
     // Sustained workload over the whole window
