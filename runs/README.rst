@@ -157,6 +157,7 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
    * - S3
      - fc05d38
      - ``signoff run signoff/csb_slice.toml --record`` on the routed slice of R3
-     - **SIGNOFF PASS**: 27 checks pass; setup +66.9 ps, hold +4.1 ps (FF)
+     - **SIGNOFF PASS**: 27 checks pass; setup +66.9 ps, hold +4.1 ps (FF); repeated at 9492575 with the
+       new age-out check: PASS, mutants 30 of 30 and 18 of 20
      - `S3 sign-off run of the slice after the hold ECO <s3_slice_signoff.rst>`_
 

@@ -42,7 +42,7 @@ typical-only timing view, so they are estimates; sign-off figures are the comman
 | cells per slice | about 24,000 (limit 48,000) | 17,484 at synthesis; 29,863 routed, of them 5,311 hold buffers | S3, R3 |
 | cells of the top's own logic | about 14,000 (limit 28,000) | 18,085 at synthesis; 9,902 hold buffers added by the tree and global route stages | P3, T2 |
 | bench | every run passes | every run passes at both levels (sign-off bench check 15 of 15 items and gate-level 24 of 24 at the slice) | S3, CI |
-| mutants | 26 of 30, 14 of 20 | slice 29 of 30, 18 of 20; top 29 of 30, 18 of 20; 3 survivors at each level | S3, CI |
+| mutants | 26 of 30, 14 of 20 | slice 30 of 30, 18 of 20 (S3 repeated at 9492575); top 29 of 30, 18 of 20 | S3, CI |
 | coverage | 90% of lines and branches | slice 100% of lines, 99.4% of branches; in CI at the top | S3, CI |
 | slice GDS, DRC, LVS | clean | 0 DRC markers judged of 258 rules, LVS clean, 0 router violations | S3, R3 |
 | top GDS, DRC, LVS | clean | not reached: detailed routing stopped at 15 violations after 45 iterations | T2 |
@@ -61,7 +61,13 @@ simulation of the routed slice through every chain, the four-state reset simulat
 south pin order and credit loop checks.
 
 Open:
-- three surviving mutants at each level (listed in S3 and in CI's report), which need better bench checks;
+- five surviving mutants. Two change only how soon `reg_ack` comes (the slice's `CLEAR` constant in its
+  initialization acknowledge, and the top's `core_ack` raised in the first SEND cycle), which the interface
+  specification does not fix; no latency check was added. Three change no port behaviour, by the reasoning
+  in S3 and the bench's probes: the slice's `w_write` stuck at 1 (it writes back unchanged state), the
+  top's `pipe_empty` with stage I taken as empty (init is sent only with every queue credit back), and
+  `ready_seen` stuck in the register port's refusal (the reset's own level refuses first). None was proved
+  equivalent by a tool.
 - the top's detailed routing (stalls at 15 to 29 violations), GDS, full sign-off run, and its IR drop;
 - flat timing of both levels (`make flat-timing`, written and tested on an earlier routed slice);
 - the scan shift simulation of the routed top;
