@@ -98,6 +98,17 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
      - 15 router violations after 45 iterations
      - 89,020 die
      - `T2 top clock tree and routing <t2_top_tree_route.rst>`_
+   * - T3
+     - fc05d38
+     - emuwren_csb
+     - floorplan to global route; detailed route stopped
+     - +133.1
+     - 0
+     - +12.5 (SS), +8.2 (FF)
+     - 0
+     - 10 to 16 M6 shorts for about 50 iterations
+     - 89,020 die
+     - `T3 top with its west pins clear of the M6 straps <t3_top_route.rst>`_
    * - R3
      - fc05d38
      - csb_slice
