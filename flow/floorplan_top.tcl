@@ -151,5 +151,36 @@ if {[llength $strap_bands] == 0} {
 }
 puts "M6 strap bands kept clear at the west edge: [llength $strap_bands]"
 
+# One tie cell for each constant load. Synthesis leaves the top one TIELO, whose net reached 784 slice
+# inputs along the slices' edges; detailed routing took that net over the slices on M7, dropped onto
+# the M6 pins from above and stayed at 10 to 37 M6 shorts against the slices' supply pins (T3). A tie
+# beside each pin keeps each of these nets a short stub in the channel.
+foreach cell [list $::env(TIELO_CELL) $::env(TIEHI_CELL)] port {L H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 1.0 $library/$cell/$port
+}
+# The top's own scan outputs are tied low in the RTL until the chains take them after placement: their
+# new ties would be left driving nothing, so the ports stay open until then
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {![string match {scan_out\[*} [$port getName]] || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set tie [[lindex [$net getITerms] 0] getInst]
+  if {![string match TIE* [[$tie getMaster] getName]]} {
+    continue
+  }
+  $port disconnect
+  odb::dbInst_destroy $tie
+  odb::dbNet_destroy $net
+}
+set ties 0
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    incr ties
+  }
+}
+puts "tie cells: $ties"
+
 report_design_area
 write_db $::env(OUTPUT_DB)

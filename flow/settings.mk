@@ -93,6 +93,10 @@ export HOLD_BUFFER_PERCENT := 30
 # tree spreads 80 ps around that mean, so every trace input bit on a late register needs hold
 # buffers; at 30% the repair stopped at 9,151 buffers (RSZ-0060)
 export TOP_HOLD_BUFFER_PERCENT := 70
+# The top's hold repair at global routing works on the routed estimate and reroutes after every pass:
+# at 15 ps it took 2 h 20 min for 470 buffers on 538 endpoints (T3). The tree stage keeps its 15 ps;
+# here only what reads under 5 ps is repaired, and the routed top's sign-off judges the rest.
+TOP_ROUTE_HOLD_MARGIN := 5
 
 # Routing: signals from M2, slices up to M6 and the top up to M7; M8 and M9 carry power
 export MIN_ROUTING_LAYER := M2

@@ -240,7 +240,8 @@ $(TOP_DIR)/4_cts/4_cts.odb: $(TOP_DIR)/4_cts/stamp $(TOP_DIR)/3_place/3_place.od
 	  $(OPENROAD) -log $(@D)/4_cts.log flow/cts.tcl
 
 $(TOP_DIR)/5_route/stamp: FORCE $(TOP_DIR)/4_cts/stamp
-	$(call stamp,$(TOP_DIR)/4_cts/stamp flow/open_corners.tcl flow/report_corners.tcl flow/global_route.tcl,$(ROUTE_SETTINGS))
+	$(call stamp,$(TOP_DIR)/4_cts/stamp flow/open_corners.tcl flow/report_corners.tcl flow/global_route.tcl,$(ROUTE_SETTINGS) \
+	  $(TOP_ROUTE_HOLD_MARGIN))
 
 # Routing after the repair has a stamp of its own, so that it restarts without a new repair
 $(TOP_DIR)/5_route/guides.stamp: FORCE $(TOP_DIR)/5_route/stamp
@@ -249,7 +250,8 @@ $(TOP_DIR)/5_route/guides.stamp: FORCE $(TOP_DIR)/5_route/stamp
 $(TOP_DIR)/5_route/5_1_grt.odb: $(TOP_DIR)/5_route/stamp $(TOP_DIR)/4_cts/4_cts.odb
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
 	  INPUT_DB=$(TOP_DIR)/4_cts/4_cts.odb OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
-	  HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) $(OPENROAD) -log $(@D)/5_1_grt.log flow/global_route.tcl
+	  HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) \
+	  $(OPENROAD) -log $(@D)/5_1_grt.log flow/global_route.tcl
 
 $(TOP_DIR)/5_route/5_2_guides.odb: $(TOP_DIR)/5_route/guides.stamp $(TOP_DIR)/5_route/5_1_grt.odb
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
