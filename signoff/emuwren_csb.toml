@@ -45,7 +45,7 @@ output_ns = [0.0, 0.0]
 # Clock-domain crossings of the register port and the asynchronous resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.core_req", "u_core_regs.core_ack", "core_ready"]
+from = ["u_reg_port.core_req", "u_core_regs.core_ack", "u_core_regs.core_ready"]
 reason = "four-phase handshake between clk_reg and clk_core: request, acknowledge and core-ready are levels held until the other side answers"
 
 [[crossing]]
@@ -53,6 +53,8 @@ scheme = "qualified"
 from = ["u_reg_port.core_write", "u_reg_port.core_addr", "u_reg_port.core_wdata", "u_core_regs.core_error", "u_core_regs.core_rdata"]
 reason = "held stable while the request or the acknowledge is up, and captured only behind that level's synchronizer"
 
+# rst_core_n also gates tr_ready on its way to the port, so that tr_ready falls with the pin before any
+# clock edge. That path ends at a port, not at a register, so it is no crossing; the bench checks the fall.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
@@ -61,15 +63,22 @@ reason = "asynchronous reset pins; each reaches only its reset synchronizers, an
 
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n"]
-to = ["tr_ready"]
-reason = "tr_ready must fall with the reset pin before any clock edge, so the pin gates the registered ready flag"
-
-[[crossing]]
-scheme = "other"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "in scan shift scan_en holds the synchronized resets inactive"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "the top's scan inputs of the slice chains go straight to the slices' scan_in pins; in func scan_en is 0, so every scan flop takes its D input and no scan input is captured"
+
+[[crossing]]
+scheme = "other"
+from = ["u_slice*.pt_release"]
+to = ["u_dispatch.pending_count"]
+reason = "pt_release is a release count of at most one a cycle: bit 1 is tied low inside the slice, so the slice's timing view gives it no clock and the top reads a constant; bit 0 is timed from clk_core"
 
 # Trace message bits that the checker never reads
 [[allow]]
