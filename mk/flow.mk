@@ -263,13 +263,22 @@ $(TOP_DIR)/5_route/5_3_route.odb: $(TOP_DIR)/5_route/5_2_guides.odb
 	  INPUT_DB=$< OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
 	  $(OPENROAD) -log $(@D)/5_3_route.log flow/detail_route.tcl
 
-# The top has no ECO stage: a hold ECO needs a full detailed route, which takes the top over two hours
-$(TOP_DIR)/6_final/stamp: FORCE $(TOP_DIR)/5_route/guides.stamp
-	$(call stamp,$(TOP_DIR)/5_route/guides.stamp flow/final.tcl flow/stream_gds.py flow/image.tcl,$(FINAL_SETTINGS))
+# Hold ECO on the routed top, as at the slice. It reroutes every signal net in its guides, which took
+# the top about an hour of detailed routing (T4).
+$(TOP_DIR)/5_route/eco.stamp: FORCE $(TOP_DIR)/5_route/guides.stamp
+	$(call stamp,$(TOP_DIR)/5_route/guides.stamp flow/eco.tcl,$(ECO_SETTINGS))
 
-$(TOP_DIR)/6_final/final.odb: $(TOP_DIR)/6_final/stamp $(TOP_DIR)/5_route/5_3_route.odb
+$(TOP_DIR)/5_route/5_4_eco.odb: $(TOP_DIR)/5_route/eco.stamp $(TOP_DIR)/5_route/5_3_route.odb
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
-	  INPUT_DB=$(TOP_DIR)/5_route/5_3_route.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/final.def \
+	  INPUT_DB=$(TOP_DIR)/5_route/5_3_route.odb OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
+	  $(OPENROAD) -log $(@D)/5_4_eco.log flow/eco.tcl
+
+$(TOP_DIR)/6_final/stamp: FORCE $(TOP_DIR)/5_route/eco.stamp
+	$(call stamp,$(TOP_DIR)/5_route/eco.stamp flow/final.tcl flow/stream_gds.py flow/image.tcl,$(FINAL_SETTINGS))
+
+$(TOP_DIR)/6_final/final.odb: $(TOP_DIR)/6_final/stamp $(TOP_DIR)/5_route/5_4_eco.odb
+	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
+	  INPUT_DB=$(TOP_DIR)/5_route/5_4_eco.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/final.def \
 	  $(OPENROAD) -log $(@D)/6_final.log flow/final.tcl
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS)) INPUT_DB=$@ IMAGE=$(@D)/$(TOP).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -log $(@D)/6_image.log flow/image.tcl
@@ -285,5 +294,5 @@ top-synth: $(TOP_DIR)/1_synth/synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan/2_floorplan.odb
 top-place: $(TOP_DIR)/3_place/3_place.odb
 top-cts: $(TOP_DIR)/4_cts/4_cts.odb
-top-route: $(TOP_DIR)/5_route/5_3_route.odb
+top-route: $(TOP_DIR)/5_route/5_4_eco.odb
 top-final: $(TOP_DIR)/6_final/final.odb $(TOP_DIR)/6_final/final.gds
