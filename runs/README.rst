@@ -120,6 +120,17 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
      - 0 (router), 0 antenna
      - 17,189 core, 29,863 cells
      - `R3 slice hold ECO <r3_slice_eco.rst>`_
+   * - T4
+     - 83a40a4, dfe4625
+     - emuwren_csb
+     - floorplan to GDS, hold ECO on the routed database
+     - +107.0 (+104.0 before the ECO)
+     - 0
+     - -0.7 (SS), +1.8 (FF); -10.0 (SS) before the ECO
+     - 0
+     - 0 (router), 0 antenna
+     - 89,019 die, 36,974 cells
+     - `T4 top routed to GDS <t4_top_route.rst>`_
 
 .. list-table:: Bench and mutant runs
    :header-rows: 1
@@ -171,4 +182,16 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
      - **SIGNOFF PASS**: 27 checks pass; setup +66.9 ps, hold +4.1 ps (FF); repeated at 9492575 with the
        new age-out check: PASS, mutants 30 of 30 and 18 of 20
      - `S3 sign-off run of the slice after the hold ECO <s3_slice_signoff.rst>`_
+   * - S4
+     - 83a40a4
+     - ``signoff run signoff/emuwren_csb.toml --record`` on the routed top of T4 before its ECO
+     - SIGNOFF FAIL: 25 pass; hold -10.0 ps (SS), IR drop 2.28%, crossings (configuration), gatesim
+     - `S4 first full sign-off run of the top <s4_top_signoff.rst>`_
+   * - S5
+     - c60791c, dfe4625
+     - ``signoff run signoff/emuwren_csb.toml --record`` on the top after its ECO; ``make flat-timing``;
+       ``make check-scan-top`` on both routed levels
+     - SIGNOFF FAIL: 26 pass; hold -0.7 ps (SS) on one endpoint, IR drop 2.28%, gatesim (all in
+       ``signoff/pending``); flat timing met in every mode and corner; 40 chains shift
+     - `S5 sign-off run of the top after its hold ECO <s5_top_signoff.rst>`_
 
