@@ -25,3 +25,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.035]
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 115.344 x 150.660 um, 52% utilization
+max = 17378

@@ -58,3 +58,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_msgs_per_kcycle"   # from 'FIGURE msgs_per_kcycle N' in the sustained workload run
 min = 1990
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 271.134 x 328.320 um from the slice at 52%
+max = 89020
