@@ -180,6 +180,15 @@ through a register at its boundary. The reset synchronizer flops keep an asynchr
 twin and stay out of the chains. In shift mode ``scan_en`` holds the synchronized resets inactive and opens
 every clock gate.
 
+The boundary register that carries the core reset to the slices has no reset of its own, so at power-up
+each slice sees an unknown reset level until the first ``clk_core`` edge after the reset pin goes low.
+In that cycle the slice's registers hold their power-up values. Nothing the slice does then survives.
+Its outputs reach only top registers that are held in reset, an SRAM write it makes is overwritten by
+the initialization before ``ready`` rises, and every slice register with a reset is cleared on the
+following edges, since the reset lasts at least eight cycles. The slice leaves reset one cycle after the top,
+and the top sends nothing to a slice before the initialization that an enabling write starts. The
+slice's assertions therefore check only after a reset has been seen.
+
 The register port crosses between the clocks with a four-phase handshake. A ``clk_reg`` machine, reset by
 ``rst_reg_n``, owns it and passes a request to ``clk_core`` only while a synchronized core-ready flag is set.
 The core acts only on a rising edge of the synchronized request seen after its own reset, so a request

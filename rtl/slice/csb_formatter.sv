@@ -121,10 +121,19 @@ module csb_formatter (
   end
 
   // The merger never returns more credits than it was given
+`ifndef SYNTHESIS
+  // Checked only once a reset has been seen, as in the slice queue
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (4'(credits) + 4'(credit_returned) - 4'(send) <= 4'(DEPTH));
     end
   end
+`endif
 
 endmodule

@@ -126,10 +126,20 @@ module csb_slice_queue #(
   end
 
   // The top never has more than eight messages out without their credits
+`ifndef SYNTHESIS
+  // Checked only once a reset has been seen: the boundary reset register reaches the slice a cycle
+  // after power-up, and until then count holds whatever value the flops came up with.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (5'(count) + 5'(write_count) - 5'(fifo_pop) <= 5'(DEPTH));
     end
   end
+`endif
 
 endmodule

@@ -518,10 +518,19 @@ module csb_state_pipe #(
   assign pipe_empty = !i_valid && !r_valid && !x_valid && !w_valid;
 
   // The top reserves an entry for every channel 0 message it sends
+`ifndef SYNTHESIS
+  // Checked only once a reset has been seen, as in the slice queue
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && opens_entry) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && opens_entry) begin
       assert (free_slot != '0);
     end
   end
+`endif
 
 endmodule
