@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in it. They worked concrete cases
-through it and reported the faults they could show. Each row gives the failing case, its severity, the fix
-now in the specification, and the test, model or run that covers it. Bench runs are named by their
-``+test`` argument.
+The plan was reviewed against the requirements in a separate pass, apart from its writing, by working
+concrete cases through it and recording each fault that a case could show. The testbench was written from
+the specification alone. Each row gives the failing case, its severity, the fix now in the specification,
+and the test, model or run that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table:: Findings
    :header-rows: 1
