@@ -99,11 +99,24 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_corners "after the tree"
+
+# Early branches are delayed toward the latest ones before any repair, and the budgets then count from
+# the new mean
+source flow/clock_balance.tcl
+balance_clock_branches slow $::env(CLOCK_BALANCE_PERCENTILE) $::env(CLOCK_BALANCE_TOLERANCE) \
+  $::env(CLOCK_BALANCE_BUFFER) $::env(CLOCK_BALANCE_PASSES) $::env(MACRO_CLOCK_LATENCY)
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_corners "after balancing"
 report_macro_clocks
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+# Hold repair may use the kit's delay cells, which the platform bars, and keeps the setup margin
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_dont_use $::env(HOLD_DELAY_CELLS)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

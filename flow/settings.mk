@@ -80,15 +80,26 @@ export PLACE_DENSITY_TOP := 0.55
 export CTS_WIRE_LAYER := M5
 export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 export CTS_BUFFERS := BUFx12_ASAP7_75t_L
+# Branches behind clock gates come out up to 60 ps ahead of the ungated registers. Each branch whose
+# mean arrival is more than 10 ps ahead of the 90th percentile gets a clock buffer in front, up to five.
+export CLOCK_BALANCE_PERCENTILE := 90
+export CLOCK_BALANCE_TOLERANCE := 10
+export CLOCK_BALANCE_BUFFER := BUFx12_ASAP7_75t_L
+export CLOCK_BALANCE_PASSES := 5
 
-# Repair after the tree, in ps. Hold inside a slice reads a few ps worse in flat timing than alone.
-# The setup margin covers what global routing adds over the placement estimate. Slews are held
-# below 60% of the library's limit, since long nets near the limit cost 100 ps and more a stage.
+# Repair after the tree, in ps. The setup margin covers what global routing adds over the placement
+# estimate. Slews are held below 60% of the library's limit, since long nets near the limit cost 100 ps
+# and more a stage. Hold inside a slice reads 4 to 6 ps worse in flat timing than alone, so the tree
+# and global routing repair to 8 ps; each point of margin costs the slice about 150 buffers, and 15 ps
+# gave 5,109 at the tree where 5 ps gave 3,174 (placed slice, before balancing).
 export SETUP_MARGIN := 60
 export SLEW_MARGIN := 40
 export CAP_MARGIN := 20
-export HOLD_MARGIN := 15
+export HOLD_MARGIN := 8
 export HOLD_BUFFER_PERCENT := 30
+# Hold repair with the delay cells and a 60 ps setup margin took 1,614 buffers at the balanced slice's
+# tree, where plain buffers took 3,208; without the setup margin the delay cells cost 70 ps of setup
+export HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 # The top's trace inputs have a minimum input delay of 0 at the registers' mean clock arrival, and its
 # tree spreads 80 ps around that mean, so every trace input bit on a late register needs hold
 # buffers; at 30% the repair stopped at 9,151 buffers (RSZ-0060)

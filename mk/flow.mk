@@ -46,8 +46,9 @@ FLOORPLAN_SETTINGS = $(SCAN_SWAP) $(SLICE_UTILIZATION) $(SLICE_CORE) $(SLICE_ASP
   $(SLICE_MACRO_HALO) $(SLICE_STATE_GAP) $(SLICE_STATE_EAST) $(SLICE_PIN_LAYERS) $(MACRO_ROW_HALO) \
   $(TOP_STRIP) $(TOP_CHANNEL) $(TOP_SPINE) $(TOP_SOUTH_PIN_LAYERS) $(TOP_WEST_PIN_LAYERS)
 PLACE_SETTINGS = $(SCAN_CHAINS) $(SCAN_END_EXCLUDE) $(PLACE_DENSITY_SLICE) $(PLACE_DENSITY_TOP) $(NUM_THREADS)
-CTS_SETTINGS = $(CTS_WIRE_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) \
-  $(SETUP_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(NUM_THREADS)
+CTS_SETTINGS = $(CTS_WIRE_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CLOCK_BALANCE_PERCENTILE) \
+  $(CLOCK_BALANCE_TOLERANCE) $(CLOCK_BALANCE_BUFFER) $(CLOCK_BALANCE_PASSES) \
+  $(SETUP_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(HOLD_DELAY_CELLS) $(NUM_THREADS)
 ROUTE_SETTINGS = $(MIN_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(SLICE_MAX_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) \
   $(ROUTING_ADJUSTMENT) $(NUM_THREADS)
 DETAIL_ROUTE_SETTINGS = $(DECAP_CELLS) $(FILL_CELLS) $(DETAIL_ROUTE_ITERATIONS)
@@ -77,14 +78,14 @@ $(SLICE_DIR)/1_synth/synth.v: $(SLICE_DIR)/1_synth/stamp $(SLOW_LIBS)
 	@grep -E " cells$$|Chip area for module" $(@D)/synth_stat.txt | tail -2
 
 $(SLICE_DIR)/2_floorplan/stamp: FORCE $(SLICE_DIR)/1_synth/stamp
-	$(call stamp,$(SLICE_DIR)/1_synth/stamp flow/open.tcl flow/scan_swap.py flow/floorplan_slice.tcl \
+	$(call stamp,$(SLICE_DIR)/1_synth/stamp flow/scan_swap.py flow/floorplan_slice.py \
 	  flow/pdn_slice.tcl constraints/$(SLICE).func.sdc,$(FLOORPLAN_SETTINGS))
 
 $(SLICE_DIR)/2_floorplan/2_floorplan.odb: $(SLICE_DIR)/2_floorplan/stamp $(SLICE_DIR)/1_synth/synth.v
 	$(call level_env,$(SLICE),$(@D)) NETLIST=$(SLICE_DIR)/1_synth/synth.v OUTPUT_DB=$(@D)/2_1_scan.odb \
 	  $(OPENROAD_PYTHON) flow/scan_swap.py > $(@D)/2_1_scan.log 2>&1
 	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$(@D)/2_1_scan.odb OUTPUT_DB=$@ \
-	  $(OPENROAD) -log $(@D)/2_2_floorplan.log flow/floorplan_slice.tcl
+	  $(OPENROAD_PYTHON) flow/floorplan_slice.py > $(@D)/2_2_floorplan.log 2>&1
 
 $(SLICE_DIR)/3_place/stamp: FORCE $(SLICE_DIR)/2_floorplan/stamp
 	$(call stamp,$(SLICE_DIR)/2_floorplan/stamp flow/open.tcl flow/global_place.tcl flow/scan_stitch.py \
@@ -106,10 +107,10 @@ $(SLICE_DIR)/3_place/3_place.odb: $(SLICE_DIR)/3_place/3_2_scan.odb
 
 $(SLICE_DIR)/4_cts/stamp: FORCE $(SLICE_DIR)/3_place/stamp
 	$(call stamp,$(SLICE_DIR)/3_place/stamp flow/open_corners.tcl flow/report_corners.tcl flow/cts.tcl \
-	  constraints/$(SLICE).func.sdc,$(CTS_SETTINGS))
+	  flow/clock_balance.tcl constraints/$(SLICE).func.sdc,$(CTS_SETTINGS))
 
 $(SLICE_DIR)/4_cts/4_cts.odb: $(SLICE_DIR)/4_cts/stamp $(SLICE_DIR)/3_place/3_place.odb $(FAST_LIBS)
-	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$(SLICE_DIR)/3_place/3_place.odb OUTPUT_DB=$@ \
+	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$(SLICE_DIR)/3_place/3_place.odb OUTPUT_DB=$@ MACRO_CLOCK_LATENCY="" \
 	  $(OPENROAD) -log $(@D)/4_cts.log flow/cts.tcl
 
 $(SLICE_DIR)/5_route/stamp: FORCE $(SLICE_DIR)/4_cts/stamp
@@ -170,10 +171,20 @@ $(SLICE_VIEW_DIR)/$(SLICE)_%.lib: $(SLICE_VIEW_DB) flow/abstract.tcl $(TYPICAL_L
 	$(call level_env,$(SLICE),$(@D)) LIBS="$(VIEW_LIBS) $(MACRO_LIBS)" INPUT_DB=$< VIEW=liberty \
 	  CORNER=$* OUTPUT=$@ $(OPENROAD) -log $(@D)/liberty_$*.log flow/abstract.tcl
 
+# Mean clock arrival at the slice's registers and SRAMs, which the top's tree balances against
+SLICE_CLOCK := $(SLICE_VIEW_DIR)/$(SLICE)_clock.txt
+SLICE_VIEW_SPEF := $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),$(SLICE_DIR)/6_final/final.spef)
+
+$(SLICE_CLOCK): $(SLICE_VIEW_DB) scripts/clock_spread.tcl
+	@mkdir -p $(@D)
+	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$< SPEF=$(SLICE_VIEW_SPEF) \
+	  $(OPENROAD) -log $(@D)/clock.log scripts/clock_spread.tcl > /dev/null
+	grep -A1 '^SPREAD' $(@D)/clock.log > $@
+
 slice-synth: $(SLICE_DIR)/1_synth/synth.v
 slice-floorplan: $(SLICE_DIR)/2_floorplan/2_floorplan.odb
 slice-place: $(SLICE_DIR)/3_place/3_place.odb
-slice-views: $(SLICE_VIEWS)
+slice-views: $(SLICE_VIEWS) $(SLICE_CLOCK)
 slice-cts: $(SLICE_DIR)/4_cts/4_cts.odb
 slice-route: $(SLICE_DIR)/5_route/5_4_eco.odb
 slice-final: $(SLICE_DIR)/6_final/final.odb $(SLICE_DIR)/6_final/final.gds
@@ -200,14 +211,14 @@ $(TOP_DIR)/1_synth/synth.v: $(TOP_DIR)/1_synth/stamp $(SLOW_LIBS)
 # The top restarts from its floorplan when the slice's LEF changes, from placement when its slow view
 # changes, and from the clock tree when any of its views does
 $(TOP_DIR)/2_floorplan/stamp: FORCE $(TOP_DIR)/1_synth/stamp $(TOP_MACRO_LEFS)
-	$(call stamp,$(TOP_DIR)/1_synth/stamp $(TOP_MACRO_LEFS) flow/open.tcl flow/scan_swap.py \
-	  flow/floorplan_top.tcl flow/pdn_top.tcl $(TOP_SOUTH_PINS) constraints/$(TOP).func.sdc,$(FLOORPLAN_SETTINGS))
+	$(call stamp,$(TOP_DIR)/1_synth/stamp $(TOP_MACRO_LEFS) flow/scan_swap.py \
+	  flow/floorplan_top.py flow/pdn_top.tcl $(TOP_SOUTH_PINS) constraints/$(TOP).func.sdc,$(FLOORPLAN_SETTINGS))
 
 $(TOP_DIR)/2_floorplan/2_floorplan.odb: $(TOP_DIR)/2_floorplan/stamp $(TOP_DIR)/1_synth/synth.v $(SLICE_VIEWS)
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS)) NETLIST=$(TOP_DIR)/1_synth/synth.v \
 	  OUTPUT_DB=$(@D)/2_1_scan.odb $(OPENROAD_PYTHON) flow/scan_swap.py > $(@D)/2_1_scan.log 2>&1
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS)) INPUT_DB=$(@D)/2_1_scan.odb OUTPUT_DB=$@ \
-	  $(OPENROAD) -log $(@D)/2_2_floorplan.log flow/floorplan_top.tcl
+	  $(OPENROAD_PYTHON) flow/floorplan_top.py > $(@D)/2_2_floorplan.log 2>&1
 
 $(TOP_DIR)/3_place/stamp: FORCE $(TOP_DIR)/2_floorplan/stamp $(TOP_MACRO_LIBS)
 	$(call stamp,$(TOP_DIR)/2_floorplan/stamp $(TOP_MACRO_LIBS) flow/open.tcl flow/global_place.tcl flow/scan_stitch.py \
@@ -230,13 +241,15 @@ $(TOP_DIR)/3_place/3_place.odb: $(TOP_DIR)/3_place/3_2_scan.odb
 # The top's tree is balanced against the slice's insertion delay, which its Liberty views carry
 TOP_FAST_MACRO_LIBS = $(SLICE_VIEW_DIR)/$(SLICE)_FF.lib
 
-$(TOP_DIR)/4_cts/stamp: FORCE $(TOP_DIR)/3_place/stamp $(TOP_MACRO_LIBS) $(TOP_FAST_MACRO_LIBS)
+$(TOP_DIR)/4_cts/stamp: FORCE $(TOP_DIR)/3_place/stamp $(TOP_MACRO_LIBS) $(TOP_FAST_MACRO_LIBS) $(SLICE_CLOCK)
 	$(call stamp,$(TOP_DIR)/3_place/stamp flow/open_corners.tcl flow/report_corners.tcl flow/cts.tcl \
-	  constraints/$(TOP).func.sdc $(TOP_MACRO_LIBS) $(TOP_FAST_MACRO_LIBS),$(CTS_SETTINGS) $(TOP_HOLD_BUFFER_PERCENT))
+	  flow/clock_balance.tcl constraints/$(TOP).func.sdc $(TOP_MACRO_LIBS) $(TOP_FAST_MACRO_LIBS) $(SLICE_CLOCK), \
+	  $(CTS_SETTINGS) $(TOP_HOLD_BUFFER_PERCENT))
 
 $(TOP_DIR)/4_cts/4_cts.odb: $(TOP_DIR)/4_cts/stamp $(TOP_DIR)/3_place/3_place.odb $(FAST_LIBS)
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
 	  INPUT_DB=$(TOP_DIR)/3_place/3_place.odb OUTPUT_DB=$@ HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) \
+	  MACRO_CLOCK_LATENCY="$(SLICE) $$(awk '$$1 == "SPREAD" && $$3 == "all" {print $$11}' $(SLICE_CLOCK))" \
 	  $(OPENROAD) -log $(@D)/4_cts.log flow/cts.tcl
 
 $(TOP_DIR)/5_route/stamp: FORCE $(TOP_DIR)/4_cts/stamp
