@@ -103,8 +103,35 @@ ignore credit pulses. Credits that the sender held when ``tr_ready`` fell are vo
 The loop that the sender sees for a message channel is four cycles. A beat sent in cycle 0 has its credit
 pulse on ``tr_m0_credit`` or ``tr_m1_credit`` in cycle 3 at the earliest, and the sender can spend the
 credit again in cycle 4. The data channel returns its credit in cycle 1, because the data path never
-stalls. The loop of a message channel is longer than four cycles only when the checker throttles
-channel 0 (see `Pending-table throttle`_) or when a slice's input queue is full.
+stalls.
+
+A message channel's credit is returned when its message leaves the channel's five-entry ingress buffer
+for a slice, which it can do from cycle 2. Each buffer sends at most one message a cycle, in arrival
+order, and each channel returns at most one credit pulse a cycle. The top counts eight queue places per
+slice. It takes a place when it dispatches a message and counts it free again two cycles after the slice
+takes that message from its queue. A slice takes one message a cycle from its queue, two cycles after
+dispatch at the earliest. The pulse of a message comes after cycle 3 for one of these reasons:
+
+- The target slice has no free place by the top's count, or it has one free place while an older message
+  for the same slice leaves the other channel's buffer in the same cycle.
+- An older message for the same slice waits in the other channel's buffer. Older means sent in an
+  earlier cycle, or sent on channel 0 in the same cycle.
+- Channel 0 is throttled (see `Pending-table throttle`_), which holds channel 0 credits back after
+  dispatch. The held credits then go out one a cycle.
+- A credit is due in the same cycle as another of the same channel, for example for a message discarded
+  at decode while an older message is dispatched, and waits one cycle.
+- An older message of the same channel waited for one of these reasons, and the message waits behind it
+  in the buffer.
+
+The last reason lasts longer than its cause. Each cycle in which the head of a buffer waits delays every
+message behind it by one cycle, and the buffer catches up only in a cycle in which the sender sends
+nothing on that channel. A sender that sends every cycle never leaves such a cycle once its loop is five
+cycles, because five credits carry a five-cycle loop at one message a cycle. After a single wait, every
+later loop of the channel therefore takes five cycles for as long as the sender sends every cycle, with
+no loss of throughput. A second wait before an idle cycle makes one loop of six cycles, the sender runs
+out of credits for one cycle, and the loops return to five cycles. With lines drawn at random and both
+channels sending every cycle, a slice queue is seldom short of places, but from the first such wait on
+nearly every loop takes five cycles.
 
 Sender ordering contract
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -554,6 +581,43 @@ The register port is a four-phase handshake on ``clk_reg``. The requester raises
 ``reg_ack`` is low. The requester then lowers ``reg_req``, and
 the port lowers ``reg_ack``. The requester may raise ``reg_req`` again only after it has seen
 ``reg_ack`` low. An access takes about 12 ``clk_reg`` cycles.
+
+Acknowledge latency
+~~~~~~~~~~~~~~~~~~~
+
+We count ``clk_reg`` rising edges from edge 0, the first edge on which the port samples ``reg_req`` high.
+The port passes the request to the core on edge 1. The core answers on its Nth ``clk_core`` rising edge
+after edge 1, with N from the table below, and ``reg_ack`` rises on the third ``clk_reg`` edge after that
+``clk_core`` edge. This holds when ``tr_ready`` has been high and both resets released for at least five
+``clk_reg`` cycles before edge 0. The figures are exact when no synchronizer samples its input as it
+changes. A synchronizer that does may take one more cycle of its own clock, so each of the two crossings
+can add one cycle, but the acknowledge never comes earlier.
+
+.. list-table:: Core answer after edge 1
+   :header-rows: 1
+
+   * - access
+     - N (``clk_core`` edges)
+   * - a top or log register, and every access refused by the core (unmapped address, read-only
+       register, ``WINDOW_BASE`` or ``AGE_LIMIT`` written while enabled)
+     - 4
+   * - a slice register, a ``CONTROL`` write that sets ``clear`` without starting an initialization, and
+       an ``AGE_LIMIT`` write while disabled
+     - 9
+   * - an initialization (``enable`` set while disabled, or ``SLICE_CONTROL`` ``init``) with the checker
+       not active and no message in flight
+     - 11
+   * - ``SLICE_CONTROL`` ``init`` while the checker is active and no message is in flight
+     - 12
+   * - an initialization while messages are in flight
+     - the figure above, or 12 edges after the last message that the checker captured while active,
+       whichever is later, as long as no slice queue is full
+
+With the clocks at 850 MHz and 200 MHz, ``reg_ack`` therefore rises on edge 4 for a top register, on
+edge 5 or 6 for a slice register, depending on the phase of the two clocks, and on edge 6 for an
+initialization with no message in flight. An access that the port refuses because it has already seen
+the core not ready is acknowledged on edge 1. An access cut by ``rst_core_n`` is acknowledged on the first
+``clk_reg`` edge after the reset is asserted.
 
 An access is performed in the core only when the core is ready, which is after ``rst_core_n`` and the
 slices' initialization. An access while the core is not ready ends with ``reg_error`` set and has no

@@ -95,8 +95,10 @@ a quarter of the dispatch slots with random lines.
 
 The slice's merged queue has eight entries. The loop from a dispatch decision to the top counting the
 freed slot is four cycles (dispatch, slice input, stage I with the credit register, count at the top), and
-a slice can receive two messages a cycle, so 4 x 2 = 8 entries keep a slice from ever stalling dispatch
-while its pipeline drains one message a cycle.
+a slice can receive two messages a cycle, so 4 x 2 = 8 entries cover the loop at the rate the pipeline
+drains, one message a cycle. Dispatch still waits now and then when both channels bring messages for one
+slice faster than that, and the interface specification's credit section gives the effect on the credit
+loops.
 
 Data beats take I0, I1 and one dispatch register to the slices. The data path never stalls, so the data
 credit is returned from I0 and its loop is two cycles.

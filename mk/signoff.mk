@@ -52,6 +52,6 @@ $(FLAT_DIR)/%.rpt: $(FLAT_DIR)/csb_slice.spef $(FLAT_DIR)/emuwren_csb.spef $(FLA
 flat-timing: $(FLAT_REPORTS)
 	set -o pipefail; python3 scripts/flat_summary.py $(FLAT_REPORTS) | tee $(FLAT_DIR)/summary.txt
 
-# Credit loops of the message channels in the bench's full-rate workload run
+# Credit loops of the message channels in the bench's workload run, with a cause for every loop over four cycles
 check-credit-loops:
 	python3 scripts/check_credit_loops.py --work $(BUILD_DIR)/checks/credit_loops --jobs $(NUM_THREADS)

@@ -155,6 +155,11 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
      - ``signoff --only mutants`` on ``emuwren_csb``
      - 23 of 30 caught (bar 26), 14 of 20 in control logic (bar 14)
      - `M1 mutants <m1_mutants.rst>`_
+   * - M2
+     - 39e06e1 and the working tree
+     - ``signoff --only mutants`` on both levels, after the acknowledge latency check
+     - top 30 of 30 and 18 of 20, slice 30 of 30 and 19 of 20
+     - `M2 mutants <m2_mutants.rst>`_
    * - C1
      - 6e7e6f4
      - ``.ci/run`` in a clean clone with an empty HOME

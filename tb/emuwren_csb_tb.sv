@@ -247,6 +247,388 @@ module emuwren_csb_tb;
   int     pins_credits [3] = '{0, 0, 0};
   longint last_credit_cycle [3] = '{-1, -1, -1};
 
+  // Credit loop causes
+  // A loop is the checker's part, from a message's launch to its credit pulse, and the sender's part,
+  // from that pulse to the channel's next launch. Credits pair with messages in launch order. Every
+  // checker part over three cycles gets its cause from a model of the top's dispatch built from the
+  // specification. A channel 1 message is taken as dispatched in the cycle before its credit pulse. The
+  // model dispatches channel 0 itself, one cycle behind, because the throttle holds credits back after
+  // dispatch, and then explains every cycle by which a credit trails its dispatch.
+  localparam int LOOP_BINS = 16;
+  localparam int CAUSE_NONE = 0;
+  localparam int CAUSE_THROTTLE = 1;
+  localparam int CAUSE_QUEUE_FULL = 2;
+  localparam int CAUSE_OLDER_OTHER = 6;
+  localparam int CAUSE_UNEXPLAINED = 10;
+  localparam int CAUSE_BEHIND = 11;
+  localparam int CAUSE_SENDER = 22;
+  localparam int CAUSES = 23;
+  localparam int SLICE_QUEUE_DEPTH = 8;
+  localparam int THROTTLE_HISTORY = 4096;
+
+  typedef struct packed {
+    longint launch;
+    int     slice;
+    bit     completion;
+  } flight_t;
+
+  typedef struct packed {
+    longint launch;
+    longint dispatch;
+    longint stage_i;
+    int     slice;
+    bit     channel;
+    bit     completion;
+    int     cause;
+  } dispatched_t;
+
+  typedef struct packed {
+    longint launch;
+    longint pulse;
+    int     cause;
+  } returned_t;
+
+  typedef struct packed {
+    longint when;
+    int     slice;
+  } release_t;
+
+  flight_t     flight [2][$];
+  dispatched_t arrived[$];
+  dispatched_t dispatched_recent[$];
+  dispatched_t uncredited[$];
+  returned_t   returned [2][$];
+  release_t    releases[$];
+  bit          throttle_possible [THROTTLE_HISTORY];
+  bit          credit0_seen = 1'b0;
+  longint      slice_last_stage_i [4];
+  longint      previous_dispatch [2];
+  longint      previous_pulse0 = -1;
+  int          backlog_cause [2];
+  int          head_cause = 0;
+  int          reserved_in_slice [4];
+  int          released_in_slice [4];
+  int          table_estimate_peak = 0;
+  int          checker_part_histogram [2][LOOP_BINS];
+  int          sender_part_histogram [2][LOOP_BINS];
+  int          loop_cause_histogram [2][LOOP_BINS][CAUSES];
+  int          unexplained_shown = 0;
+
+  function automatic string cause_name(int cause);
+    string prefix;
+    int    own;
+    if (cause >= CAUSE_SENDER) return "sender";
+    prefix = cause >= CAUSE_BEHIND ? "behind_" : "";
+    own = cause >= CAUSE_BEHIND ? cause - CAUSE_BEHIND : cause;
+    if (own >= CAUSE_UNEXPLAINED) return {prefix, "unexplained"};
+    if (own >= CAUSE_OLDER_OTHER) return {prefix, $sformatf("older_other_channel_slice%0d", own - CAUSE_OLDER_OTHER)};
+    if (own >= CAUSE_QUEUE_FULL) return {prefix, $sformatf("queue_full_slice%0d", own - CAUSE_QUEUE_FULL)};
+    if (own == CAUSE_THROTTLE) return {prefix, "throttle"};
+    return {prefix, "none"};
+  endfunction
+
+  function automatic void loop_clear();
+    flight[0].delete();
+    flight[1].delete();
+    arrived.delete();
+    dispatched_recent.delete();
+    uncredited.delete();
+    returned[0].delete();
+    returned[1].delete();
+    releases.delete();
+    for (int u = 0; u < THROTTLE_HISTORY; u++) throttle_possible[u] = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      slice_last_stage_i[s] = -1;
+      reserved_in_slice[s] = 0;
+      released_in_slice[s] = 0;
+    end
+    credit0_seen = 1'b0;
+    previous_dispatch = '{-1, -1};
+    previous_pulse0 = -1;
+    backlog_cause = '{CAUSE_NONE, CAUSE_NONE};
+    head_cause = CAUSE_NONE;
+  endfunction
+
+  function automatic void loop_figures_clear();
+    for (int c = 0; c < 2; c++) begin
+      for (int n = 0; n < LOOP_BINS; n++) begin
+        checker_part_histogram[c][n] = 0;
+        sender_part_histogram[c][n] = 0;
+        for (int k = 0; k < CAUSES; k++) loop_cause_histogram[c][n][k] = 0;
+      end
+    end
+    table_estimate_peak = 0;
+  endfunction
+
+  function automatic void loop_launch(int c, longint now, logic [127:0] bits);
+    flight_t   entry;
+    returned_t done;
+    int        checker_part;
+    int        sender_part;
+    int        length;
+    int        cause;
+
+    // Loops whose credit came back before this launch end here
+    while (returned[c].size() > 0 && returned[c][0].pulse < now) begin
+      done = returned[c].pop_front();
+      checker_part = int'(done.pulse - done.launch);
+      sender_part = int'(now - done.pulse);
+      length = checker_part + sender_part;
+      cause = done.cause;
+      if (length <= 4) cause = CAUSE_NONE;
+      else if (cause == CAUSE_NONE) cause = CAUSE_SENDER;
+      checker_part_histogram[c][checker_part >= LOOP_BINS ? LOOP_BINS - 1 : checker_part]++;
+      sender_part_histogram[c][sender_part >= LOOP_BINS ? LOOP_BINS - 1 : sender_part]++;
+      loop_cause_histogram[c][length >= LOOP_BINS ? LOOP_BINS - 1 : length][cause]++;
+      if ((cause == CAUSE_UNEXPLAINED || cause == CAUSE_BEHIND + CAUSE_UNEXPLAINED) && unexplained_shown < 10) begin
+        unexplained_shown++;
+        $display("credit loop without a cause: channel %0d, launch in cycle %0d, credit in cycle %0d, next launch in cycle %0d",
+                 c, done.launch, done.pulse, now);
+      end
+    end
+
+    entry.launch = now;
+    entry.slice = slice_of(int'(bits[47:38]));
+    entry.completion = bits[3:0] == 4'(COMP);
+    flight[c].push_back(entry);
+  endfunction
+
+  function automatic void loop_credit(int c, longint now);
+    flight_t     entry;
+    dispatched_t message;
+    if (c == 0) begin
+      credit0_seen = 1'b1;
+      return;
+    end
+    if (flight[1].size() == 0) return;
+    entry = flight[1].pop_front();
+    message.launch = entry.launch;
+    message.dispatch = now - 1;
+    message.stage_i = -1;
+    message.slice = entry.slice;
+    message.channel = 1'b1;
+    message.completion = entry.completion;
+    message.cause = CAUSE_NONE;
+    arrived.push_back(message);
+  endfunction
+
+  function automatic bit older_than(dispatched_t first, dispatched_t second);
+    return first.channel != second.channel
+           && (first.launch < second.launch || (first.launch == second.launch && first.channel == 1'b0));
+  endfunction
+
+  // Why a message at the head of its ingress buffer cannot be dispatched in cycle t, or none
+  function automatic int wait_reason(dispatched_t message, longint t);
+    dispatched_t other;
+    int          room;
+    bit          older_waits;
+    bit          older_goes;
+    room = SLICE_QUEUE_DEPTH;
+    older_waits = 1'b0;
+    older_goes = 1'b0;
+    foreach (dispatched_recent[i]) begin
+      other = dispatched_recent[i];
+      if (other.slice != message.slice) continue;
+      if (other.dispatch < t && other.stage_i + 2 > t) room--;
+      if (older_than(other, message) && other.launch + 2 <= t) begin
+        if (other.dispatch > t) older_waits = 1'b1;
+        else if (other.dispatch == t) older_goes = 1'b1;
+      end
+    end
+    foreach (arrived[i]) begin
+      other = arrived[i];
+      if (other.slice == message.slice && older_than(other, message) && other.launch + 2 <= t) begin
+        if (other.dispatch > t) older_waits = 1'b1;
+        else if (other.dispatch == t) older_goes = 1'b1;
+      end
+    end
+    for (int i = 0; i < flight[message.channel ? 0 : 1].size(); i++) begin
+      other.launch = flight[message.channel ? 0 : 1][i].launch;
+      other.slice = flight[message.channel ? 0 : 1][i].slice;
+      other.channel = !message.channel;
+      if (other.slice == message.slice && older_than(other, message) && other.launch + 2 <= t) older_waits = 1'b1;
+    end
+    if (room <= 0) return CAUSE_QUEUE_FULL + message.slice;
+    if (older_waits) return CAUSE_OLDER_OTHER + message.slice;
+    if (older_goes && room < 2) return CAUSE_QUEUE_FULL + message.slice;
+    return CAUSE_NONE;
+  endfunction
+
+  function automatic void loop_classify(longint now);
+    dispatched_t message;
+    dispatched_t ones[$];
+    release_t    freed;
+    returned_t   done;
+    release_t    kept[$];
+    longint      t;
+    longint      head;
+    int          estimate;
+    int          cause;
+    int          reason;
+    bit          unexplained;
+    bit          held;
+
+    // Table estimate in cycle t, an upper bound of the top's count
+    t = now - 1;
+    foreach (releases[i]) begin
+      if (releases[i].when <= t) released_in_slice[releases[i].slice]++;
+      else kept.push_back(releases[i]);
+    end
+    releases = kept;
+    estimate = 0;
+    for (int s = 0; s < 4; s++) begin
+      if (reserved_in_slice[s] - released_in_slice[s] > estimate) estimate = reserved_in_slice[s] - released_in_slice[s];
+    end
+    throttle_possible[t % THROTTLE_HISTORY] = estimate >= PENDING_DEPTH - CREDITS;
+    if (estimate > table_estimate_peak) table_estimate_peak = estimate;
+
+    // Channel 0 dispatch in cycle t
+    if (flight[0].size() > 0 && flight[0][0].launch + 2 <= t) begin
+      message.launch = flight[0][0].launch;
+      message.dispatch = t;
+      message.stage_i = -1;
+      message.slice = flight[0][0].slice;
+      message.channel = 1'b0;
+      message.completion = 1'b0;
+      message.cause = CAUSE_NONE;
+      reason = wait_reason(message, t);
+      if (reason == CAUSE_NONE) begin
+        void'(flight[0].pop_front());
+        message.cause = head_cause;
+        head_cause = CAUSE_NONE;
+        arrived.push_back(message);
+      end else if (head_cause == CAUSE_NONE) begin
+        head_cause = reason;
+      end
+    end
+
+    // Stage I in the slices, older message first within a cycle
+    if (arrived.size() == 2 && older_than(arrived[1], arrived[0])) begin
+      message = arrived[0];
+      arrived[0] = arrived[1];
+      arrived[1] = message;
+    end
+    foreach (arrived[k]) begin
+      message = arrived[k];
+      message.stage_i = message.dispatch + 2;
+      if (slice_last_stage_i[message.slice] + 1 > message.stage_i) message.stage_i = slice_last_stage_i[message.slice] + 1;
+      slice_last_stage_i[message.slice] = message.stage_i;
+      dispatched_recent.push_back(message);
+      if (message.channel == 1'b0) begin
+        reserved_in_slice[message.slice]++;
+        uncredited.push_back(message);
+      end else begin
+        ones.push_back(message);
+        if (message.completion) begin
+          freed.when = message.stage_i + 5;
+          freed.slice = message.slice;
+          releases.push_back(freed);
+        end
+      end
+    end
+    arrived.delete();
+    while (dispatched_recent.size() > 0 && dispatched_recent[0].stage_i + 40 < now) void'(dispatched_recent.pop_front());
+
+    // Channel 1: its own wait at the head, else the wait behind older messages of its buffer
+    foreach (ones[k]) begin
+      message = ones[k];
+      head = message.launch + 2;
+      if (previous_dispatch[1] + 1 > head) head = previous_dispatch[1] + 1;
+      cause = CAUSE_NONE;
+      unexplained = 1'b0;
+      for (longint u = head; u < message.dispatch; u++) begin
+        reason = wait_reason(message, u);
+        if (reason == CAUSE_NONE) unexplained = 1'b1;
+        if (cause == CAUSE_NONE) cause = reason;
+      end
+      if (unexplained) cause = CAUSE_UNEXPLAINED;
+      if (head < message.dispatch) backlog_cause[1] = cause;
+      else if (head > message.launch + 2)
+        cause = CAUSE_BEHIND + (backlog_cause[1] == CAUSE_NONE ? CAUSE_UNEXPLAINED : backlog_cause[1]);
+      previous_dispatch[1] = message.dispatch;
+      done.launch = message.launch;
+      done.pulse = now;
+      done.cause = cause;
+      returned[1].push_back(done);
+    end
+
+    // Channel 0: its own wait at the head, a credit held after dispatch, or the wait behind older messages
+    if (credit0_seen) begin
+      credit0_seen = 1'b0;
+      done.pulse = now;
+      if (uncredited.size() == 0) begin
+        if (flight[0].size() > 0) begin
+          done.launch = flight[0][0].launch;
+          done.cause = CAUSE_UNEXPLAINED;
+          void'(flight[0].pop_front());
+          head_cause = CAUSE_NONE;
+          returned[0].push_back(done);
+        end
+      end else begin
+        message = uncredited.pop_front();
+        cause = message.cause;
+        head = message.launch + 2;
+        if (previous_dispatch[0] + 1 > head) head = previous_dispatch[0] + 1;
+        if (cause == CAUSE_NONE && now - 1 > message.dispatch) begin
+          held = 1'b0;
+          for (longint u = message.dispatch; u < now - 1; u++) if (throttle_possible[u % THROTTLE_HISTORY]) held = 1'b1;
+          if (held) cause = CAUSE_THROTTLE;
+          else if (previous_pulse0 == now - 1) cause = CAUSE_BEHIND + backlog_cause[0];
+          else cause = CAUSE_UNEXPLAINED;
+        end
+        if (cause != CAUSE_NONE && cause < CAUSE_BEHIND) backlog_cause[0] = cause;
+        else if (cause == CAUSE_NONE && head > message.launch + 2) cause = CAUSE_BEHIND + backlog_cause[0];
+        if (cause == CAUSE_BEHIND + CAUSE_NONE) cause = CAUSE_BEHIND + CAUSE_UNEXPLAINED;
+        previous_dispatch[0] = message.dispatch;
+        done.launch = message.launch;
+        done.cause = cause;
+        returned[0].push_back(done);
+      end
+      previous_pulse0 = now;
+    end
+  endfunction
+
+  function automatic void loop_report(string phase);
+    int    total;
+    int    over;
+    int    unexplained;
+    int    count;
+    string line;
+    for (int c = 0; c < 2; c++) begin
+      line = $sformatf("channel %0d %s checker part by cycles 3 to 15:", c, phase);
+      for (int n = 3; n < LOOP_BINS; n++) line = {line, $sformatf(" %0d", checker_part_histogram[c][n])};
+      $display("%s", line);
+      line = $sformatf("channel %0d %s sender part by cycles 1 to 15:", c, phase);
+      for (int n = 1; n < LOOP_BINS; n++) line = {line, $sformatf(" %0d", sender_part_histogram[c][n])};
+      $display("%s", line);
+      line = $sformatf("channel %0d %s loops by cycles 4 to 15:", c, phase);
+      total = 0;
+      over = 0;
+      unexplained = 0;
+      for (int n = 4; n < LOOP_BINS; n++) begin
+        count = 0;
+        for (int k = 0; k < CAUSES; k++) count += loop_cause_histogram[c][n][k];
+        line = {line, $sformatf(" %0d", count)};
+        total += count;
+        if (n > 4) over += count;
+      end
+      $display("%s", line);
+      for (int n = 5; n < LOOP_BINS; n++) begin
+        line = "";
+        count = 0;
+        for (int k = 0; k < CAUSES; k++) begin
+          if (loop_cause_histogram[c][n][k] == 0) continue;
+          line = {line, line == "" ? " " : ", ", $sformatf("%s %0d", cause_name(k), loop_cause_histogram[c][n][k])};
+          count += loop_cause_histogram[c][n][k];
+          if (k == CAUSE_NONE || k == CAUSE_UNEXPLAINED || k == CAUSE_BEHIND + CAUSE_UNEXPLAINED) unexplained += loop_cause_histogram[c][n][k];
+        end
+        if (count > 0) $display("channel %0d %s loops of %0d cycles: %0d, causes:%s", c, phase, n, count, line);
+      end
+      $display("channel %0d %s loops over four cycles: %0d of %0d, %0d without a cause, table estimate at most %0d of %0d",
+               c, phase, over, total, unexplained, table_estimate_peak, PENDING_DEPTH);
+    end
+  endfunction
+
   // Records
   typedef struct packed {
     logic [127:0] value;
@@ -377,6 +759,7 @@ module emuwren_csb_tb;
       end else if (!link_up) begin
         link_up = 1'b1;
         ready_cycle = sampled;
+        loop_clear();
         for (int c = 0; c < 3; c++) begin
           credits[c] = CREDITS;
           monitor_credits[c] = CREDITS;
@@ -387,6 +770,7 @@ module emuwren_csb_tb;
           if (credit_now[c]) begin
             pins_credits[c]++;
             last_credit_cycle[c] = sampled;
+            if (c < 2) loop_credit(c, sampled);
             if (c == 0) launch = launch_cycles0.size() > 0 ? launch_cycles0.pop_front() : -1;
             else if (c == 1) launch = launch_cycles1.size() > 0 ? launch_cycles1.pop_front() : -1;
             else launch = launch_cycles2.size() > 0 ? launch_cycles2.pop_front() : -1;
@@ -409,6 +793,7 @@ module emuwren_csb_tb;
             credits[c]++;
           end
         end
+        loop_classify(sampled);
       end
 
       // Messages and beats on the pins, against the contract
@@ -420,6 +805,7 @@ module emuwren_csb_tb;
           if (c == 0) launch_cycles0.push_back(sampled);
           else if (c == 1) launch_cycles1.push_back(sampled);
           else launch_cycles2.push_back(sampled);
+          if (c < 2) loop_launch(c, sampled, c == 0 ? tr_m0_data : tr_m1_data);
         end
       end
       if (valid_now[0]) begin
@@ -523,6 +909,68 @@ module emuwren_csb_tb;
     reg_error_seen <= reg_error;
     reg_rdata_seen <= reg_rdata;
     reg_req_seen <= reg_req;
+  end
+
+  // Acknowledge latency monitor
+  // The core's answer is placed by the reg_ack edge: it came after clk_reg edge Ea-3 and by edge
+  // Ea-2. It is counted in clk_core edges from the clk_reg edge after the one that first sampled
+  // reg_req. The clock edges never coincide, so the count is exact in this simulation.
+  longint core_edges = 0;
+  longint last_capture_edge = -1000;
+  longint reg_edge_history [5] = '{default: 0};
+  longint request_edge = 0;
+  int     reg_quiet = 0;
+  int     reg_answer_expected = 0;
+  bit     reg_answer_init = 1'b0;
+  bit     reg_answer_timed = 1'b0;
+  bit     answer_pending = 1'b0;
+  bit     answer_judged = 1'b0;
+  bit     enable_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    core_edges = core_edges + 1;
+    if (tr_m0_valid || tr_m1_valid) last_capture_edge = core_edges;
+  end
+
+  always @(posedge clk_reg) begin
+    longint answer_low;
+    longint answer_high;
+    longint expected;
+    for (int k = 4; k > 0; k--) reg_edge_history[k] = reg_edge_history[k - 1];
+    reg_edge_history[0] = core_edges;
+    reg_quiet = (rst_reg_n && rst_core_n && tr_ready) ? reg_quiet + 1 : 0;
+    if (!rst_core_n) enable_seen = 1'b0;
+    if (reg_quiet == 0) answer_judged = 1'b0;
+    if (answer_pending) begin
+      request_edge = core_edges;
+      answer_pending = 1'b0;
+    end
+    if (reg_req && !reg_req_seen) begin
+      answer_pending = 1'b1;
+      answer_judged = reg_checks_on && reg_quiet >= 5 && reg_answer_expected > 0;
+    end
+    if (reg_ack && !reg_ack_seen && answer_judged) begin
+      answer_low = reg_edge_history[4] - request_edge;
+      answer_high = reg_edge_history[3] - request_edge;
+      expected = reg_answer_expected;
+
+      // An init write waits for the checker to drain, which takes 12 edges after the last message
+      // captured while active. Only a message that the test timed itself is judged that way.
+      if (reg_answer_init) begin
+        if (reg_answer_timed) begin
+          if (last_capture_edge - request_edge + 12 > expected) expected = last_capture_edge - request_edge + 12;
+        end else if (last_capture_edge > request_edge - 24) begin
+          expected = 0;
+        end
+      end
+
+      if (expected > 0) begin
+        if (!(answer_low < expected && expected <= answer_high))
+          fail($sformatf("reg_ack latency: the core answered between its clk_core edges %0d and %0d after the request, expected edge %0d",
+                         answer_low + 1, answer_high, expected));
+      end
+      answer_judged = 1'b0;
+    end
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -678,9 +1126,33 @@ module emuwren_csb_tb;
       repeat (count) @(posedge clk_core);
     endtask
 
+    // Core clock edges from the request to the core's answer, by the kind of access
+    function automatic int core_answer_edges(bit write, logic [11:0] address, logic [31:0] wdata);
+      logic [5:0] index;
+      index = address[7:2];
+      reg_answer_init = 1'b0;
+      if (address[11:10] == 2'b01) begin
+        if (index > 6 || (write && index != 5 && index != 6)) return 4;
+        if (write && index == 5 && wdata[0]) begin
+          reg_answer_init = 1'b1;
+          return enable_seen ? 12 : 11;
+        end
+        return 9;
+      end
+      if (address[11:8] != 4'h0 || index > 8 || !write) return 4;
+      if (index == 1 && wdata[0] && !enable_seen) begin
+        reg_answer_init = 1'b1;
+        return 11;
+      end
+      if (index == 1 && wdata[1]) return 9;
+      if (index == 4 && !enable_seen) return 9;
+      return 4;
+    endfunction
+
     task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit error);
       int waited;
+      reg_answer_expected = core_answer_edges(write, address, wdata);
       @(posedge clk_reg);
       reg_req_set = 1'b1;
       -> drive_pins;
@@ -707,6 +1179,8 @@ module emuwren_csb_tb;
         waited++;
       end while (reg_ack && waited < 400);
       if (reg_ack) fail($sformatf("register %h: reg_ack stays high", address));
+      reg_answer_expected = 0;
+      if (write && address == CONTROL && !error) enable_seen = wdata[0];
       reg_write_set = $urandom;
       -> drive_pins;
       reg_addr_set = $urandom;
@@ -2725,6 +3199,7 @@ module emuwren_csb_tb;
 
       // Credit loops with every slice below its rate
       requests = 0;
+      loop_figures_clear();
       for (int c = 0; c < 3; c++) begin
         loop_exact[c] = 0;
         loop_late[c] = 0;
@@ -2746,6 +3221,7 @@ module emuwren_csb_tb;
                  loop_histogram[c][8], loop_histogram[c][9], loop_histogram[c][10], loop_histogram[c][11], loop_histogram[c][12],
                  loop_histogram[c][13], loop_histogram[c][14], loop_histogram[c][15]);
       if (loop_exact[0] < 300 || loop_exact[1] < 300) fail("credit loop phase did not run at full rate");
+      loop_report("full-rate");
 
       // Lines at random over the window, both message channels and the data channel at full rate
       for (int c = 0; c < 3; c++) begin
@@ -2753,6 +3229,7 @@ module emuwren_csb_tb;
         loop_late[c] = 0;
       end
       for (int c = 0; c < 2; c++) for (int d = 0; d < 16; d++) loop_histogram[c][d] = 0;
+      loop_figures_clear();
       start_cycle = cycle;
       start_messages = pins_sent[0] + pins_sent[1];
       start_beats = pins_sent[2];
@@ -2769,6 +3246,7 @@ module emuwren_csb_tb;
       for (int c = 0; c < 2; c++)
         $display("channel %0d credit loops by cycles 3 to 8: %0d %0d %0d %0d %0d %0d", c, loop_histogram[c][3], loop_histogram[c][4],
                  loop_histogram[c][5], loop_histogram[c][6], loop_histogram[c][7], loop_histogram[c][8]);
+      loop_report("random-line");
       $display("FIGURE msgs_per_kcycle %0d", figure);
       $display("FIGURE beats_per_kcycle %0d", int'((longint'(beats) * 1000) / (cycle - start_cycle)));
       if (figure < 1990) fail($sformatf("workload: %0d messages per 1000 cycles, at least 1990 required", figure));
@@ -3067,6 +3545,43 @@ module emuwren_csb_tb;
       settle("after slice init");
       check_tables("after slice init");
       check_counts("after slice init");
+
+      // Slice 0 init with a request captured two clk_core edges behind it, so the write waits for
+      // the drain. Each round starts one clk_reg edge later, which moves the phase of the two clocks.
+      for (int round = 0; round < 6; round++) begin
+        repeat (round) @(posedge clk_reg);
+        reg_answer_timed = 1'b1;
+        fork
+          reg_write_ok(SLICE_BASE + SLICE_CONTROL, 32'h1);
+          begin
+            repeat (3) @(posedge clk_reg);
+            void'(issue_request(slice_line(0, 220 + round), round, RD_SHARED));
+          end
+        join
+        reg_answer_timed = 1'b0;
+        begin
+          int polls;
+          polls = 0;
+          do begin
+            reg_read(SLICE_BASE + SLICE_STATUS, value);
+            polls++;
+          end while (!value[0] && polls < 40);
+          if (!value[0]) fail("slice 0 did not come back from init");
+          if (value[12:8] != 0) fail("slice 0 entries in use after init");
+        end
+        for (int l = 0; l < 1024; l++) begin
+          if (slice_of(l) == 0) begin
+            for (int a = 0; a < 8; a++) if (txn_open[l][a]) close_transaction(l, a);
+            home_state[l] = STATE_I;
+            home_sharers[l] = 0;
+          end
+        end
+        messages_checked[0] = 0;
+        beats_handled[0] = 0;
+      end
+      settle("after slice 0 init");
+      check_tables("after slice 0 init");
+      check_counts("after slice 0 init");
 
       // Clear everything
       reg_write_ok(CONTROL, 32'h3);

@@ -48,4 +48,8 @@ else
   status=1
 fi
 
+expect_fail credit_loop_causes python3 scripts/check_credit_loops.py --log tests/cases/credit_loops_without_cause.log
+
+expect_fail reg_port_proof python3 formal/run_proof.py reg_port ready_seen_in_drain --task bmc --depth 60
+
 exit $status

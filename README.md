@@ -44,7 +44,7 @@ typical-only timing view, so they are estimates; sign-off figures are the comman
 | cells per slice | about 24,000 (limit 48,000) | 17,484 at synthesis; 29,863 routed, of them 5,311 hold buffers | S3, R3 |
 | cells of the top's own logic | about 14,000 (limit 28,000) | 18,081 at synthesis; 36,974 placed, of them about 9,100 hold buffers from the tree, global route and ECO stages | S5, T4 |
 | bench | every run passes | every run passes at both levels (sign-off bench check 15 of 15 items at the slice, 16 of 16 at the top); gate-level 24 of 24 at the slice, **0 of 24 at the top** (pending) | S3, S5 |
-| mutants | 26 of 30, 14 of 20 | slice 30 of 30, 18 of 20; top 29 of 30, 18 of 20 | S3, S5 |
+| mutants | 26 of 30, 14 of 20 | slice 30 of 30, 19 of 20; top 30 of 30, 18 of 20 | M2 |
 | coverage | 90% of lines and branches | slice 100% of lines, 99.4% of branches; top 99.7% and 99.4%; in CI at the top | S3, S5, CI |
 | slice GDS, DRC, LVS | clean | 0 DRC markers judged of 258 rules, LVS clean, 0 router violations | S3, R3 |
 | top GDS, DRC, LVS | clean | 0 DRC markers judged of 258 rules, LVS clean (38,308 nets), 0 router violations | S5, T4 |
@@ -73,13 +73,12 @@ Open:
   edges, before the reset reaches the slice through `slice_rst_n`, a register without reset. With
   assertions switched off at run time the same build passed 48 of 48 runs (a probe, not a sign-off
   figure). The fix is a guard on the assertion, an RTL change after freeze that restarts the slice.
-- five surviving mutants. Two change only how soon `reg_ack` comes (the slice's `CLEAR` constant in its
-  initialization acknowledge, and the top's `core_ack` raised in the first SEND cycle), which the interface
-  specification does not fix; no latency check was added. Three change no port behaviour, by the reasoning
-  in S3 and the bench's probes: the slice's `w_write` stuck at 1 (it writes back unchanged state), the
-  top's `pipe_empty` with stage I taken as empty (init is sent only with every queue credit back), and
-  `ready_seen` stuck in the register port's refusal (the reset's own level refuses first). None was proved
-  equivalent by a tool.
+- three surviving mutants (M2). The interface specification now fixes the register acknowledge latency
+  and the bench checks it on its accesses, which catches the two that only moved `reg_ack`. `ready_seen`
+  stuck in the register port's request-state refusal is proved equal at the port's outputs by an
+  unbounded proof (`formal/`), under the specification's minimum core reset length. The slice's `w_write`
+  stuck at 1 has a bounded proof only. The top's `pipe_empty` with stage I taken as empty rests on the
+  reasoning in M1, with no test or proof.
 - credit loops in the workload's random-line phase: about 92% take 5 cycles and a few 6 or 7, while the
   interface specification allows loops over four cycles only when channel 0 is throttled or a slice
   queue is full; `make check-credit-loops` judges the full-rate phase only (4 cycles) and prints the rest.
