@@ -122,6 +122,8 @@ export DETAIL_ROUTE_ITERATIONS := 64
 export ECO_HOLD_MARGIN := 5
 # One buffer before each pin: about 10 ps at FF, and none of the endpoints is near its setup limit
 export ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_L
+# Each round reroutes every signal net, about 45 minutes at the slice and an hour at the top
+export ECO_ROUNDS := 2
 export DECAP_CELLS := DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
   DECAPx1_ASAP7_75t_L
 export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

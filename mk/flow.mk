@@ -52,7 +52,7 @@ CTS_SETTINGS = $(CTS_WIRE_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CLOCK_BALAN
 ROUTE_SETTINGS = $(MIN_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(SLICE_MAX_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) \
   $(ROUTING_ADJUSTMENT) $(NUM_THREADS)
 DETAIL_ROUTE_SETTINGS = $(DECAP_CELLS) $(FILL_CELLS) $(DETAIL_ROUTE_ITERATIONS)
-ECO_SETTINGS = $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ROUTE_SETTINGS) $(DETAIL_ROUTE_SETTINGS)
+ECO_SETTINGS = $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_ROUNDS) $(ROUTE_SETTINGS) $(DETAIL_ROUTE_SETTINGS)
 FINAL_SETTINGS = $(GDS_ALLOW_EMPTY) $(CELL_GDS)
 
 # Views of the slice for the top come from the routed slice. CI places the top against views of the
@@ -134,12 +134,12 @@ $(SLICE_DIR)/5_route/5_3_route.odb: $(SLICE_DIR)/5_route/5_2_guides.odb
 
 # Hold ECO on the routed database; it changes nothing where hold is met
 $(SLICE_DIR)/5_route/eco.stamp: FORCE $(SLICE_DIR)/5_route/guides.stamp
-	$(call stamp,$(SLICE_DIR)/5_route/guides.stamp flow/eco.tcl,$(ECO_SETTINGS))
+	$(call stamp,$(SLICE_DIR)/5_route/guides.stamp flow/eco.py,$(ECO_SETTINGS))
 
 $(SLICE_DIR)/5_route/5_4_eco.odb: $(SLICE_DIR)/5_route/eco.stamp $(SLICE_DIR)/5_route/5_3_route.odb
 	$(call level_env,$(SLICE),$(@D)) \
 	  INPUT_DB=$(SLICE_DIR)/5_route/5_3_route.odb OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(SLICE_MAX_ROUTING_LAYER) \
-	  $(OPENROAD) -log $(@D)/5_4_eco.log flow/eco.tcl
+	  $(OPENROAD_PYTHON) flow/eco.py > $(@D)/5_4_eco.log 2>&1 || { tail $(@D)/5_4_eco.log; exit 1; }
 
 $(SLICE_DIR)/6_final/stamp: FORCE $(SLICE_DIR)/5_route/eco.stamp
 	$(call stamp,$(SLICE_DIR)/5_route/eco.stamp flow/final.tcl flow/stream_gds.py flow/image.tcl,$(FINAL_SETTINGS))
@@ -276,15 +276,15 @@ $(TOP_DIR)/5_route/5_3_route.odb: $(TOP_DIR)/5_route/5_2_guides.odb
 	  INPUT_DB=$< OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
 	  $(OPENROAD) -log $(@D)/5_3_route.log flow/detail_route.tcl
 
-# Hold ECO on the routed top, as at the slice. It reroutes every signal net in its guides, which took
-# the top about an hour of detailed routing (T4).
+# Hold ECO on the routed top, as at the slice. Each round reroutes every signal net in its guides,
+# which took the top about an hour of detailed routing (T4).
 $(TOP_DIR)/5_route/eco.stamp: FORCE $(TOP_DIR)/5_route/guides.stamp
-	$(call stamp,$(TOP_DIR)/5_route/guides.stamp flow/eco.tcl,$(ECO_SETTINGS))
+	$(call stamp,$(TOP_DIR)/5_route/guides.stamp flow/eco.py,$(ECO_SETTINGS))
 
 $(TOP_DIR)/5_route/5_4_eco.odb: $(TOP_DIR)/5_route/eco.stamp $(TOP_DIR)/5_route/5_3_route.odb
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
 	  INPUT_DB=$(TOP_DIR)/5_route/5_3_route.odb OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
-	  $(OPENROAD) -log $(@D)/5_4_eco.log flow/eco.tcl
+	  $(OPENROAD_PYTHON) flow/eco.py > $(@D)/5_4_eco.log 2>&1 || { tail $(@D)/5_4_eco.log; exit 1; }
 
 $(TOP_DIR)/6_final/stamp: FORCE $(TOP_DIR)/5_route/eco.stamp
 	$(call stamp,$(TOP_DIR)/5_route/eco.stamp flow/final.tcl flow/stream_gds.py flow/image.tcl,$(FINAL_SETTINGS))
