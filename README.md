@@ -64,6 +64,11 @@ every mode and corner, the scan shift simulation of both routed levels through e
 reset simulation, the channel width, south pin order and credit loop checks.
 
 Open:
+- the slice was rebuilt from synthesis with balanced clock trees (T5: 58.1 ps arrival spread at SS over
+  every register and SRAM clock pin, 1,742 hold buffers from the tree and global route and 17 from two
+  ECO rounds, routed setup +79.7 ps and hold +3.8 ps at FF, flow figures). Its sign-off run S6 fails
+  routing, drc and lvs for a cause not yet read; the table below still gives S3's figures. The top has
+  not been rebuilt on the new slice, so its figures are T4 and S5.
 - the top's hold at SS: -0.7 ps on one endpoint (`u_slice3/rp_data[66]` to the report merger), which the
   ECO's full reroute moved from above its 5 ps margin; flat timing reads +10.5 ps there. A second ECO round
   is the fix.
