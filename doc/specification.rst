@@ -204,7 +204,9 @@ top, one clock domain per chain.
 Floorplan
 ---------
 
-These figures are derived from the trial synthesis and are fixed at RTL freeze.
+The figures below were derived from the trial synthesis. RTL freeze then fixed the outlines at 115.344 x
+150.660 um for the slice (core 114.912 x 149.580 um) and 271.134 x 328.320 um for the top, which the
+layouts use. The placed south pins span 130.4 um.
 
 Slice. The six SRAMs take 4 x 16.72 x 84.0 + 2 x 8.36 x 33.6 = 6,180 um2, and about 24,000 cells with scan
 flops take about 3,900 um2. At 52% utilization the core is 10,080 / 0.52 = 19,400 um2, about 122 x 159 um.
@@ -256,11 +258,12 @@ Budgets
      - 2,465 ps
      - 5,000 - 2,500 - 35, on ``clk_reg``
    * - top side of a slice port
-     - 705 ps
-     - 60% of the period, of which 35 ps uncertainty; the repeated 330 um spine hop takes about 200 ps
+     - 705.6 ps
+     - 60% of the period; the repeated 330 um spine hop takes about 200 ps
    * - slice side of a slice port
-     - 470 ps
-     - 40% of the period; every slice input is registered at the pin and every output leaves a register
+     - 470.4 ps
+     - 40% of the period, of which 35 ps uncertainty, so 435.4 ps from pin to register or register to pin;
+       every slice input is registered at the pin and every output leaves a register
 
 The slice therefore sees 706 ps of input and output delay on every data port against ``clk_core``.
 

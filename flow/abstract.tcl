@@ -4,28 +4,53 @@ source flow/open.tcl
 if {$::env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUTPUT)
 
-  # The bloated obstructions reach 2.5 um past the outline, which would close the top's channels;
-  # clip them to the outline
+  # Each obstruction covers the whole outline, on every layer that the abstract names and on every
+  # routing layer up to the slice's top one. The bloated shapes of a placed slice stop short of the
+  # outline where its wires later run out to the pins, and reach 2.5 um past it on a routed one; the
+  # full outline is what the routed slice occupies, and it keeps the LEF the same from the placed slice
+  # to the routed one.
   set die [$block getDieArea]
-  set x_max [expr {[$die xMax] / double($dbu)}]
-  set y_max [expr {[$die yMax] / double($dbu)}]
+  set outline [format "%.3f %.3f %.3f %.3f" 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
   set file [open $::env(OUTPUT)]
   set lines [split [read $file] "\n"]
   close $file
+  set named {}
+  foreach line $lines {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      lappend named $layer
+    }
+  }
+  set routing 1
+  set layers {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    set name [$layer getName]
+    if {[$layer getType] eq "ROUTING" && $routing || $name in $named} {
+      lappend layers $name
+    }
+    if {$name eq $::env(MAX_ROUTING_LAYER)} {
+      set routing 0
+    }
+  }
+  set output {}
   set obstruction 0
-  set clipped {}
   foreach line $lines {
     if {[string trim $line] eq "OBS"} {
       set obstruction 1
+      lappend output $line
+      foreach layer $layers {
+        lappend output "    LAYER $layer ;" "     RECT  $outline ;"
+      }
+      continue
     }
-    if {$obstruction && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
-      set line [format "%s%.3f %.3f %.3f %.3f ;" $indent [expr {max($x1, 0)}] [expr {max($y1, 0)}] \
-        [expr {min($x2, $x_max)}] [expr {min($y2, $y_max)}]]
+    if {$obstruction && [string trim $line] eq "END"} {
+      set obstruction 0
     }
-    lappend clipped $line
+    if {!$obstruction} {
+      lappend output $line
+    }
   }
   set file [open $::env(OUTPUT) w]
-  puts -nonewline $file [join $clipped "\n"]
+  puts -nonewline $file [join $output "\n"]
   close $file
 } else {
   # The view is written without a driver on the clock port. A routed slice is timed with its tree and

@@ -1,5 +1,6 @@
 # Hold ECO on the routed database, in rounds, each followed by extraction and timing
 import os
+import subprocess
 
 import odb
 from openroad import Design, Tech, thread_count
@@ -8,6 +9,12 @@ env = os.environ
 stage_dir = env["STAGE_DIR"]
 margin = float(env["ECO_HOLD_MARGIN"])
 rounds = int(env.get("ECO_ROUNDS", "3"))
+# What a round reroutes: "all" signal nets in their guides, or only the "changed" nets, around the wires
+# of the others. In "changed" the parasitics come from a session of their own on the written database,
+# because extraction in this session drops the router's patches from the wires that are kept.
+reroute = env.get("ECO_REROUTE", "all")
+if reroute not in ("all", "changed"):
+    raise SystemExit(f"ECO_REROUTE is {reroute}, not all or changed")
 
 tech = Tech()
 design = Design(tech)
@@ -42,11 +49,18 @@ tcl(f"set_routing_layers -signal {routing_layers} -clock {env['MIN_CLOCK_ROUTING
 tcl(f"set_global_routing_layer_adjustment {routing_layers} {env['ROUTING_ADJUSTMENT']}")
 
 
-# Extraction for both corners
-def extract(name):
+# Extraction for both corners, of the database in this session or of a written one in a session of its own
+def extract(name, database=None):
     spef = f"{stage_dir}/{name}.spef"
-    tcl(f"extract_parasitics -ext_model_file {env['RCX_RULES']}")
-    tcl(f"write_spef {spef}")
+    if database is None:
+        tcl(f"extract_parasitics -ext_model_file {env['RCX_RULES']}")
+        tcl(f"write_spef {spef}")
+    else:
+        script = f"{stage_dir}/{name}_extract.tcl"
+        with open(script, "w") as file:
+            file.write(f"read_db {database}\nextract_parasitics -ext_model_file {env['RCX_RULES']}\nwrite_spef {spef}\n")
+        subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(thread_count()),
+                        "-log", f"{stage_dir}/{name}_extract.log", script], check=True, stdout=subprocess.DEVNULL)
     tcl(f"read_spef -corner slow {spef}")
     tcl(f"read_spef -corner fast {spef}")
 
@@ -151,13 +165,18 @@ def figures(slacks):
     return " ".join(f"{slacks[corner, side]:.1f}" for corner in ("slow", "fast") for side in ("max", "min"))
 
 
+# The database is written before every extraction, which drops the router's patches: first as it was
+# read, then after each round's routing. The last one written becomes the stage's output at the end.
+partial = env["OUTPUT_DB"] + ".part"
+odb.write_db(db, partial)
+
 summary = open(f"{stage_dir}/eco_rounds.txt", "w")
 summary.write(
     "round targets buffers changed_nets | before: setup_slow hold_slow setup_fast hold_fast "
     "| after: setup_slow hold_slow setup_fast hold_fast (ps)\n"
 )
 
-extract("eco_0")
+extract("eco_0", env["INPUT_DB"] if reroute == "changed" else None)
 before = worst_slacks("routed, before the ECO")
 misses = hold_misses()
 
@@ -214,11 +233,13 @@ for round_number in range(1, rounds + 1):
     destroy_wires(changed)
     tcl(f"global_route -end_incremental -congestion_report_file {stage_dir}/congestion_eco_{round_number}.rpt")
 
-    # This router's first pass sweeps the whole die and reroutes every net that has guides, over any wires
-    # that it keeps: with the unchanged nets' wires kept, 370,158 violations stood after 30% of that pass
-    # on the slice, and 592,109 with the unchanged nets' guides set aside. So every signal net loses its
-    # wires and is routed again in its guides, as after global routing.
-    destroy_wires([net for net in block.getNets() if not net.isSpecial()])
+    # In "all", every signal net loses its wires and is routed again in its guides, as after global
+    # routing. This router's first pass sweeps the whole die and reroutes every net that has guides, over
+    # any wires that it keeps: with the unchanged nets' wires kept on a database extracted in the same
+    # session, 370,158 violations stood after 30% of that pass on the slice, and 592,109 with the
+    # unchanged nets' guides set aside.
+    if reroute == "all":
+        destroy_wires([net for net in block.getNets() if not net.isSpecial()])
     tcl(f"detailed_route -droute_end_iter {env['DETAIL_ROUTE_ITERATIONS']} "
         f"-output_drc {stage_dir}/5_4_eco_{round_number}_drc.rpt -verbose 1")
     tcl(f"check_antennas -report_file {stage_dir}/antenna_eco_{round_number}.rpt")
@@ -228,8 +249,9 @@ for round_number in range(1, rounds + 1):
     tcl(f"filler_placement -prefix ECO{round_number}_FILL_ {{{env['FILL_CELLS']}}}")
     tcl("global_connect")
     tcl("check_placement -verbose")
+    odb.write_db(db, partial)
 
-    extract(f"eco_{round_number}")
+    extract(f"eco_{round_number}", partial if reroute == "changed" else None)
     after = worst_slacks(f"round {round_number}, after the ECO")
     misses = hold_misses()
     summary.write(f"{round_number} {len(targets)} {len(buffers)} {len(changed)} | {figures(before)} | {figures(after)}\n")
@@ -240,4 +262,4 @@ for name, (slack, corner) in misses:
     print(f"ECO: left below the margin: {name} hold slack {slack:.1f} ps at {corner}")
 summary.close()
 
-odb.write_db(db, env["OUTPUT_DB"])
+os.replace(partial, env["OUTPUT_DB"])

@@ -122,8 +122,12 @@ export DETAIL_ROUTE_ITERATIONS := 64
 export ECO_HOLD_MARGIN := 5
 # One buffer before each pin: about 10 ps at FF, and none of the endpoints is near its setup limit
 export ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_L
-# Each round reroutes every signal net, about 45 minutes at the slice and an hour at the top
-export ECO_ROUNDS := 2
+# Each round reroutes every signal net, about an hour at the slice and at the top. On the rebuilt slice
+# (T5) the first round took hold at FF from +1.0 to +3.2 ps and the second to +3.8 ps, so one is run.
+export ECO_ROUNDS := 1
+# A round reroutes every signal net (all) or only the nets that it changed (changed)
+export ECO_REROUTE := all
+TOP_ECO_REROUTE := all
 export DECAP_CELLS := DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
   DECAPx1_ASAP7_75t_L
 export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -52,19 +52,20 @@ CTS_SETTINGS = $(CTS_WIRE_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CLOCK_BALAN
 ROUTE_SETTINGS = $(MIN_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(SLICE_MAX_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) \
   $(ROUTING_ADJUSTMENT) $(NUM_THREADS)
 DETAIL_ROUTE_SETTINGS = $(DECAP_CELLS) $(FILL_CELLS) $(DETAIL_ROUTE_ITERATIONS)
-ECO_SETTINGS = $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_ROUNDS) $(ROUTE_SETTINGS) $(DETAIL_ROUTE_SETTINGS)
+ECO_SETTINGS = $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_ROUNDS) $(ECO_REROUTE) $(ROUTE_SETTINGS) $(DETAIL_ROUTE_SETTINGS)
 FINAL_SETTINGS = $(GDS_ALLOW_EMPTY) $(CELL_GDS)
 
-# Views of the slice for the top come from the routed slice. CI places the top against views of the
-# placed slice instead, because it does not route the slice.
-SLICE_VIEW_STAGE := 6_final
+# Views of the slice for the top. The LEF holds the outline, the pins and obstructions over the whole
+# outline on every layer up to the slice's top routing layer, all fixed at the slice's floorplan, so it is
+# written from the placed slice and does not change with routing. The top is floorplanned and placed
+# against that LEF and the placed slice's slow Liberty view (ideal clocks, estimated parasitics), so that
+# it can start while the slice is routed; its tree and every later stage read the routed slice's views,
+# whose clock insertion delay the tree balances against.
 SLICE_VIEW_DB := $(SLICE_DIR)/6_final/final.odb
 SLICE_VIEW_DIR := $(SLICE_DIR)/views
-ifneq ($(filter ci-top-place ci-top-floorplan-check,$(MAKECMDGOALS)),)
-SLICE_VIEW_STAGE := 3_place
-SLICE_VIEW_DB := $(SLICE_DIR)/3_place/3_place.odb
-SLICE_VIEW_DIR := $(SLICE_DIR)/3_place/views
-endif
+SLICE_PLACE_VIEW_DB := $(SLICE_DIR)/3_place/3_place.odb
+SLICE_PLACE_VIEW_DIR := $(SLICE_DIR)/3_place/views
+SLICE_LEF := $(SLICE_VIEW_DIR)/$(SLICE).lef
 
 # ---------------------------------------------------------------- slice
 
@@ -156,28 +157,32 @@ $(SLICE_DIR)/6_final/final.gds: $(SLICE_DIR)/6_final/final.odb
 	@tail -1 $(@D)/gds.log
 
 # Views of the slice for the top: LEF, and a Liberty view per corner, each written in a session of its own
-SLICE_VIEWS := $(SLICE_VIEW_DIR)/$(SLICE).lef $(foreach corner,SS TT FF,$(SLICE_VIEW_DIR)/$(SLICE)_$(corner).lib)
+SLICE_VIEWS := $(SLICE_LEF) $(foreach corner,SS TT FF,$(SLICE_VIEW_DIR)/$(SLICE)_$(corner).lib)
 
-$(SLICE_VIEW_DIR)/$(SLICE).lef: $(SLICE_VIEW_DB) flow/abstract.tcl
+$(SLICE_LEF): $(SLICE_PLACE_VIEW_DB) flow/abstract.tcl
 	@mkdir -p $(@D)
-	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$< VIEW=lef OUTPUT=$@ \
+	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$< VIEW=lef OUTPUT=$@ MAX_ROUTING_LAYER=$(SLICE_MAX_ROUTING_LAYER) \
 	  $(OPENROAD) -log $(@D)/lef.log flow/abstract.tcl
 
-$(SLICE_VIEW_DIR)/$(SLICE)_SS.lib: VIEW_LIBS = $(SLOW_LIBS)
-$(SLICE_VIEW_DIR)/$(SLICE)_TT.lib: VIEW_LIBS = $(TYPICAL_LIBS)
-$(SLICE_VIEW_DIR)/$(SLICE)_FF.lib: VIEW_LIBS = $(FAST_LIBS)
-$(SLICE_VIEW_DIR)/$(SLICE)_%.lib: $(SLICE_VIEW_DB) flow/abstract.tcl $(TYPICAL_LIBS) $(FAST_LIBS)
+%/csb_slice_SS.lib: VIEW_LIBS = $(SLOW_LIBS)
+%/csb_slice_TT.lib: VIEW_LIBS = $(TYPICAL_LIBS)
+%/csb_slice_FF.lib: VIEW_LIBS = $(FAST_LIBS)
+define liberty_view
 	@mkdir -p $(@D)
 	$(call level_env,$(SLICE),$(@D)) LIBS="$(VIEW_LIBS) $(MACRO_LIBS)" INPUT_DB=$< VIEW=liberty \
 	  CORNER=$* OUTPUT=$@ $(OPENROAD) -log $(@D)/liberty_$*.log flow/abstract.tcl
+endef
+$(SLICE_VIEW_DIR)/$(SLICE)_%.lib: $(SLICE_VIEW_DB) flow/abstract.tcl $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)
+	$(liberty_view)
+$(SLICE_PLACE_VIEW_DIR)/$(SLICE)_%.lib: $(SLICE_PLACE_VIEW_DB) flow/abstract.tcl $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)
+	$(liberty_view)
 
 # Mean clock arrival at the slice's registers and SRAMs, which the top's tree balances against
 SLICE_CLOCK := $(SLICE_VIEW_DIR)/$(SLICE)_clock.txt
-SLICE_VIEW_SPEF := $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),$(SLICE_DIR)/6_final/final.spef)
 
 $(SLICE_CLOCK): $(SLICE_VIEW_DB) scripts/clock_spread.tcl
 	@mkdir -p $(@D)
-	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$< SPEF=$(SLICE_VIEW_SPEF) \
+	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$< SPEF=$(SLICE_DIR)/6_final/final.spef \
 	  $(OPENROAD) -log $(@D)/clock.log scripts/clock_spread.tcl > /dev/null
 	grep -A1 '^SPREAD' $(@D)/clock.log > $@
 
@@ -196,7 +201,8 @@ ci-place: $(SLICE_DIR)/3_place/3_2_scan.odb
 
 # ---------------------------------------------------------------- top
 
-TOP_MACRO_LEFS = $(SLICE_VIEW_DIR)/$(SLICE).lef
+TOP_MACRO_LEFS = $(SLICE_LEF)
+TOP_PLACE_MACRO_LIBS = $(SLICE_PLACE_VIEW_DIR)/$(SLICE)_SS.lib
 TOP_MACRO_LIBS = $(SLICE_VIEW_DIR)/$(SLICE)_SS.lib
 
 $(TOP_DIR)/1_synth/stamp: FORCE
@@ -208,34 +214,36 @@ $(TOP_DIR)/1_synth/synth.v: $(TOP_DIR)/1_synth/stamp $(SLOW_LIBS)
 	  yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 	@grep -E " cells$$|Chip area for module" $(@D)/synth_stat.txt | tail -2
 
-# The top restarts from its floorplan when the slice's LEF changes, from placement when its slow view
-# changes, and from the clock tree when any of its views does
+# The top restarts from its floorplan when the slice's LEF changes, from placement when the placed
+# slice's slow view changes, and from the clock tree when any of the routed slice's views does
 $(TOP_DIR)/2_floorplan/stamp: FORCE $(TOP_DIR)/1_synth/stamp $(TOP_MACRO_LEFS)
 	$(call stamp,$(TOP_DIR)/1_synth/stamp $(TOP_MACRO_LEFS) flow/scan_swap.py \
 	  flow/floorplan_top.py flow/pdn_top.tcl $(TOP_SOUTH_PINS) constraints/$(TOP).func.sdc,$(FLOORPLAN_SETTINGS))
 
-$(TOP_DIR)/2_floorplan/2_floorplan.odb: $(TOP_DIR)/2_floorplan/stamp $(TOP_DIR)/1_synth/synth.v $(SLICE_VIEWS)
-	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS)) NETLIST=$(TOP_DIR)/1_synth/synth.v \
+# The views come after the bar: their content counts through the stamps, not their dates
+$(TOP_DIR)/2_floorplan/2_floorplan.odb: $(TOP_DIR)/2_floorplan/stamp $(TOP_DIR)/1_synth/synth.v | $(TOP_MACRO_LEFS) \
+  $(TOP_PLACE_MACRO_LIBS)
+	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_PLACE_MACRO_LIBS)) NETLIST=$(TOP_DIR)/1_synth/synth.v \
 	  OUTPUT_DB=$(@D)/2_1_scan.odb $(OPENROAD_PYTHON) flow/scan_swap.py > $(@D)/2_1_scan.log 2>&1
-	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS)) INPUT_DB=$(@D)/2_1_scan.odb OUTPUT_DB=$@ \
+	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_PLACE_MACRO_LIBS)) INPUT_DB=$(@D)/2_1_scan.odb OUTPUT_DB=$@ \
 	  $(OPENROAD_PYTHON) flow/floorplan_top.py > $(@D)/2_2_floorplan.log 2>&1
 
-$(TOP_DIR)/3_place/stamp: FORCE $(TOP_DIR)/2_floorplan/stamp $(TOP_MACRO_LIBS)
-	$(call stamp,$(TOP_DIR)/2_floorplan/stamp $(TOP_MACRO_LIBS) flow/open.tcl flow/global_place.tcl flow/scan_stitch.py \
+$(TOP_DIR)/3_place/stamp: FORCE $(TOP_DIR)/2_floorplan/stamp $(TOP_PLACE_MACRO_LIBS)
+	$(call stamp,$(TOP_DIR)/2_floorplan/stamp $(TOP_PLACE_MACRO_LIBS) flow/open.tcl flow/global_place.tcl flow/scan_stitch.py \
 	  flow/place.tcl flow/image.tcl,$(PLACE_SETTINGS))
 
 $(TOP_DIR)/3_place/3_1_global.odb: $(TOP_DIR)/3_place/stamp $(TOP_DIR)/2_floorplan/2_floorplan.odb
-	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS)) INPUT_DB=$(TOP_DIR)/2_floorplan/2_floorplan.odb \
+	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_PLACE_MACRO_LIBS)) INPUT_DB=$(TOP_DIR)/2_floorplan/2_floorplan.odb \
 	  OUTPUT_DB=$@ PLACE_DENSITY=$(PLACE_DENSITY_TOP) $(OPENROAD) -log $(@D)/3_1_global.log flow/global_place.tcl
 
 $(TOP_DIR)/3_place/3_2_scan.odb: $(TOP_DIR)/3_place/3_1_global.odb
-	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS)) INPUT_DB=$< OUTPUT_DB=$@ \
+	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_PLACE_MACRO_LIBS)) INPUT_DB=$< OUTPUT_DB=$@ \
 	  SCAN_FIRST=32 $(OPENROAD_PYTHON) flow/scan_stitch.py > $(@D)/3_2_scan.log 2>&1
 
 $(TOP_DIR)/3_place/3_place.odb: $(TOP_DIR)/3_place/3_2_scan.odb
-	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS)) INPUT_DB=$< OUTPUT_DB=$@ \
+	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_PLACE_MACRO_LIBS)) INPUT_DB=$< OUTPUT_DB=$@ \
 	  $(OPENROAD) -log $(@D)/3_3_place.log flow/place.tcl
-	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS)) INPUT_DB=$@ IMAGE=$(@D)/$(TOP).png \
+	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_PLACE_MACRO_LIBS)) INPUT_DB=$@ IMAGE=$(@D)/$(TOP).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -log $(@D)/3_4_image.log flow/image.tcl
 
 # The top's tree is balanced against the slice's insertion delay, which its Liberty views carry
@@ -279,12 +287,12 @@ $(TOP_DIR)/5_route/5_3_route.odb: $(TOP_DIR)/5_route/5_2_guides.odb
 # Hold ECO on the routed top, as at the slice. Each round reroutes every signal net in its guides,
 # which took the top about an hour of detailed routing (T4).
 $(TOP_DIR)/5_route/eco.stamp: FORCE $(TOP_DIR)/5_route/guides.stamp
-	$(call stamp,$(TOP_DIR)/5_route/guides.stamp flow/eco.py,$(ECO_SETTINGS))
+	$(call stamp,$(TOP_DIR)/5_route/guides.stamp flow/eco.py,$(ECO_SETTINGS) $(TOP_ECO_REROUTE))
 
 $(TOP_DIR)/5_route/5_4_eco.odb: $(TOP_DIR)/5_route/eco.stamp $(TOP_DIR)/5_route/5_3_route.odb
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
 	  INPUT_DB=$(TOP_DIR)/5_route/5_3_route.odb OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
-	  $(OPENROAD_PYTHON) flow/eco.py > $(@D)/5_4_eco.log 2>&1 || { tail $(@D)/5_4_eco.log; exit 1; }
+	  ECO_REROUTE=$(TOP_ECO_REROUTE) $(OPENROAD_PYTHON) flow/eco.py > $(@D)/5_4_eco.log 2>&1 || { tail $(@D)/5_4_eco.log; exit 1; }
 
 $(TOP_DIR)/6_final/stamp: FORCE $(TOP_DIR)/5_route/eco.stamp
 	$(call stamp,$(TOP_DIR)/5_route/eco.stamp flow/final.tcl flow/stream_gds.py flow/image.tcl,$(FINAL_SETTINGS))
