@@ -131,6 +131,28 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
      - 0 (router), 0 antenna
      - 89,019 die, 36,974 cells
      - `T4 top routed to GDS <t4_top_route.rst>`_
+   * - T5
+     - a596f40 and the working tree
+     - csb_slice, emuwren_csb
+     - tree stage experiments on the placed slice and on T4's placed top
+     - +95.2 (slice, tree stage)
+     - 0
+     - +4.9 (FF, slice, tree stage)
+     - not run
+     - not run
+     - slice 1,614 hold buffers at the tree (R3: 5,109); top 2,930 (T4: 9,072)
+     - `T5 clock trees balanced across their gates <t5_clock_balance.rst>`_
+   * - R4
+     - 17fa15e
+     - csb_slice
+     - synthesis to GDS and views, one ECO round
+     - +73.7
+     - 0
+     - +4.3 (SS), +3.2 (FF)
+     - 0
+     - 0 (router)
+     - 17,189 core, 26,189 cells, 1,742 + 14 hold buffers
+     - `R4 slice rebuilt with balanced trees <r4_slice_rebuild.rst>`_
 
 .. list-table:: Bench and mutant runs
    :header-rows: 1
@@ -160,6 +182,11 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
      - ``signoff --only mutants`` on both levels, after the acknowledge latency check
      - top 30 of 30 and 18 of 20, slice 30 of 30 and 19 of 20
      - `M2 mutants <m2_mutants.rst>`_
+   * - L1
+     - 3b0db43
+     - ``make check-credit-loops``
+     - PASS: every loop over four cycles has a cause from the bench
+     - `L1 credit loops <l1_credit_loops.rst>`_
    * - C1
      - 6e7e6f4
      - ``.ci/run`` in a clean clone with an empty HOME
@@ -199,4 +226,14 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
      - SIGNOFF FAIL: 26 pass; hold -0.7 ps (SS) on one endpoint, IR drop 2.28%, gatesim (all in
        ``signoff/pending``); flat timing met in every mode and corner; 40 chains shift
      - `S5 sign-off run of the top after its hold ECO <s5_top_signoff.rst>`_
-
+   * - S6
+     - a596f40 (build of c34c0c3)
+     - ``signoff run signoff/csb_slice.toml --record`` on the slice rebuilt with balanced trees
+     - SIGNOFF FAIL: 25 pass; routing, drc and lvs fail, because the ECO stage wrote its database after
+       an extraction (R4)
+     - `R4 slice rebuilt with balanced trees <r4_slice_rebuild.rst>`_
+   * - S7
+     - 17fa15e
+     - ``signoff run signoff/csb_slice.toml --record`` on the slice of R4
+     - **SIGNOFF PASS**: 28 pass; setup +73.7 ps, hold +3.2 ps (FF)
+     - `S7 sign-off run of the rebuilt slice <s7_slice_signoff.rst>`_

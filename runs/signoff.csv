@@ -1,18 +1,18 @@
 name,figure,value
 csb_slice,bench_beats_per_kcycle,1000
 csb_slice,bench_msgs_per_kcycle,1998
-csb_slice,cell_area_um2,4013.12
+csb_slice,cell_area_um2,4012.9
 csb_slice,core_area_um2,17188.5
 csb_slice,die_area_um2,17377.7
 csb_slice,excepted_endpoints,0
 csb_slice,exceptions,2
-csb_slice,hold_slack_ns,0.003827
+csb_slice,hold_slack_ns,0.003165
 csb_slice,period_ns,1.176
-csb_slice,power_mw,54.7413
-csb_slice,setup_slack_ns,0.079706
+csb_slice,power_mw,54.7402
+csb_slice,setup_slack_ns,0.073674
 csb_slice,synth_cells,17435
 csb_slice,timed_endpoints,19328
-csb_slice,wire_length_um,191784
+csb_slice,wire_length_um,191779
 emuwren_csb,bench_beats_per_kcycle,1000
 emuwren_csb,bench_msgs_per_kcycle,1998
 emuwren_csb,cell_area_um2,5117.39
