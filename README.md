@@ -9,46 +9,46 @@ the report merger and a register port, and four copies of the hardened slice `cs
 
 ![emuwren_csb routed (T4)](runs/emuwren_csb_routed.png)
 
-The design is **not signed off**. The RTL is frozen (F1). The slice is routed to GDS, repaired for hold by
-a scripted ECO on its routed database (R3), and its full sign-off run is **SIGNOFF PASS** (S3). The top is
-routed to GDS with its own hold ECO (T4); its full sign-off run (S5) passes DRC, LVS, setup, crossings,
-clocks, power and the bench, and fails on three items that stand in `signoff/pending`: hold at SS by
-0.7 ps on one endpoint, IR drop (2.28% against 2.0%), and the gate-level simulation, where a slice
-assertion fires before the reset reaches the slice. Flat timing across both levels meets setup and hold in
-every mode and corner, and the routed top's 40 scan chains shift. The table says what each figure rests on.
+The design is **not signed off**. The RTL is frozen (F1), with one later change, a guard on three slice
+assertions until a reset has been seen. The slice was rebuilt from synthesis with clock trees balanced
+across their gates (T5, R4) and its full sign-off run is **SIGNOFF PASS** (S7). The top is being rebuilt
+from its floorplan on that slice, with a denser M8 and M9 mesh; until that rebuild is signed off, the top's
+figures below are those of the previous layout (T4, S5), which failed sign-off on hold, IR drop and the
+gate-level simulation. The table says what each figure rests on.
 
 ## Targets and measured results
 
 Flow figures (placement, tree, global route) rest on the flow's own extraction and the SRAMs'
-typical-only timing view, so they are estimates; sign-off figures are the command's own (S3).
+typical-only timing view, so they are estimates; sign-off figures are the command's own.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns setup met | slice +66.9 ps, TNS 0 (sign-off); top +107.0 ps, TNS 0 (sign-off); flat across both levels +66.9 ps | S3 at fc05d38; S5 at dfe4625 |
-| hold, every corner | met | slice +9.3 ps SS, +11.5 ps TT, +4.1 ps FF, in func and shift (sign-off); top **-0.7 ps at SS** on one endpoint, +4.1 ps TT, +1.8 ps FF (sign-off, pending); flat +10.5 SS, +10.2 TT, +4.1 FF | S3; S5 |
-| register port clock | 200 MHz, asynchronous | constrained; crossings bounded by set_max_delay; slice crossings pass | S2 |
-| scan shift | 100 MHz | shift mode: slice setup +3.712 ns, top +5.297 ns, hold as in func (sign-off); the routed top's 40 chains shift through all 23,391 flops (`make check-scan-top`) | S3, S5 |
-| uncertainty | 35 ps setup, 8 ps hold | in both levels' constraints; sign-off `sdc` passes | S3 |
-| trace input delay | 470 ps | in the constraints; top early `sdc` passes | f1f31f7 |
-| credit and report output delay | 470 ps, 590 ps | in the constraints; top early `sdc` passes | f1f31f7 |
-| register port budget | 2.5 ns each way | in the constraints; top early `sdc` passes | f1f31f7 |
-| modes | func and shift, full scan, clock gating | both modes signed at the slice and run at the top; 8 chains per slice and 8 at the top, all 40 shifting on the routed databases | S3, S5 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns setup met | slice +73.7 ps, TNS 0 (sign-off); previous top +107.0 ps (sign-off), flat +66.9 ps on the previous slice | S7 at 17fa15e; S5 at dfe4625 |
+| hold, every corner | met | slice +14.1 ps SS, +10.5 ps TT, +3.2 ps FF, in func and shift (sign-off); previous top **-0.7 ps at SS** (pending) | S7; S5 |
+| register port clock | 200 MHz, asynchronous | constrained; crossings bounded by set_max_delay; slice crossings pass | S7 |
+| scan shift | 100 MHz | shift mode: slice setup +3.665 ns (sign-off); the routed slice's 8 chains shift through all 4,404 flops (`make check-scan-slice`); previous top +5.297 ns, 40 chains shift | S7, R4; S5 |
+| uncertainty | 35 ps setup, 8 ps hold | in both levels' constraints; sign-off `sdc` passes | S7 |
+| trace input delay | 470 ps | in the constraints; top early `sdc` passes | CI at 17fa15e |
+| credit and report output delay | 470 ps, 590 ps | in the constraints; top early `sdc` passes | CI at 17fa15e |
+| register port budget | 2.5 ns each way | in the constraints; top early `sdc` passes | CI at 17fa15e |
+| modes | func and shift, full scan, clock gating | both modes signed at the slice; 8 chains per slice and 8 at the top | S7 |
 | slice utilization | 52%, fixing the outline at RTL freeze | 52.1% (cells and SRAMs over the frozen core 114.912 x 149.580 um) | F1 |
-| plain channel between slices | at most 12 um | 11.964 um (`make check-top-floorplan`) | T3, same floorplan in T4 |
+| plain channel between slices | at most 12 um | 11.964 um (`make check-top-floorplan`) | CI at 17fa15e |
 | SLVT share | at most 35% of cells | 0% (LVT only; `make ci-floorplan-check`) | CI |
-| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.40% VDD, 0.41% VSS; top **2.16% VDD, 2.28% VSS** (pending) with 6 mW and 3 mW per SRAM (estimate: SRAM power is the stated figure) | S3; S5 |
-| slice port budgets | at every slice port | 705.6 ps to the top, 470.4 ps to the slice; slice port skew 24.5 ps (limit 58.8) | S3 |
-| flat timing across both levels | every mode and corner | met: setup +66.9 ps, hold +4.1 ps at worst (FF), both modes and three corners; clock skew across all 23,331 clock pins 92.9 ps at SS (`make flat-timing`, estimate) | S5 |
-| credit loops | at most 5 cycles | 4 cycles on both message channels at full rate (`make check-credit-loops`) | a6bd45f |
-| throughput | at least 1990 messages per 1000 cycles | 1998 | S3 |
-| cells per slice | about 24,000 (limit 48,000) | 17,484 at synthesis; 29,863 routed, of them 5,311 hold buffers | S3, R3 |
-| cells of the top's own logic | about 14,000 (limit 28,000) | 18,081 at synthesis; 36,974 placed, of them about 9,100 hold buffers from the tree, global route and ECO stages | S5, T4 |
-| bench | every run passes | every run passes at both levels (sign-off bench check 15 of 15 items at the slice, 16 of 16 at the top); gate-level 24 of 24 at the slice, **0 of 24 at the top** (pending) | S3, S5 |
-| mutants | 26 of 30, 14 of 20 | slice 30 of 30, 19 of 20; top 30 of 30, 18 of 20 | M2 |
-| coverage | 90% of lines and branches | slice 100% of lines, 99.4% of branches; top 99.7% and 99.4%; in CI at the top | S3, S5, CI |
-| slice GDS, DRC, LVS | clean | 0 DRC markers judged of 258 rules, LVS clean, 0 router violations | S3, R3 |
-| top GDS, DRC, LVS | clean | 0 DRC markers judged of 258 rules, LVS clean (38,308 nets), 0 router violations | S5, T4 |
-| power | reported | slice 54.5 mW, top with its slices 225.5 mW, on the workload at TT (estimate: SRAM power is the stated figure) | S3, S5 |
+| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.51% (sign-off); previous top **2.16% VDD, 2.28% VSS** (pending); SRAMs at 6 mW and 3 mW (estimate: SRAM power is the stated figure) | S7; S5 |
+| slice port budgets | at every slice port | 705.6 ps to the top, 470.4 ps to the slice; slice port skew 17.6 ps (limit 58.8) | S7 |
+| clock arrival spread | 60 ps within a level (closure aim) | slice 59.1 ps at SS over all 4,412 register and SRAM clock pins (263.3 to 322.4 ps from the pin) | R4 |
+| flat timing across both levels | every mode and corner | met on the previous layouts: setup +66.9 ps, hold +4.1 ps (FF) (`make flat-timing`, estimate); not yet run on the rebuilt slice | S5 |
+| credit loops | at most 5 cycles | 4 cycles at full rate; every longer loop has a cause from the bench (`make check-credit-loops`) | L1 at 3b0db43 |
+| throughput | at least 1990 messages per 1000 cycles | 1998 | S7 |
+| cells per slice | about 24,000 (limit 48,000) | 17,435 at synthesis; 26,189 routed, of them 1,742 hold buffers from the tree and global route and 14 from the ECO | S7, R4 |
+| cells of the top's own logic | about 14,000 (limit 28,000) | 18,081 at synthesis; previous layout 36,974 placed with about 9,100 hold buffers | S5, T4 |
+| bench | every run passes | every run passes at both levels; gate-level 24 of 24 at the slice; previous top **0 of 24** (pending) | S7, S5 |
+| mutants | 26 of 30, 14 of 20 | slice 30 of 30, 19 of 20; top 30 of 30, 18 of 20 | S7, M2 |
+| coverage | 90% of lines and branches | slice 100% of lines, 98.2% of branches; top 99.7% and 99.4%; in CI at the top | S7, S5, CI |
+| slice GDS, DRC, LVS | clean | 0 DRC markers judged, LVS clean, 0 router violations | S7, R4 |
+| top GDS, DRC, LVS | clean | previous layout: 0 DRC markers judged, LVS clean, 0 router violations | S5, T4 |
+| power | reported | slice 54.74 mW; previous top with its slices 225.5 mW, on the workload at TT (estimate: SRAM power is the stated figure) | S7, S5 |
 
 Runs are recorded in [runs/](runs/README.rst); sign-off figures are in `runs/signoff.csv`, and open
 items in `signoff/pending`.
@@ -57,42 +57,31 @@ items in `signoff/pending`.
 
 Closed: the specification and interface, the review table, the reference model and both Murphi models,
 the full-size RTL of both levels and its freeze (F1), the testbench with all twelve runs passing, coverage
-and mutants (in CI), constraints for both modes at both levels, the slice from synthesis to GDS with its
-hold ECO and a SIGNOFF PASS run (R3, S3), the top from synthesis to GDS with its hold ECO (T4) and its full
-sign-off run (S5: DRC, LVS, setup, crossings, clocks and power pass), flat timing across both levels in
-every mode and corner, the scan shift simulation of both routed levels through every chain, the four-state
-reset simulation, the channel width, south pin order and credit loop checks.
+and mutants (in CI), constraints for both modes at both levels, the slice rebuilt from synthesis to GDS
+with balanced trees and its hold ECO, signed off (R4, S7), the four-state reset simulation, the channel
+width, south pin order and credit loop checks, floorplan, pin placement and the ECO stage in Python on
+OpenDB.
 
 Open:
-- the slice was rebuilt from synthesis with balanced clock trees (T5: 58.1 ps arrival spread at SS over
-  every register and SRAM clock pin, 1,742 hold buffers from the tree and global route and 17 from two
-  ECO rounds, routed setup +79.7 ps and hold +3.8 ps at FF, flow figures). Its sign-off run S6 fails
-  routing, drc and lvs for a cause not yet read; the table below still gives S3's figures. The top has
-  not been rebuilt on the new slice, so its figures are T4 and S5.
-- the top's hold at SS: -0.7 ps on one endpoint (`u_slice3/rp_data[66]` to the report merger), which the
-  ECO's full reroute moved from above its 5 ps margin; flat timing reads +10.5 ps there. A second ECO round
-  is the fix.
-- the top's IR drop: 2.28% VSS and 2.16% VDD against 2.0%, at the middle of the west slices. The M7 straps
-  over the slices (10.8 um pitch) are the next thing to densify, with a rebuild of the top.
-- the top's gate-level simulation fails 24 of 24: the slice queue's assertion fires at the first clock
-  edges, before the reset reaches the slice through `slice_rst_n`, a register without reset. With
-  assertions switched off at run time the same build passed 48 of 48 runs (a probe, not a sign-off
-  figure). The fix is a guard on the assertion, an RTL change after freeze that restarts the slice.
-- three surviving mutants (M2). The interface specification now fixes the register acknowledge latency
-  and the bench checks it on its accesses, which catches the two that only moved `reg_ack`. `ready_seen`
-  stuck in the register port's request-state refusal is proved equal at the port's outputs by an
-  unbounded proof (`formal/`), under the specification's minimum core reset length. The slice's `w_write`
-  stuck at 1 has a bounded proof only. The top's `pipe_empty` with stage I taken as empty rests on the
-  reasoning in M1, with no test or proof.
-- credit loops in the workload's random-line phase: about 92% take 5 cycles and a few 6 or 7, while the
-  interface specification allows loops over four cycles only when channel 0 is throttled or a slice
-  queue is full; `make check-credit-loops` judges the full-rate phase only (4 cycles) and prints the rest.
+- the top's rebuild on the new slice, from its floorplan, and its sign-off run. The items of the previous
+  top's sign-off (S5) stay in `signoff/pending` until then: hold at SS (-0.7 ps on one endpoint), IR drop
+  (2.28% VSS and 2.16% VDD against 2.0%; the M8 and M9 straps are now at 10.8 um, estimated at 1.23% and
+  1.15%), and the gate-level simulation, whose cause, the slice assertion that fired before the reset
+  reached the slice, is fixed by the guard.
+- flat timing on the rebuilt layouts, and scan shift through the rebuilt top's chains.
+- the slice's hold buffers: 1,756 against the aim of under 1,000. The port inputs' minimum delay of 0 and
+  the SRAM view's 50 ps hold time need most of them (T5).
+- the ECO keeps no wires: each round reroutes every signal net in its guides. Four attempts to route only
+  the changed nets left 370,158 to 818,313 violations part-way through the router's first pass, and the
+  fourth, with the kept wires' patches intact, 507 after two passes (R4).
+- three surviving mutants (M2). `ready_seen` stuck in the register port's request-state refusal is proved
+  equal at the port's outputs by an unbounded proof (`formal/`). The slice's `w_write` stuck at 1 has a
+  bounded proof only. The top's `pipe_empty` with stage I taken as empty rests on the reasoning in M1,
+  with no test or proof.
 - the kit's clock gate has its one rising clock arc without a condition beside conditioned falling arcs,
   so OpenSTA passes no rising clock through a gate with scan_en at 1, and shift-mode timing on the kit's
   libraries leaves about 78% of the registers untimed. Flat timing reads a copy without that condition;
   the flow repairs only in func, and its own shift figures would miss the same registers.
-- the top's tree stage adds about 9,000 hold buffers (T4), against slice clock pins reached some 270 ps
-  before the top's registers at SS.
 
 ## Tools
 
