@@ -1,0 +1,571 @@
+Emuwren-CSB hand-off
+====================
+
+Emuwren-CSB reaches chip integration as two hardened levels in ASAP7. The slice ``csb_slice`` is built
+once and placed four times inside the top level ``emuwren_csb``, a block of 271.134 x 328.320 um whose
+trace and report ports leave on the south edge and whose register port, clocks, resets and scan enter on the
+west edge. The hand-off holds the GDS of both levels, the slice's views for integration, the constraints of
+both levels by mode with the slice budgets, the south-edge pin order, and the flat timing reports across
+both levels. Ports, registers and resets are specified in the interface specification (Emuwren-CSB
+interface), and the structure, floorplan and budgets in the specification (Emuwren-CSB specification).
+
+Every file below is rebuilt from a checkout by the make target given. The files that are handed over come
+from the release run, which is a ``make signoff`` from a clean checkout of the commit that is handed over.
+That run has not been made. The design is not yet signed off, and its open items stand in
+``signoff/pending`` and in the README's list of open items.
+
+Slice views
+-----------
+
+The run and commit that made each file in this table and in the top's table, and the SHA-256 of every GDS,
+netlist and SPEF, will be added to both tables as a column with the release run.
+
+.. list-table:: Slice files
+   :header-rows: 1
+   :widths: 32 48 20
+
+   * - file
+     - content
+     - made by
+   * - ``build/csb_slice/6_final/final.gds``
+     - layout of the routed slice with the kit's cells, in which the six SRAMs stand as empty cells because
+       the kit has no layout for them
+     - ``make slice-final``
+   * - ``build/csb_slice/views/csb_slice.lef``
+     - abstract of 115.344 x 150.660 um with 773 signal pins on the east edge on M4 and M6, supply pins on
+       M6 and obstructions over the whole outline on M1 to M6. It is written from the placed slice, whose
+       outline and pins are fixed at the floorplan.
+     - ``make slice-views``
+   * - ``build/csb_slice/views/csb_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of the routed slice with its extracted parasitics and the functional constraints, one
+       corner a file, written without a driver on ``clk_core``
+     - ``make slice-views``
+   * - ``build/csb_slice/views/csb_slice_clock.txt``
+     - mean clock arrival at the slice's registers and SRAMs, which the top's tree balances against
+     - ``make slice-views``
+   * - ``build/flat/csb_slice.v``
+     - gate-level netlist of the routed slice
+     - ``make flat-timing``
+   * - ``build/flat/csb_slice.spef``
+     - parasitics of the routed slice, extracted with the kit's rules
+     - ``make flat-timing``
+   * - ``constraints/csb_slice.func.sdc``, ``constraints/csb_slice.shift.sdc``
+     - the slice's constraints in the functional and scan shift modes
+     - committed
+
+The netlist and SPEF are written together by ``scripts/flat_extract.tcl`` from the routed database, and
+``make build/flat/csb_slice.spef`` writes them alone. The final stage keeps its own extraction of the same
+database with the same rules in ``build/csb_slice/6_final/final.spef``, and the clock arrival file is timed
+on it. The Liberty views extract the routed slice again in their own sessions. Both constraint files
+source ``/opt/signoff/sdc.tcl`` of the installed sign-off command for the mean clock arrival, so a timing
+session that reads them needs that file. They set a driver on ``clk_core`` unless ``::csb_liberty_view`` is
+set, which the view writer does.
+
+Each Liberty view is made from the kit's LVT libraries of its corner, and takes that corner's nominal
+conditions from their headers. The kit's RVT buffer library is read as well, only for the port driver that
+the constraints name. The SRAMs have one timing view, at typical conditions, which every corner reads.
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - corner
+     - voltage
+     - temperature
+     - kit libraries
+   * - SS
+     - 0.63 V
+     - 100 C
+     - ``asap7sc7p5t_{AO,OA,SIMPLE}_LVT_SS_nldm_211120``, ``asap7sc7p5t_INVBUF_LVT_SS_nldm_220122``,
+       ``asap7sc7p5t_SEQ_LVT_SS_nldm_220123``
+   * - TT
+     - 0.70 V
+     - 25 C
+     - the same with ``TT``
+   * - FF
+     - 0.77 V
+     - 0 C
+     - the same with ``FF``
+   * - SRAMs, every corner
+     - 0.70 V
+     - 25 C
+     - ``fakeram_256x128``, ``fakeregfile_128x64``
+
+Slice budgets
+-------------
+
+Every slice input is registered at the pin and every output leaves a register, so a path across a slice
+port has a top half and a slice half. The top's half gets 60% of the period and the slice's half 40%. The
+slice constraints put the top's half on every port as its input or output delay, and the slice's own path
+keeps the rest less the setup uncertainty, 1,176 - 705.6 - 35 = 435.4 ps in the functional mode. Each delay
+is counted from the mean clock arrival at the slice's own registers, midway between the early and the late
+arrival, so the slice's insertion delay does not come out of either half. The minimum delay is 0 from the
+same point, which checks hold as if the other side launched or captured at that mean arrival.
+``signoff/csb_slice.toml`` holds the same budgets for the sign-off command. Every input is driven by
+``BUFx2_ASAP7_75t_R`` and every output loaded with 5 fF.
+
+All slice pins lie on the east edge, which faces the spine in the R0 copies (``u_slice0``, ``u_slice2``) and
+becomes the west edge in the MY copies (``u_slice1``, ``u_slice3``). The groups follow each other from south
+to north in the order of the table's edge column, so the spine taps both copies of a pair at the same height.
+
+.. list-table:: Slice port budgets (shares of 1,176 ps in func and 10 ns in shift)
+   :header-rows: 1
+   :widths: 12 30 7 10 14 14 13
+
+   * - group
+     - ports
+     - dir
+     - edge, from south
+     - top's share
+     - slice's share
+     - minimum delay
+   * - data
+     - ``d_valid``, ``d_tag[31:0]``, ``d_data[255:0]``
+     - in
+     - 1st
+     - 705.6 ps, 6.0 ns
+     - 470.4 ps, 4.0 ns
+     - 0
+   * - report
+     - ``rp_valid``, ``rp_data[127:0]``; ``rp_credit``
+     - out; in
+     - 2nd
+     - 705.6 ps, 6.0 ns
+     - 470.4 ps, 4.0 ns
+     - 0
+   * - clock and reset
+     - ``clk_core``; ``rst_n``
+     - in
+     - 3rd
+     - 705.6 ps, 6.0 ns for ``rst_n``, none for the clock
+     - 470.4 ps, 4.0 ns for ``rst_n``
+     - 0
+   * - queue credit
+     - ``q_credit``
+     - out
+     - 4th
+     - 705.6 ps, 6.0 ns
+     - 470.4 ps, 4.0 ns
+     - 0
+   * - release count
+     - ``pt_release[1:0]``
+     - out
+     - 4th
+     - 705.6 ps, 6.0 ns (bit 1 is tied low in the slice)
+     - 470.4 ps, 4.0 ns
+     - 0
+   * - message
+     - ``m0_valid``, ``m0_data[127:0]``, ``m1_valid``, ``m1_data[127:0]``
+     - in
+     - 4th
+     - 705.6 ps, 6.0 ns
+     - 470.4 ps, 4.0 ns
+     - 0
+   * - register bus
+     - ``cfg_req``, ``cfg_write``, ``cfg_addr[5:0]``, ``cfg_wdata[31:0]``; ``cfg_ack``, ``cfg_rdata[31:0]``,
+       ``ready``
+     - in; out
+     - 5th
+     - 705.6 ps, 6.0 ns
+     - 470.4 ps, 4.0 ns
+     - 0
+   * - scan
+     - ``scan_in[7:0]``; ``scan_out[7:0]``; ``scan_en``
+     - in; out; in
+     - 6th
+     - 705.6 ps, 6.0 ns, none for ``scan_en``, which both modes hold constant
+     - 470.4 ps, 4.0 ns, none for ``scan_en``
+     - 0
+
+The measured margin of each group, on the slice's side from the slice's sign-off and across the boundary
+from flat timing, will be added from those runs, which are being remade.
+
+The top's own ports carry the budgets of the requirements, counted in the same way from the mean clock
+arrival at the top's registers, with the same driver and load.
+
+.. list-table:: Top-level port budgets
+   :header-rows: 1
+   :widths: 36 8 8 24 12 12
+
+   * - ports
+     - edge
+     - dir
+     - func
+     - shift
+     - clock
+   * - ``tr_m0_valid``, ``tr_m0_data``, ``tr_m1_valid``, ``tr_m1_data``, ``tr_d_valid``, ``tr_d_data``,
+       ``tr_d_tag``
+     - south
+     - in
+     - 470 ps
+     - 4.0 ns
+     - ``clk_core``
+   * - ``tr_m0_credit``, ``tr_m1_credit``, ``tr_d_credit``, ``tr_ready``
+     - south
+     - out
+     - 470 ps
+     - 4.0 ns
+     - ``clk_core``
+   * - ``rpt_valid``, ``rpt_data``
+     - south
+     - out
+     - 590 ps
+     - 4.0 ns
+     - ``clk_core``
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``; ``reg_ack``, ``reg_error``, ``reg_rdata``
+     - west
+     - in; out
+     - 2.5 ns
+     - 4.0 ns
+     - ``clk_reg``
+   * - ``scan_in[38:0]``; ``scan_out[38:0]``
+     - west
+     - in; out
+     - 470 ps in, 0 ps out, hold only
+     - 4.0 ns
+     - ``clk_core``
+   * - ``scan_in[39]``; ``scan_out[39]``
+     - west
+     - in; out
+     - 470 ps in, 0 ps out, hold only
+     - 4.0 ns
+     - ``clk_reg``
+   * - ``scan_en``
+     - west
+     - in
+     - constant 0, not timed
+     - constant 1, not timed
+     -
+   * - ``rst_core_n``, ``rst_reg_n``
+     - west
+     - in
+     - at most 1,176 ps from the pin, no hold
+     - at most 10 ns
+     - none
+
+Top level
+---------
+
+.. list-table:: Top files
+   :header-rows: 1
+   :widths: 32 48 20
+
+   * - file
+     - content
+     - made by
+   * - ``build/emuwren_csb/6_final/final.gds``
+     - layout of the routed top with the slice's GDS and the kit's cells
+     - ``make top-final``
+   * - ``build/flat/emuwren_csb.v``
+     - gate-level netlist of the routed top, with the four slices as instances of ``csb_slice``
+     - ``make flat-timing``
+   * - ``build/flat/emuwren_csb.spef``
+     - parasitics of the routed top, the slices excluded
+     - ``make flat-timing``
+   * - ``constraints/emuwren_csb.func.sdc``, ``constraints/emuwren_csb.shift.sdc``
+     - the top's constraints in the functional and scan shift modes
+     - committed
+
+The Makefile writes no LEF or Liberty view of the top itself. The floorplan is drawn by
+``flow/floorplan_top.py`` from the slice's outline and the settings in ``flow/settings.mk``. The figures below
+were read back from a placed top database. They depend on nothing but the frozen slice outline and those
+settings, so every rebuild gives the same.
+
+.. list-table:: Top floorplan
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - item
+     - figure
+     - set by
+   * - die
+     - 271.134 x 328.320 um (1:1.21), core 0.216 um inside at west and east, 0.540 um at south and north
+     - width from two slices and the spine, height from the strip, two slices and the channel
+   * - ``u_slice0``
+     - south-west, R0, lower left corner at (0.216, 14.400) um
+     - flush with the core's west edge, above the strip
+   * - ``u_slice1``
+     - south-east, MY, at (155.574, 14.400) um
+     - flush with the core's east edge, above the strip
+   * - ``u_slice2``
+     - north-west, R0, at (0.216, 177.024) um
+     - flush with the core's west and north edges
+   * - ``u_slice3``
+     - north-east, MY, at (155.574, 177.024) um
+     - flush with the core's east and north edges
+   * - spine
+     - 40.014 um between the slice pairs
+     - ``TOP_SPINE`` 40.0
+   * - plain channel between the pairs
+     - 11.964 um (limit 12 um)
+     - ``TOP_CHANNEL`` 12.0, with slice origins on the 0.192 um grid where the M4 and M6 tracks meet
+   * - south strip
+     - 14.400 um, the full width
+     - ``TOP_STRIP`` 14.0, rounded up to that grid
+   * - south pins
+     - 680 on M5 and M7, 70.284 to 200.656 um
+     - ``pins/emuwren_csb.south.txt``
+   * - west pins
+     - 82 in the channel between the west slices (clocks, resets, register port) and 81 at the west end of
+       the strip (scan), on M4 and M6 at 0.096 um
+     - ``TOP_WEST_PIN_LAYERS``
+   * - routing
+     - signals on M2 to M7 at the top and on M2 to M6 in the slices, clocks from M4, power on M8 and M9
+     - ``MIN_ROUTING_LAYER``, ``SLICE_MAX_ROUTING_LAYER``, ``TOP_MAX_ROUTING_LAYER``
+
+The power grid is built by ``flow/pdn_slice.tcl`` in the slice and ``flow/pdn_top.tcl`` at the top. Each
+strap is a VDD and VSS pair, and the table gives the width of one strap and the spacing within the pair in
+um. The slice's supply pins are its M6 straps and the top's are its M9 straps, where the chip's grid lands.
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 8 14 10 10 10 10 38
+
+   * - layer
+     - direction
+     - width
+     - spacing
+     - pitch
+     - offset
+     - where
+   * - M1, M2
+     - along the rows
+     - 0.018
+     -
+     - 0.54
+     - 0
+     - rails of every standard cell row, both levels
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4
+     - 0.3
+     - both levels
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 2.7
+     - 1.0
+     - over each SRAM, with vias to its M4 supply rails
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+     - 0.513
+     - both levels, and the slice's supply pins
+   * - M7
+     - vertical
+     - 0.544
+     - 0.128
+     - 10.8
+     - 2.0
+     - top, and over each slice with vias down to its M6 straps
+   * - M8
+     - horizontal
+     - 1.6
+     - 0.4
+     - 10.8
+     - 4.0
+     - top
+   * - M9
+     - vertical
+     - 1.6
+     - 0.4
+     - 10.8
+     - 4.0
+     - top, and the top's supply pins
+
+The M6 to M7 and M8 to M9 vias use cut pitches of 0.078 and 0.114 um, which the kit's rule deck needs above
+M6.
+
+``clk_core`` enters on the west edge in the channel between the west slices and is built as one tree from
+the spine's centre to the top's registers and the four slice clock pins, balanced against the slice's mean
+arrival in ``csb_slice_clock.txt``. Its insertion delay, skew by instance and buffer count will be added
+from the release run.
+
+South-edge pin order
+--------------------
+
+The interconnect abuts the south edge, so its pins follow the trace port's own order, with the message
+channels interleaved byte by byte with the data channel from west to east, and the report channel after
+them. ``pins/south_edge.py`` writes that order to ``pins/emuwren_csb.south.txt``, one port bit a line from
+west to east, and ``flow/floorplan_top.py`` reads the file and places the pins in it at a pitch of 0.192 um,
+alternating M5 and M7 from M5 at the west end, centred on the die. Within each byte the bits rise from west
+to east.
+
+.. list-table:: South edge by group
+   :header-rows: 1
+
+   * - positions
+     - ports
+     - pins
+   * - 0 to 6
+     - ``tr_m0_valid``, ``tr_m0_credit``, ``tr_m1_valid``, ``tr_m1_credit``, ``tr_d_valid``,
+       ``tr_d_credit``, ``tr_ready``
+     - 7
+   * - 7 to 518
+     - 16 groups of 32 bits, group k holding ``tr_m0_data[8k+7:8k]``, ``tr_m1_data[8k+7:8k]`` and
+       ``tr_d_data[16k+15:16k]``
+     - 512
+   * - 519 to 550
+     - ``tr_d_tag[31:0]``
+     - 32
+   * - 551 to 679
+     - ``rpt_valid``, ``rpt_data[127:0]``
+     - 129
+
+``make check-top-floorplan`` runs ``scripts/check_top_floorplan.py`` on the placed top (or on
+``CHECK_TOP_DB``), compares every south pin with the file position by position, and measures the plain
+channels between the slices. Its last result will come with the release run. The table below is written by
+``python3 scripts/handoff_tables.py``, which reads the pins from the placed top database and stops when they
+differ from the file.
+
+.. include:: south_pins.rst
+
+Flat timing
+-----------
+
+Flat timing checks both levels together, with all four slice instances. ``make flat-timing`` extracts the
+routed databases of both levels (``build/csb_slice/6_final/final.odb`` and
+``build/emuwren_csb/6_final/final.odb``) into a netlist and SPEF each, links them in OpenSTA with each slice
+instance annotated with the slice's parasitics, and reads the top's constraints of the mode with the slice's
+SRAM derate added. It runs one session for each mode (func, shift) and corner (SS, TT, FF), six in all, on
+the kit's libraries of that corner, with the SRAMs' typical view at every corner. Each session writes
+``build/flat/MODE_CORNER.rpt`` with the five worst setup and hold paths of each path group, the worst and
+total negative slack, and the spread of clock arrival over the register and SRAM clock pins of the top and
+of each slice instance.
+``scripts/flat_summary.py`` collects them in ``build/flat/summary.txt`` and fails on negative slack, a
+missing figure, a session error or a register that sees no clock.
+
+The worst setup and hold slack and the worst paths for each mode and corner come from that run. The excerpts
+of the reports will be committed with the release run.
+
+Scan
+----
+
+Scan is full. Every flop but the reset synchronizers is a mux-D scan flop, swapped in after synthesis by
+``flow/scan_swap.py`` and stitched after global placement by ``flow/scan_stitch.py``, one clock domain a
+chain. Each slice has eight chains, which the top brings out to ``scan_in[31:0]`` and ``scan_out[31:0]``
+(``u_sliceN`` holds chains 8N to 8N+7), and the top has eight of its own (``SCAN_CHAINS``), 32 to 38 on
+``clk_core`` and 39 on ``clk_reg``.
+
+.. list-table:: Scan for test
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - value
+   * - scan flop
+     - ``SDFHx1`` to ``SDFHx3`` in place of ``DFFHQNx1`` to ``DFFHQNx3``. The flop has only the inverted
+       output, so every flop of a chain inverts, and a chain of odd length returns the complement of what
+       was shifted in.
+   * - scan enable
+     - ``scan_en``, active high. It selects the scan input of every flop, opens every clock gate and holds
+       both synchronized resets inactive.
+   * - shift
+     - 100 MHz on ``clk_core`` and ``clk_reg``, which the shift constraints time in phase, with 4.0 ns of
+       input and output delay on every port of the top
+   * - capture
+     - with ``scan_en`` low, timed by the functional constraints
+   * - ``scan_en`` timing
+     - held constant by the constraints of both modes, so its fan-out is not timed and it must settle with
+       the clocks stopped between shift and capture
+   * - resets
+     - ``rst_core_n`` and ``rst_reg_n`` reach only the unscanned synchronizers. Held high through test,
+       they keep the synchronized resets released in capture as well.
+   * - chain order
+     - by placement, so it changes with every placement. Patterns take it from the release database's
+       netlist, where each flop's scan input is driven by the one before it.
+   * - chain ends
+     - no chain ends on the first stage of a synchronizer (``SCAN_END_EXCLUDE``)
+   * - SRAMs
+     - not in the chains, with no test logic of their own
+
+These flops are left out of the chains. The slice has none, since its scan swap leaves no flop out.
+
+.. list-table:: Flops without scan
+   :header-rows: 1
+
+   * - flops
+     - clock
+     - reason
+   * - ``u_core_reset_sync.stage1``, ``stage2``
+     - ``clk_core``
+     - core reset synchronizer, kept with its asynchronous reset, which no ASAP7 scan flop has
+   * - ``u_reg_reset_sync.stage1``, ``stage2``
+     - ``clk_reg``
+     - register port reset synchronizer, as above
+   * - ``u_core_up_sync.stage1``, ``stage2``
+     - ``clk_reg``
+     - core reset seen in the ``clk_reg`` domain, as above
+
+The chain lengths are generated with the pin table.
+
+.. include:: scan_chains.rst
+
+The shift simulation is ``make check-scan-slice`` for the slice and ``make check-scan-top`` for the top
+(``mk/checks.mk``). It writes the netlist of the placed database, or of ``CHECK_SLICE_DB`` and
+``CHECK_TOP_DB``, shifts a random pattern through every chain in Icarus at 100 MHz with ``scan_en`` and the
+resets held high, and checks each chain's length and data against the chain list. Its last result on the
+routed databases will come with the release run.
+
+Power and IR drop
+-----------------
+
+Power and the static IR drop come from the sign-off command's power and ir checks at each level
+(``make signoff-slice``, ``make signoff-top``), on the testbench's workload run (``+test=workload``) in the
+functional mode at the typical corner. The slice's power is that of ``u_slice0`` in the top's workload. Power per level, and
+the drop on VDD and VSS with its worst point, will be added from the sign-off runs, which are being remade.
+The drop may reach 1.0% of the supply in the slice, fed at its M6 pins, and 2.0% at the top, fed at its M9
+pins, because the two drops add within the 3% of each rail.
+
+The sign-off command adds the power that the requirements state for each SRAM to every SRAM instance
+(``macro_mw`` in ``signoff/csb_slice.limits.toml``), so every figure of power or drop is an estimate.
+
+.. list-table:: SRAM power assumed
+   :header-rows: 1
+
+   * - macro
+     - per SRAM
+     - per slice
+     - four slices
+   * - ``fakeram_256x128``, four a slice
+     - 6 mW
+     - 24 mW
+     - 96 mW
+   * - ``fakeregfile_128x64``, two a slice
+     - 3 mW
+     - 6 mW
+     - 24 mW
+
+Known limits
+------------
+
+The SRAMs have only a typical timing view (0.70 V, 25 C, 218 ps clock to output), which every corner reads.
+The slice constraints of both modes set ``set_timing_derate -early 0.90 -cell_delay`` and
+``set_timing_derate -late 1.10 -cell_delay`` on the library cells ``fakeram_256x128`` and
+``fakeregfile_128x64``, in place of the 0.95 and 1.05 on every other cell. The derate covers the SRAMs' cell
+delays only, and their setup and hold checks take none. The top's constraints set no SRAM derate and leave
+it to the slice's Liberty views. Flat timing sets the same two commands on every instance whose cell name
+begins with ``fake``. The sign-off configurations (``signoff/*.toml``) name no derate, and the sign-off
+command times each level with that level's constraints. Every timing figure on a path
+through an SRAM is an estimate, and hold at FF on the SRAM outputs rests on typical delays less 10%.
+
+Figures from the flow's own stages (placement, clock tree, global routing, the ECO) use the flow's
+extraction and the SRAMs' typical view, and are estimates. Power and IR drop rest on the stated SRAM power
+and are estimates too.
+
+The kit's clock gate has its one rising clock arc without a condition beside falling arcs with conditions.
+With ``scan_en`` at 1, OpenSTA passes no rising clock through a gate, and shift-mode timing on the kit's
+libraries leaves the registers behind the gates unchecked. Flat timing reads copies of the libraries
+without that condition, as the sign-off command does in its own sessions. The flow repairs timing in the
+functional mode only, and the slice's Liberty views are written from the functional constraints, so shift
+timing across the slice boundary is judged by flat timing.
+
+The kit has no layout for its SRAMs, so both GDS files hold them as empty cells. Neither ``make slice-final``
+nor ``make top-final`` writes a netlist, and the netlists come from the extraction that ``make flat-timing``
+runs.
+
+Open items stand in ``signoff/pending``, each with its figure, and in the README's list of open items.
