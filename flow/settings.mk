@@ -104,10 +104,11 @@ export HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7
 # tree spreads 80 ps around that mean, so every trace input bit on a late register needs hold
 # buffers; at 30% the repair stopped at 9,151 buffers (RSZ-0060)
 export TOP_HOLD_BUFFER_PERCENT := 70
-# The top's hold repair at global routing works on the routed estimate and reroutes after every pass:
-# at 15 ps it took 2 h 20 min for 470 buffers on 538 endpoints (T3). The tree stage keeps its 15 ps;
-# here only what reads under 5 ps is repaired, and the routed top's sign-off judges the rest.
-TOP_ROUTE_HOLD_MARGIN := 5
+# The top's hold repair at global routing reroutes globally after every buffer: at 15 ps it took 2 h 20 min
+# for 470 buffers on 538 endpoints (T3), and on the rebuilt top at 5 ps it had not ended after 35 minutes
+# on a fast-corner WNS of -6.6 ps (TNS -43.9 ps). Only misses beyond -10 ps are repaired there; the ECO
+# on the routed database, whose extraction is the better estimate, takes every endpoint under its margin.
+TOP_ROUTE_HOLD_MARGIN := -10
 
 # Routing: signals from M2, slices up to M6 and the top up to M7; M8 and M9 carry power
 export MIN_ROUTING_LAYER := M2
