@@ -63,7 +63,9 @@ width, south pin order and credit loop checks, floorplan, pin placement and the 
 OpenDB.
 
 Open:
-- the top's rebuild on the new slice, from its floorplan, and its sign-off run. The items of the previous
+- the top's rebuild on the new slice (T6): placed, its tree balanced against the slice's views (2,404 hold
+  buffers at the tree, against 9,072 in T4) and globally routed with no overflow; detailed routing, the
+  ECO and the sign-off run are not yet done. The items of the previous
   top's sign-off (S5) stay in `signoff/pending` until then: hold at SS (-0.7 ps on one endpoint), IR drop
   (2.28% VSS and 2.16% VDD against 2.0%; the M8 and M9 straps are now at 10.8 um, estimated at 1.23% and
   1.15%), and the gate-level simulation, whose cause, the slice assertion that fired before the reset
