@@ -153,6 +153,17 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
      - 0 (router)
      - 17,189 core, 26,189 cells, 1,742 + 14 hold buffers
      - `R4 slice rebuilt with balanced trees <r4_slice_rebuild.rst>`_
+   * - T6
+     - 17fa15e, 23c7652
+     - emuwren_csb
+     - synthesis to global route; detailed route in progress
+     - +100.7 (global route)
+     - 0
+     - +5.0 (SS), -6.6 (FF) at global route, left to the ECO
+     - 0
+     - not run
+     - 26,766 cells placed, 2,404 hold buffers at the tree
+     - `T6 top rebuilt on the rebuilt slice <t6_top_rebuild.rst>`_
 
 .. list-table:: Bench and mutant runs
    :header-rows: 1
