@@ -45,16 +45,18 @@ netlist and SPEF, will be added to both tables as a column with the release run.
      - ``make slice-views``
    * - ``build/flat/csb_slice.v``
      - gate-level netlist of the routed slice
-     - ``make flat-timing``
+     - ``make netlists``
    * - ``build/flat/csb_slice.spef``
      - parasitics of the routed slice, extracted with the kit's rules
-     - ``make flat-timing``
+     - ``make netlists``
    * - ``constraints/csb_slice.func.sdc``, ``constraints/csb_slice.shift.sdc``
      - the slice's constraints in the functional and scan shift modes
      - committed
 
-The netlist and SPEF are written together by ``scripts/flat_extract.tcl`` from the routed database, and
-``make build/flat/csb_slice.spef`` writes them alone. The final stage keeps its own extraction of the same
+The netlist and SPEF are written together by ``scripts/flat_extract.tcl`` from the routed database;
+``make netlists`` writes them for both levels, and flat timing reads the same files. ``make handoff``
+lists every file of the hand-off with its size and SHA-256 in ``build/handoff/manifest.txt``
+(``scripts/handoff_manifest.py``), and fails when one is missing or empty. The final stage keeps its own extraction of the same
 database with the same rules in ``build/csb_slice/6_final/final.spef``, and the clock arrival file is timed
 on it. The Liberty views extract the routed slice again in their own sessions. Both constraint files
 source ``/opt/signoff/sdc.tcl`` of the installed sign-off command for the mean clock arrival, so a timing
@@ -257,10 +259,10 @@ Top level
      - ``make top-final``
    * - ``build/flat/emuwren_csb.v``
      - gate-level netlist of the routed top, with the four slices as instances of ``csb_slice``
-     - ``make flat-timing``
+     - ``make netlists``
    * - ``build/flat/emuwren_csb.spef``
      - parasitics of the routed top, the slices excluded
-     - ``make flat-timing``
+     - ``make netlists``
    * - ``constraints/emuwren_csb.func.sdc``, ``constraints/emuwren_csb.shift.sdc``
      - the top's constraints in the functional and scan shift modes
      - committed
@@ -565,7 +567,6 @@ functional mode only, and the slice's Liberty views are written from the functio
 timing across the slice boundary is judged by flat timing.
 
 The kit has no layout for its SRAMs, so both GDS files hold them as empty cells. Neither ``make slice-final``
-nor ``make top-final`` writes a netlist, and the netlists come from the extraction that ``make flat-timing``
-runs.
+nor ``make top-final`` writes a netlist; ``make netlists`` writes them from the final databases.
 
 Open items stand in ``signoff/pending``, each with its figure, and in the README's list of open items.

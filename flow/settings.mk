@@ -129,6 +129,20 @@ export ECO_ROUNDS := 1
 # A round reroutes every signal net (all) or only the nets that it changed (changed)
 export ECO_REROUTE := all
 TOP_ECO_REROUTE := all
+# The top's sign-off fix round after its ECO (flow/eco_fix.py). T6's sign-off run (S8) missed hold by
+# 3.4 ps at SS on a slice output into the report merger, data slew by 6.5 ps (326.5 against 320 ps) on a
+# 198 um scan output wire, and clock slew at TT by 1.5 ps (61.5 against 60 ps) on one flop 60 um from
+# its leaf buffer. The ECO's reroute of every net moved untouched endpoints' hold by up to 9 ps, hence the
+# wider hold margins. 300 ps data slew at SS is 94% of the limit; 50 ps clock slew at SS took only that
+# flop (66.3 ps at SS; the next was 39.6 ps).
+export ECO_FIX_HOLD_SLOW := 12
+export ECO_FIX_HOLD_FAST := 8
+# 8 ps and the 12.4 ps by which sign-off's FF reference for the port budgets came earlier (S8)
+export ECO_FIX_PORT_HOLD_FAST := 21
+export ECO_FIX_SLEW := 300
+export ECO_FIX_CLOCK_SLEW := 50
+export ECO_FIX_SLEW_BUFFER := BUFx4_ASAP7_75t_L
+export ECO_FIX_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
 export DECAP_CELLS := DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
   DECAPx1_ASAP7_75t_L
 export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

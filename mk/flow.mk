@@ -294,12 +294,24 @@ $(TOP_DIR)/5_route/5_4_eco.odb: $(TOP_DIR)/5_route/eco.stamp $(TOP_DIR)/5_route/
 	  INPUT_DB=$(TOP_DIR)/5_route/5_3_route.odb OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
 	  ECO_REROUTE=$(TOP_ECO_REROUTE) $(OPENROAD_PYTHON) flow/eco.py > $(@D)/5_4_eco.log 2>&1 || { tail $(@D)/5_4_eco.log; exit 1; }
 
-$(TOP_DIR)/6_final/stamp: FORCE $(TOP_DIR)/5_route/eco.stamp
-	$(call stamp,$(TOP_DIR)/5_route/eco.stamp flow/final.tcl flow/stream_gds.py flow/image.tcl,$(FINAL_SETTINGS))
+# Sign-off fix round on the routed top: the last slew and hold misses, with wider hold margins
+ECO_FIX_SETTINGS = $(ECO_FIX_HOLD_SLOW) $(ECO_FIX_HOLD_FAST) $(ECO_FIX_PORT_HOLD_FAST) $(ECO_FIX_SLEW) $(ECO_FIX_CLOCK_SLEW) \
+  $(ECO_FIX_SLEW_BUFFER) $(ECO_FIX_CLOCK_BUFFER) $(ECO_HOLD_BUFFER) $(ROUTE_SETTINGS) $(DETAIL_ROUTE_SETTINGS)
 
-$(TOP_DIR)/6_final/final.odb: $(TOP_DIR)/6_final/stamp $(TOP_DIR)/5_route/5_4_eco.odb
+$(TOP_DIR)/5_route/fix.stamp: FORCE $(TOP_DIR)/5_route/eco.stamp
+	$(call stamp,$(TOP_DIR)/5_route/eco.stamp flow/eco_fix.py,$(ECO_FIX_SETTINGS))
+
+$(TOP_DIR)/5_route/5_5_fix.odb: $(TOP_DIR)/5_route/fix.stamp $(TOP_DIR)/5_route/5_4_eco.odb
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
-	  INPUT_DB=$(TOP_DIR)/5_route/5_4_eco.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/final.def \
+	  INPUT_DB=$(TOP_DIR)/5_route/5_4_eco.odb OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
+	  $(OPENROAD_PYTHON) flow/eco_fix.py > $(@D)/5_5_fix.log 2>&1 || { tail $(@D)/5_5_fix.log; exit 1; }
+
+$(TOP_DIR)/6_final/stamp: FORCE $(TOP_DIR)/5_route/fix.stamp
+	$(call stamp,$(TOP_DIR)/5_route/fix.stamp flow/final.tcl flow/stream_gds.py flow/image.tcl,$(FINAL_SETTINGS))
+
+$(TOP_DIR)/6_final/final.odb: $(TOP_DIR)/6_final/stamp $(TOP_DIR)/5_route/5_5_fix.odb
+	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
+	  INPUT_DB=$(TOP_DIR)/5_route/5_5_fix.odb OUTPUT_DB=$@ OUTPUT_DEF=$(@D)/final.def \
 	  $(OPENROAD) -log $(@D)/6_final.log flow/final.tcl
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS)) INPUT_DB=$@ IMAGE=$(@D)/$(TOP).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -log $(@D)/6_image.log flow/image.tcl
@@ -315,5 +327,5 @@ top-synth: $(TOP_DIR)/1_synth/synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan/2_floorplan.odb
 top-place: $(TOP_DIR)/3_place/3_place.odb
 top-cts: $(TOP_DIR)/4_cts/4_cts.odb
-top-route: $(TOP_DIR)/5_route/5_4_eco.odb
+top-route: $(TOP_DIR)/5_route/5_5_fix.odb
 top-final: $(TOP_DIR)/6_final/final.odb $(TOP_DIR)/6_final/final.gds

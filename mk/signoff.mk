@@ -11,7 +11,7 @@ FLAT_LIBS_TT = $(call flat_libs,$(TYPICAL_LIBS))
 FLAT_LIBS_FF = $(call flat_libs,$(FAST_LIBS))
 RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
-.PHONY: signoff signoff-slice signoff-top flat-timing check-credit-loops
+.PHONY: signoff signoff-slice signoff-top flat-timing check-credit-loops netlists handoff
 
 signoff: signoff-slice signoff-top flat-timing check-credit-loops checks
 
@@ -25,6 +25,13 @@ $(FLAT_DIR)/%.spef: $(BUILD_DIR)/%/6_final/final.odb scripts/flat_extract.tcl
 	@mkdir -p $(@D)
 	INPUT_DB=$< OUTPUT_SPEF=$@ OUTPUT_VERILOG=$(FLAT_DIR)/$*.v RCX_RULES=$(RCX_RULES) \
 	  openroad -no_init -no_splash -exit -threads $(NUM_THREADS) -log $(FLAT_DIR)/$*.extract.log scripts/flat_extract.tcl
+
+# Gate-level netlist and parasitics of each routed level, as handed over and as flat timing reads them
+netlists: $(FLAT_DIR)/csb_slice.spef $(FLAT_DIR)/emuwren_csb.spef
+
+# Manifest of the hand-off files with their SHA-256; fails on a missing file
+handoff: netlists slice-views top-final
+	python3 scripts/handoff_manifest.py --out $(BUILD_DIR)/handoff/manifest.txt
 
 # The kit's clock gate has its only rising CLK to GCLK arc without a condition, beside falling arcs
 # with conditions on ENA and SE. With scan_en held at 1 OpenSTA takes the falling arc whose condition

@@ -154,15 +154,15 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
      - 17,189 core, 26,189 cells, 1,742 + 14 hold buffers
      - `R4 slice rebuilt with balanced trees <r4_slice_rebuild.rst>`_
    * - T6
-     - 17fa15e, 23c7652
+     - 17fa15e, 23c7652, 313e28f
      - emuwren_csb
-     - synthesis to global route; detailed route in progress
-     - +100.7 (global route)
+     - synthesis to GDS, with the ECO
+     - +114.6 (sign-off, S8)
      - 0
-     - +5.0 (SS), -6.6 (FF) at global route, left to the ECO
+     - -3.4 (SS), -2.3 (FF) (sign-off, S8)
      - 0
-     - not run
-     - 26,766 cells placed, 2,404 hold buffers at the tree
+     - 0 (router), 0 judged (sign-off)
+     - 26,766 cells placed, 30,488 routed; 2,404 hold buffers at the tree, 101 from the ECO
      - `T6 top rebuilt on the rebuilt slice <t6_top_rebuild.rst>`_
 
 .. list-table:: Bench and mutant runs
@@ -248,3 +248,11 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
      - ``signoff run signoff/csb_slice.toml --record`` on the slice of R4
      - **SIGNOFF PASS**: 28 pass; setup +73.7 ps, hold +3.2 ps (FF)
      - `S7 sign-off run of the rebuilt slice <s7_slice_signoff.rst>`_
+   * - S8
+     - 313e28f
+     - ``signoff run signoff/emuwren_csb.toml -j 8 --record`` on the top of T6; ``make flat-timing``;
+       ``make checks`` on both final databases
+     - SIGNOFF FAIL: 24 pass; hold -3.4 ps (SS), data slew 326.5 ps (320), clock slew 61.5 ps (60);
+       gatesim 24 of 24 and IR drop 1.24% pass, failing only on their pending rows; flat timing met in
+       every mode and corner (setup +73.7 ps, hold +1.3 ps at FF); scan, reset and floorplan checks pass
+     - `S8 sign-off run of the rebuilt top <s8_top_signoff.rst>`_

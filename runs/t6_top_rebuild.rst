@@ -46,6 +46,7 @@ Detailed route
 --------------
 
 The router reached 12,597, 1,584, 1,108 and 28 violations in its first four iterations (T4: 14,842, 2,435,
-1,716 and 40). The run was still routing when this record was written, so the routed figures, the ECO,
-the top's sign-off run and flat timing on the rebuilt layouts are not yet available. The top's figures in
-the README stay those of T4 and S5 until they are.
+1,716 and 40) and 0 at the end, in 1 h 20 min with 8 threads, with 375,247 um of wire and 291,826 vias and
+no antenna violation. A first run of the ECO was stopped before it ended; the second ran at the content
+of 313e28f. The ECO, the top's sign-off run, flat timing and the own checks on this layout are in
+S8.

@@ -1,0 +1,326 @@
+# Sign-off fix round on the routed top, after the hold ECO: the last slew and hold misses that the
+# sign-off command reads on the slice views, in one round with its own margins
+#
+# It starts as flow/eco.py does (that file is hashed into the slice's stamps, so its code is repeated
+# here rather than changed). Three kinds of repair go in before one reroute of every signal net:
+# - a data pin whose slew at SS is over ECO_FIX_SLEW (ps) gets a buffer halfway along its net;
+# - a register clock pin (not a block's) whose slew at SS is over ECO_FIX_CLOCK_SLEW (ps) gets a clock buffer next to
+#   it, so that the long leaf wire ends at a buffer input, which has no clock slew limit;
+# - an endpoint under ECO_FIX_HOLD_SLOW (ps) at SS or ECO_FIX_HOLD_FAST at FF gets a hold buffer. The
+#   margins are wider than the ECO's, because the reroute of every net moved hold on untouched
+#   endpoints by up to 9 ps (T6). An endpoint of a path from an input port takes ECO_FIX_PORT_HOLD_FAST at
+#   FF: port budgets count from a reference register at the mean clock arrival, which the sign-off
+#   command picks with one corner loaded and this two-corner session picks otherwise; at FF sign-off's
+#   reference was 12.4 ps earlier (315.9 against 328.3 ps), which takes 12.4 ps from the hold slack of
+#   every clk_core input (S8).
+import os
+import subprocess
+
+import odb
+from openroad import Design, Tech, thread_count
+
+env = os.environ
+stage_dir = env["STAGE_DIR"]
+margin = max(float(env["ECO_FIX_HOLD_SLOW"]), float(env["ECO_FIX_HOLD_FAST"]))
+corner_margin = {"slow": float(env["ECO_FIX_HOLD_SLOW"]), "fast": float(env["ECO_FIX_HOLD_FAST"])}
+data_slew = float(env["ECO_FIX_SLEW"])
+clock_slew = float(env["ECO_FIX_CLOCK_SLEW"])
+
+tech = Tech()
+design = Design(tech)
+design.readDb(env["INPUT_DB"])
+block = design.getBlock()
+db = block.getDb()
+dbu = block.getDbUnitsPerMicron()
+
+
+def tcl(command):
+    """Run a command that has no Python binding. evalTclString drops Tcl errors, so they are caught here."""
+    if design.evalTclString(f"catch {{{command}}} eco_result") != "0":
+        raise RuntimeError(f"{command.split()[0]} failed: {design.evalTclString('set eco_result')}")
+    return design.evalTclString("set eco_result")
+
+
+# The Tcl side does not see the session's thread count
+tcl(f"set_thread_count {thread_count()}")
+
+# Corners and constraints
+tcl("define_corners slow fast")
+for lib in env["LIBS"].split():
+    tcl(f"read_liberty -corner slow {lib}")
+for lib in env["FAST_CORNER_LIBS"].split():
+    tcl(f"read_liberty -corner fast {lib}")
+tcl(f"source {env['SET_RC_TCL']}")
+tcl("set ::clock_tree_built 1")
+tcl(f"read_sdc {env['SDC_FILE']}")
+
+routing_layers = f"{env['MIN_ROUTING_LAYER']}-{env['MAX_ROUTING_LAYER']}"
+tcl(f"set_routing_layers -signal {routing_layers} -clock {env['MIN_CLOCK_ROUTING_LAYER']}-{env['MAX_ROUTING_LAYER']}")
+tcl(f"set_global_routing_layer_adjustment {routing_layers} {env['ROUTING_ADJUSTMENT']}")
+
+
+# Extraction for both corners, of the database in this session or of a written one in a session of its own
+def extract(name, database=None):
+    spef = f"{stage_dir}/{name}.spef"
+    if database is None:
+        tcl(f"extract_parasitics -ext_model_file {env['RCX_RULES']}")
+        tcl(f"write_spef {spef}")
+    else:
+        script = f"{stage_dir}/{name}_extract.tcl"
+        with open(script, "w") as file:
+            file.write(f"read_db {database}\nextract_parasitics -ext_model_file {env['RCX_RULES']}\nwrite_spef {spef}\n")
+        subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(thread_count()),
+                        "-log", f"{stage_dir}/{name}_extract.log", script], check=True, stdout=subprocess.DEVNULL)
+    tcl(f"read_spef -corner slow {spef}")
+    tcl(f"read_spef -corner fast {spef}")
+
+
+# Worst setup and hold slack of each corner, in ps
+def worst_slacks(title):
+    slacks = {}
+    for corner in ("slow", "fast"):
+        for side in ("max", "min"):
+            slacks[corner, side] = 1e12 * float(tcl(f"sta::worst_slack_scene [sta::find_scene {corner}] {side}"))
+        print(f"ECO: {title} {corner}: setup WNS {slacks[corner, 'max']:.1f}, hold WNS {slacks[corner, 'min']:.1f} ps")
+    return slacks
+
+
+# Endpoints below the hold margin at either corner, worst slack first. The path ends are read out in
+# the same command that finds them, since any later timing query frees them.
+def hold_misses():
+    found = {}
+    for corner in ("slow", "fast"):
+        ends = tcl(
+            f"join [lmap path [find_timing_paths -path_delay min -corner {corner} -slack_max {corner_margin[corner]} "
+            "-group_path_count 100000 -endpoint_path_count 1] "
+            "{format {%s %.3f} [get_full_name [$path pin]] [expr {1e12 * [$path slack]}]}] \\n"
+        )
+        for line in ends.splitlines():
+            name, slack = line.rsplit(" ", 1)
+            if name not in found or float(slack) < found[name][0]:
+                found[name] = (float(slack), corner)
+    return sorted(found.items(), key=lambda item: item[1][0])
+
+
+# Pins of every signal net
+def net_pins():
+    pins = {}
+    for net in block.getNets():
+        if net.isSpecial():
+            continue
+        names = {f"{term.getInst().getName()}/{term.getMTerm().getName()}" for term in net.getITerms()}
+        names.update(term.getName() for term in net.getBTerms())
+        pins[net.getName()] = names
+    return pins
+
+
+fill_masters = set(env["DECAP_CELLS"].split() + env["FILL_CELLS"].split())
+buffer_master = db.findMaster(env["ECO_HOLD_BUFFER"])
+buffer_width = buffer_master.getWidth()
+row_height = buffer_master.getHeight()
+site_width = block.getRows()[0].getSite().getWidth()
+
+
+# Fill instances by row, in order of x
+def fill_by_row():
+    rows = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName() in fill_masters:
+            box = inst.getBBox()
+            rows.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), inst))
+    for row in rows.values():
+        row.sort(key=lambda fill: fill[0])
+    return rows
+
+
+# Make room for a buffer next to a load pin: the nearest run of abutting fill wide enough for the
+# buffer gives its site, and the fill over that site and one site either side is removed
+def clear_site(rows, x, y, width=None):
+    width = buffer_width if width is None else width
+    best = None
+    for row_y, fills in rows.items():
+        if abs(row_y - y) > 8 * row_height:
+            continue
+        start = 0
+        while start < len(fills):
+            end = start
+            while end + 1 < len(fills) and fills[end + 1][0] == fills[end][1]:
+                end += 1
+            run_start, run_end = fills[start][0], fills[end][1]
+            if run_end - run_start >= width:
+                site_x = min(max(x, run_start), run_end - width)
+                distance = abs(site_x - x) + abs(row_y - y)
+                if best is None or distance < best[0]:
+                    best = (distance, site_x, row_y)
+            start = end + 1
+    if best is None:
+        return None
+    distance, site_x, row_y = best
+    kept = []
+    for fill in rows[row_y]:
+        if fill[1] > site_x - site_width and fill[0] < site_x + width + site_width:
+            odb.dbInst.destroy(fill[2])
+        else:
+            kept.append(fill)
+    rows[row_y] = kept
+    return site_x, row_y
+
+
+def destroy_wires(nets):
+    for net in nets:
+        if net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
+
+
+def figures(slacks):
+    return " ".join(f"{slacks[corner, side]:.1f}" for corner in ("slow", "fast") for side in ("max", "min"))
+
+
+# Pins over a slew, read at the slow corner, where slews are largest: (name, slew in ps), worst first
+def slews_over(pins_command, limit):
+    found = tcl(
+        f"join [lmap pin [{pins_command}] {{format {{%s %.3f}} [get_full_name $pin] "
+        "[expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]}] \\n"
+    )
+    pins = []
+    for line in found.splitlines():
+        name, slew = line.rsplit(" ", 1)
+        if float(slew) > limit:
+            pins.append((name, float(slew)))
+    return sorted(pins, key=lambda pin: -pin[1])
+
+
+# The slices' clock pins are left out: a buffer there would delay a whole slice against the tree
+def register_clock_pins(pins):
+    kept = []
+    for name, slew in pins:
+        inst = block.findInst(name.rsplit("/", 1)[0])
+        if inst is not None and inst.getMaster().isBlock():
+            print(f"ECO fix: clock slew {slew:.1f} ps at the block pin {name}, left to the block's own limits")
+            continue
+        kept.append((name, slew))
+    return kept
+
+
+def db_location(name):
+    term = tcl(f"sta::sta_to_db_pin [sta::find_pin {{{name}}}]")
+    return tcl(f"[{term} getInst] getName"), [int(value) for value in tcl(f"{term} getAvgXY").split()[1:]]
+
+
+def driver_of(name):
+    return tcl(f"get_full_name [lindex [get_pins -of_objects [get_nets -of_objects [get_pins {{{name}}}]] "
+               "-filter {direction == output}] 0]")
+
+
+def place_buffer(cell, rows, pin, x, y, name, net):
+    master = db.findMaster(cell)
+    if master is None:
+        raise RuntimeError(f"no cell {cell}")
+    site = clear_site(rows, x, y, master.getWidth())
+    if site is None:
+        raise RuntimeError(f"no fill near ({x / dbu}, {y / dbu}) for {pin}")
+    tcl(f"insert_buffer -buffer_cell {cell} -load_pins [sta::find_pin {{{pin}}}] "
+        f"-location {{{site[0] / dbu} {site[1] / dbu}}} -buffer_name {name} -net_name {net}")
+    print(f"ECO fix: {name} ({cell}) at ({site[0] / dbu:.2f}, {site[1] / dbu:.2f}) for {pin}")
+
+
+# The database is written before the extraction, which drops the router's patches, and again after the
+# reroute; the last one written becomes the stage's output at the end.
+partial = env["OUTPUT_DB"] + ".part"
+odb.write_db(db, partial)
+summary = open(f"{stage_dir}/eco_fix.txt", "w")
+
+extract("fix_0")
+before = worst_slacks("routed, before the fix")
+data_pins = slews_over("get_pins -hierarchical -filter {direction == input}", data_slew)
+clock_pins = register_clock_pins(slews_over("all_registers -clock_pins", clock_slew))
+for name, slew in data_pins:
+    print(f"ECO fix: data slew {slew:.1f} ps at {name}, over {data_slew} ps")
+for name, slew in clock_pins:
+    print(f"ECO fix: clock slew {slew:.1f} ps at {name}, over {clock_slew} ps")
+
+tcl("global_route -start_incremental")
+pins_before = net_pins()
+old_insts = {inst.getName() for inst in block.getInsts()}
+rows = fill_by_row()
+
+# Slew first, so that the hold targets see the clock buffers' delay
+for index, (name, slew) in enumerate(data_pins):
+    inst, (x, y) = db_location(name)
+    _, (dx, dy) = db_location(driver_of(name))
+    place_buffer(env["ECO_FIX_SLEW_BUFFER"], rows, name, (x + dx) // 2, (y + dy) // 2,
+                 f"eco_slew_{index}", f"eco_slew_net_{index}")
+for index, (name, slew) in enumerate(clock_pins):
+    inst, (x, y) = db_location(name)
+    place_buffer(env["ECO_FIX_CLOCK_BUFFER"], rows, name, x, y, f"eco_clock_{index}", f"eco_clock_net_{index}")
+
+misses = hold_misses()
+# Input-port paths at FF with the wider port margin
+port_margin = float(env["ECO_FIX_PORT_HOLD_FAST"])
+ends = tcl(
+    f"join [lmap path [find_timing_paths -path_delay min -corner fast -from [all_inputs] -slack_max {port_margin} "
+    "-group_path_count 100000 -endpoint_path_count 1] "
+    "{format {%s %.3f} [get_full_name [$path pin]] [expr {1e12 * [$path slack]}]}] \\n"
+)
+known = {name for name, _ in misses}
+for line in ends.splitlines():
+    name, slack = line.rsplit(" ", 1)
+    if name not in known:
+        misses.append((name, (float(slack), "fast, from a port")))
+        known.add(name)
+targets = []
+for name, (slack, corner) in misses:
+    if "/" not in name:
+        print(f"ECO fix: port {name} misses the hold margin and is left to the level above")
+        continue
+    setup = float(tcl(f"get_property [sta::find_pin {{{name}}}] slack_max"))
+    if setup < 4 * margin:
+        print(f"ECO fix: {name} left alone: hold slack {slack:.1f} ps at {corner}, setup slack {setup:.1f} ps")
+        continue
+    print(f"ECO fix: {name} hold slack {slack:.1f} ps at {corner}, setup slack {setup:.1f} ps")
+    targets.append(name)
+print(f"ECO fix: {len(targets)} endpoints under the hold margins {corner_margin}")
+for index, name in enumerate(targets):
+    inst, (x, y) = db_location(name)
+    place_buffer(env["ECO_HOLD_BUFFER"], rows, name, x, y, f"eco_fix_hold_{index}", f"eco_fix_hold_net_{index}")
+buffers = [inst for inst in block.getInsts() if inst.getName() not in old_insts]
+
+# Only the new buffers move
+held = [inst for inst in block.getInsts() if inst.getName() in old_insts and inst.getPlacementStatus() == "PLACED"]
+for inst in held:
+    inst.setPlacementStatus("LOCKED")
+tcl("detailed_placement")
+for inst in held:
+    inst.setPlacementStatus("PLACED")
+tcl("check_placement -verbose")
+
+pins_after = net_pins()
+changed = [name for name, pins in pins_after.items() if pins_before.get(name) != pins]
+print(f"ECO fix: {len(buffers)} buffers, {len(changed)} nets changed")
+tcl(f"global_route -end_incremental -congestion_report_file {stage_dir}/congestion_fix.rpt")
+
+# Every signal net is routed again in its guides, as in the ECO
+destroy_wires([net for net in block.getNets() if not net.isSpecial()])
+tcl(f"detailed_route -droute_end_iter {env['DETAIL_ROUTE_ITERATIONS']} "
+    f"-output_drc {stage_dir}/5_5_fix_drc.rpt -verbose 1")
+tcl(f"check_antennas -report_file {stage_dir}/antenna_fix.rpt")
+tcl(f"filler_placement -prefix FIX_FILL_ {{{env['FILL_CELLS']}}}")
+tcl("global_connect")
+tcl("check_placement -verbose")
+odb.write_db(db, partial)
+
+extract("fix_1")
+after = worst_slacks("after the fix")
+left = [(name, slack, corner) for name, (slack, corner) in hold_misses()]
+data_left = slews_over("get_pins -hierarchical -filter {direction == input}", data_slew)
+clock_left = register_clock_pins(slews_over("all_registers -clock_pins", clock_slew))
+for name, slack, corner in left:
+    print(f"ECO fix: left under the margin: {name} hold slack {slack:.1f} ps at {corner}")
+for name, slew in data_left + clock_left:
+    print(f"ECO fix: left over the slew: {name} {slew:.1f} ps")
+summary.write("data_slews clock_slews hold_targets buffers changed_nets | before: setup_slow hold_slow setup_fast "
+              "hold_fast | after: setup_slow hold_slow setup_fast hold_fast (ps) | left: hold slews\n")
+summary.write(f"{len(data_pins)} {len(clock_pins)} {len(targets)} {len(buffers)} {len(changed)} | {figures(before)} "
+              f"| {figures(after)} | {len(left)} {len(data_left) + len(clock_left)}\n")
+summary.close()
+os.replace(partial, env["OUTPUT_DB"])

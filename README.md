@@ -7,14 +7,16 @@ line, and reports mismatches as 128-bit records. The top level `emuwren_csb` hol
 the report merger and a register port, and four copies of the hardened slice `csb_slice`, each with two
 128x64 state SRAMs and four 256x128 data SRAMs.
 
-![emuwren_csb routed (T4)](runs/emuwren_csb_routed.png)
+![emuwren_csb routed (T6, S8)](runs/emuwren_csb_routed.png)
 
 The design is **not signed off**. The RTL is frozen (F1), with one later change, a guard on three slice
 assertions until a reset has been seen. The slice was rebuilt from synthesis with clock trees balanced
-across their gates (T5, R4) and its full sign-off run is **SIGNOFF PASS** (S7). The top is being rebuilt
-from its floorplan on that slice, with a denser M8 and M9 mesh; until that rebuild is signed off, the top's
-figures below are those of the previous layout (T4, S5), which failed sign-off on hold, IR drop and the
-gate-level simulation. The table says what each figure rests on.
+across their gates (T5, R4) and its full sign-off run is **SIGNOFF PASS** (S7). The top was rebuilt from
+its floorplan on that slice, with a denser M8 and M9 mesh (T6); its sign-off run (S8) is **SIGNOFF FAIL**
+on three misses of a few ps each, listed in `signoff/pending`: hold at SS (-3.4 ps), one data slew
+(326.5 ps against 320 ps) and one clock slew at TT (61.5 ps against 60 ps). IR drop and the gate-level
+simulation, which failed on the previous layout, pass. Flat timing across both levels is met in every mode
+and corner. The table says what each figure rests on.
 
 ## Targets and measured results
 
@@ -23,10 +25,10 @@ typical-only timing view, so they are estimates; sign-off figures are the comman
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns setup met | slice +73.7 ps, TNS 0 (sign-off); previous top +107.0 ps (sign-off), flat +66.9 ps on the previous slice | S7 at 17fa15e; S5 at dfe4625 |
-| hold, every corner | met | slice +14.1 ps SS, +10.5 ps TT, +3.2 ps FF, in func and shift (sign-off); previous top **-0.7 ps at SS** (pending) | S7; S5 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns setup met | slice +73.7 ps, top +114.6 ps, TNS 0 (sign-off); flat +73.7 ps | S7 at 17fa15e; S8 at 313e28f |
+| hold, every corner | met | slice +14.1 ps SS, +10.5 ps TT, +3.2 ps FF, in func and shift (sign-off); top **-3.4 ps SS, -1.3 ps TT, -2.3 ps FF** on 1 to 3 endpoints (pending); flat +11.9 ps SS, +6.5 ps TT, +1.3 ps FF | S7; S8 |
 | register port clock | 200 MHz, asynchronous | constrained; crossings bounded by set_max_delay; slice crossings pass | S7 |
-| scan shift | 100 MHz | shift mode: slice setup +3.665 ns (sign-off); the routed slice's 8 chains shift through all 4,404 flops (`make check-scan-slice`); previous top +5.297 ns, 40 chains shift | S7, R4; S5 |
+| scan shift | 100 MHz | shift mode: slice setup +3.665 ns, top +5.301 ns (sign-off); the final slice's 8 chains (4,404 flops) and the final top's 40 chains (23,391 flops) shift (`make checks`) | S7; S8 |
 | uncertainty | 35 ps setup, 8 ps hold | in both levels' constraints; sign-off `sdc` passes | S7 |
 | trace input delay | 470 ps | in the constraints; top early `sdc` passes | CI at 17fa15e |
 | credit and report output delay | 470 ps, 590 ps | in the constraints; top early `sdc` passes | CI at 17fa15e |
@@ -35,20 +37,20 @@ typical-only timing view, so they are estimates; sign-off figures are the comman
 | slice utilization | 52%, fixing the outline at RTL freeze | 52.1% (cells and SRAMs over the frozen core 114.912 x 149.580 um) | F1 |
 | plain channel between slices | at most 12 um | 11.964 um (`make check-top-floorplan`) | CI at 17fa15e |
 | SLVT share | at most 35% of cells | 0% (LVT only; `make ci-floorplan-check`) | CI |
-| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.51% (sign-off); previous top **2.16% VDD, 2.28% VSS** (pending); SRAMs at 6 mW and 3 mW (estimate: SRAM power is the stated figure) | S7; S5 |
-| slice port budgets | at every slice port | 705.6 ps to the top, 470.4 ps to the slice; slice port skew 17.6 ps (limit 58.8) | S7 |
-| clock arrival spread | 60 ps within a level (closure aim) | slice 59.1 ps at SS over all 4,412 register and SRAM clock pins (263.3 to 322.4 ps from the pin) | R4 |
-| flat timing across both levels | every mode and corner | met on the previous layouts: setup +66.9 ps, hold +4.1 ps (FF) (`make flat-timing`, estimate); not yet run on the rebuilt slice | S5 |
+| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.51%, top 1.24% VSS and 1.15% VDD, worst at the slices' centres (sign-off; drop maps in `runs/`); SRAMs at 6 mW and 3 mW (estimate: SRAM power is the stated figure) | S7; S8 |
+| slice port budgets | at every slice port | 705.6 ps to the top, 470.4 ps to the slice; port skew 17.6 ps at the slice, 25.1 ps at the top (limit 58.8) | S7; S8 |
+| clock arrival spread | 60 ps within a level (closure aim) | slice 59.1 ps at SS over all 4,412 register and SRAM clock pins; top's registers **65.7 ps**; the slices' registers 29.9 ps before to 48.7 ps after the top's mean (flat timing) | R4; S8 |
+| flat timing across both levels | every mode and corner | met: setup +73.7 ps (SS), hold +1.3 ps (FF) (`make flat-timing`, estimate) | S8 |
 | credit loops | at most 5 cycles | 4 cycles at full rate; every longer loop has a cause from the bench (`make check-credit-loops`) | L1 at 3b0db43 |
 | throughput | at least 1990 messages per 1000 cycles | 1998 | S7 |
 | cells per slice | about 24,000 (limit 48,000) | 17,435 at synthesis; 26,189 routed, of them 1,742 hold buffers from the tree and global route and 14 from the ECO | S7, R4 |
-| cells of the top's own logic | about 14,000 (limit 28,000) | 18,081 at synthesis; previous layout 36,974 placed with about 9,100 hold buffers | S5, T4 |
-| bench | every run passes | every run passes at both levels; gate-level 24 of 24 at the slice; previous top **0 of 24** (pending) | S7, S5 |
-| mutants | 26 of 30, 14 of 20 | slice 30 of 30, 19 of 20; top 30 of 30, 18 of 20 | S7, M2 |
-| coverage | 90% of lines and branches | slice 100% of lines, 98.2% of branches; top 99.7% and 99.4%; in CI at the top | S7, S5, CI |
+| cells of the top's own logic | about 14,000 (limit 28,000) | 18,081 at synthesis; 30,488 routed, of them 2,404 hold buffers from the tree and 101 from the ECO | S8, T6 |
+| bench | every run passes | every run passes at both levels; gate-level 24 of 24 at both levels | S7, S8 |
+| mutants | 26 of 30, 14 of 20 | slice 30 of 30, 19 of 20; top 30 of 30, 18 of 20 | S7, S8 |
+| coverage | 90% of lines and branches | slice 100% of lines, 98.2% of branches; top 99.7% and 98.8%; in CI at the top | S7, S8, CI |
 | slice GDS, DRC, LVS | clean | 0 DRC markers judged, LVS clean, 0 router violations | S7, R4 |
-| top GDS, DRC, LVS | clean | previous layout: 0 DRC markers judged, LVS clean, 0 router violations | S5, T4 |
-| power | reported | slice 54.74 mW; previous top with its slices 225.5 mW, on the workload at TT (estimate: SRAM power is the stated figure) | S7, S5 |
+| top GDS, DRC, LVS | clean | 0 DRC markers judged, LVS clean, 0 router violations; data slew **326.5 ps** at one pin (limit 320), clock slew **61.5 ps** at TT at one flop (limit 60) (pending) | S8 |
+| power | reported | slice 54.74 mW; top with its slices 226.57 mW, on the workload at TT (estimate: SRAM power is the stated figure) | S7, S8 |
 
 Runs are recorded in [runs/](runs/README.rst); sign-off figures are in `runs/signoff.csv`, and open
 items in `signoff/pending`.
@@ -58,24 +60,30 @@ items in `signoff/pending`.
 Closed: the specification and interface, the review table, the reference model and both Murphi models,
 the full-size RTL of both levels and its freeze (F1), the testbench with all twelve runs passing, coverage
 and mutants (in CI), constraints for both modes at both levels, the slice rebuilt from synthesis to GDS
-with balanced trees and its hold ECO, signed off (R4, S7), the four-state reset simulation, the channel
-width, south pin order and credit loop checks, floorplan, pin placement and the ECO stage in Python on
-OpenDB.
+with balanced trees and its hold ECO, signed off (R4, S7), the top rebuilt on it to GDS (T6) with its IR
+drop (1.24%) and gate-level simulation (24 of 24) passing, flat timing in every mode and corner, scan shift
+through every chain of both final layouts, the four-state reset simulation, the channel width, south pin
+order and credit loop checks, floorplan, pin placement and the ECO stage in Python on OpenDB.
 
 Open:
-- the top's rebuild on the new slice (T6): placed, its tree balanced against the slice's views (2,404 hold
-  buffers at the tree, against 9,072 in T4) and globally routed with no overflow; detailed routing, the
-  ECO and the sign-off run are not yet done. The items of the previous
-  top's sign-off (S5) stay in `signoff/pending` until then: hold at SS (-0.7 ps on one endpoint), IR drop
-  (2.28% VSS and 2.16% VDD against 2.0%; the M8 and M9 straps are now at 10.8 um, estimated at 1.23% and
-  1.15%), and the gate-level simulation, whose cause, the slice assertion that fired before the reset
-  reached the slice, is fixed by the guard.
-- flat timing on the rebuilt layouts, and scan shift through the rebuilt top's chains.
-- the slice's hold buffers: 1,756 against the aim of under 1,000. The port inputs' minimum delay of 0 and
-  the SRAM view's 50 ps hold time need most of them (T5).
-- the ECO keeps no wires: each round reroutes every signal net in its guides. Four attempts to route only
-  the changed nets left 370,158 to 818,313 violations part-way through the router's first pass, and the
-  fourth, with the kept wires' patches intact, 507 after two passes (R4).
+- the top's sign-off (S8) misses three items by a few ps, listed in `signoff/pending`:
+  - hold: -3.4 ps at SS on `u_slice3/rp_data[114]` into the report merger, whose wire the ECO's reroute of
+    every net changed; at FF also -0.3 ps on `scan_in[32]` into `u_msg_ingress0`, where the port budget's
+    reference register, picked near the mean clock arrival, comes 12.4 ps earlier in sign-off's
+    one-corner session than in the flow's two-corner one, and -0.3 ps on `u_slice2/rp_data[112]`;
+  - data slew: 326.5 ps against 320 ps on the 198 um wire to the `scan_out[26]` output buffer;
+  - clock slew: 61.5 ps at TT against 60 ps at one flop 60 um from its leaf buffer.
+
+  A fix round after the ECO (`flow/eco_fix.py`) buffers those pins, with hold margins of 12 ps at SS,
+  8 ps at FF and 21 ps at FF for paths from input ports. It is in the flow, and its run is not yet
+  recorded.
+- the top's own registers spread over 65.7 ps at SS, against the aim of 60 ps (S8).
+- hold buffers: 1,756 in the slice against the aim of under 1,000, and 2,505 at the top against 2,000. The
+  port inputs' minimum delay of 0 and the SRAM view's 50 ps hold time need most of the slice's (T5).
+- the ECO keeps no wires: each round reroutes every signal net in its guides, which moved hold on
+  untouched endpoints by up to 9 ps at the top (S8). Four attempts to route only the changed nets left
+  370,158 to 818,313 violations part-way through the router's first pass, and the fourth, with the kept
+  wires' patches intact, 507 after two passes (R4).
 - three surviving mutants (M2). `ready_seen` stuck in the register port's request-state refusal is proved
   equal at the port's outputs by an unbounded proof (`formal/`). The slice's `w_write` stuck at 1 has a
   bounded proof only. The top's `pipe_empty` with stage I taken as empty rests on the reasoning in M1,
@@ -84,6 +92,11 @@ Open:
   so OpenSTA passes no rising clock through a gate with scan_en at 1, and shift-mode timing on the kit's
   libraries leaves about 78% of the registers untimed. Flat timing reads a copy without that condition;
   the flow repairs only in func, and its own shift figures would miss the same registers.
+- the top's functional constraints say in a comment that every scan input keeps its hold check; `scan_en`
+  is held by case analysis and has none. The comment is to be corrected with the next top rebuild, since
+  the constraints' content restarts the top.
+- the hand-off notes' figures and release 1.0 (`signoff run --release` at both levels, a clean-clone
+  `make signoff`) wait for both levels to pass.
 
 ## Tools
 
@@ -103,6 +116,9 @@ which it installs.
   depend on). A stage restarts when the content of its inputs changes.
 - `make signoff` rebuilds both levels, runs the sign-off command at each level, flat timing
   (`make flat-timing`), the credit loop check (`make check-credit-loops`) and `make checks`. It takes hours.
+- `make netlists` writes the gate-level netlist and SPEF of each routed level to `build/flat/`, and
+  `make handoff` lists every hand-off file with its size and SHA-256 in `build/handoff/manifest.txt`,
+  failing on a missing one.
 - `make model` runs the Murphi models and the reference model's tests (outside CI).
 - `make checks` runs the project's own checks: scan shift through every chain of both levels (on the placed
   databases unless `CHECK_SLICE_DB` and `CHECK_TOP_DB` name others), the four-state reset simulation,
