@@ -12,6 +12,8 @@ GROUPS = ["all", "top", "u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 FIGURE = re.compile(r"^FLAT (\w+) (-?[\d.]+|INF|-INF)$", re.MULTILINE)
 CLOCK = re.compile(r"^FLAT clock (\S+) (\S+) pins (\d+) min (-?[\d.]+) max (-?[\d.]+) mean (-?[\d.]+) skew (-?[\d.]+)$",
                    re.MULTILINE)
+PORT = re.compile(r"^FLAT port (\S+) (max|min) (-?[\d.]+|none) \((\d+) pins\)$", re.MULTILINE)
+PORT_GROUPS = ["data", "report", "reset", "queue_credit", "release_count", "message", "register_bus", "scan"]
 ERROR = re.compile(r"^Error|\[ERROR", re.MULTILINE)
 
 parser = argparse.ArgumentParser()
@@ -22,6 +24,7 @@ args = parser.parse_args()
 failures = []
 slack_rows = []
 clock_rows = []
+port_rows = []
 for path in args.reports:
     name = Path(path).stem
     try:
@@ -44,6 +47,14 @@ for path in args.reports:
     if int(figures.get("unclocked_pins", "0")) > 0:
         failures.append(f"{name}: {figures['unclocked_pins']} register clock pins see no clock")
 
+    # Slack across each group of slice ports
+    ports = {(group, side): slack for group, side, slack, _ in PORT.findall(text)}
+    absent = [f"{group} {side}" for group in PORT_GROUPS for side in ("max", "min") if (group, side) not in ports]
+    if absent:
+        failures.append(f"{name}: no slice port slack for {', '.join(absent)}")
+    for group in PORT_GROUPS:
+        port_rows.append([name, group, ports.get((group, "max"), "-"), ports.get((group, "min"), "-")])
+
     # Clock arrival
     clocks = CLOCK.findall(text)
     if not clocks:
@@ -64,6 +75,11 @@ print(f"{'report':12s} {'clock':10s} {'instance':10s} {'pins':>6s} {'min':>8s} {
       "(ps, clock arrival at the pin)")
 for row in clock_rows:
     print(f"{row[0]:12s} {row[1]:10s} {row[2]:10s} {row[3]:>6s} {row[4]:>8s} {row[5]:>8s} {row[6]:>8s} {row[7]:>7s}")
+print()
+
+print(f"{'report':12s} {'slice ports':14s} {'setup':>8s} {'hold':>8s}  (ps, worst over the four instances)")
+for row in port_rows:
+    print(f"{row[0]:12s} {row[1]:14s} {row[2]:>8s} {row[3]:>8s}")
 print()
 
 for failure in failures:

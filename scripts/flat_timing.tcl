@@ -32,6 +32,41 @@ puts "FLAT hold_wns [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]"
 puts "FLAT setup_tns [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]]"
 puts "FLAT hold_tns [format %.1f [expr {[sta::total_negative_slack_cmd min] * 1e12}]]"
 
+# Worst slack of the paths through each group of slice ports, over the four instances, in ps; "none"
+# where no timed path crosses the group in this mode
+set port_groups {
+  data {d_valid d_tag[*] d_data[*]}
+  report {rp_valid rp_data[*] rp_credit}
+  reset {rst_n}
+  queue_credit {q_credit}
+  release_count {pt_release[*]}
+  message {m0_valid m0_data[*] m1_valid m1_data[*]}
+  register_bus {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_ack cfg_rdata[*] ready}
+  scan {scan_in[*] scan_out[*] scan_en}
+}
+foreach {group patterns} $port_groups {
+  set pins {}
+  foreach instance $instances {
+    foreach pattern $patterns {
+      set pins [concat $pins [get_pins -quiet "$instance/$pattern"]]
+    }
+  }
+  if {![llength $pins]} {
+    error "no slice pins for the port group $group"
+  }
+  foreach side {max min} {
+    set paths [find_timing_paths -path_delay $side -through $pins -group_path_count 1 -sort_by_slack]
+    set worst none
+    foreach path $paths {
+      set slack [expr {[$path slack] * 1e12}]
+      if {$worst eq "none" || $slack < $worst} {
+        set worst [format %.1f $slack]
+      }
+    }
+    puts "FLAT port $group $side $worst ([llength $pins] pins)"
+  }
+}
+
 # The edge at which a register or macro clock pin captures, or nothing for a clock gate, whose output
 # is a clock
 proc active_edge {vertex} {
