@@ -178,8 +178,61 @@ to north in the order of the table's edge column, so the spine taps both copies 
      - 470.4 ps, 4.0 ns, none for ``scan_en``
      - 0
 
-The measured margin of each group, on the slice's side from the slice's sign-off and across the boundary
-from flat timing, will be added from those runs, which are being remade.
+Flat timing measures the margin across the boundary, over the four instances, in the functional mode
+(run S9, on the slice of S7 and the top of S9; ps):
+
+.. list-table:: Worst slack of the paths through each group of slice ports
+   :header-rows: 1
+
+   * - group
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - data
+     - +553.7
+     - +96.8
+     - +816.5
+     - +29.8
+   * - report
+     - +457.0
+     - +42.2
+     - +730.2
+     - +33.0
+   * - reset
+     - +759.6
+     - +165.8
+     - +915.3
+     - +81.3
+   * - queue credit
+     - +529.2
+     - +231.5
+     - +757.8
+     - +132.0
+   * - release count
+     - +625.7
+     - +173.7
+     - +826.2
+     - +90.5
+   * - message
+     - +658.4
+     - +104.0
+     - +887.7
+     - +38.7
+   * - register bus
+     - +307.4
+     - +92.4
+     - +599.4
+     - +47.3
+   * - scan
+     - not timed in func (+5,105.9 in shift)
+     - +153.9
+     - not timed in func
+     - +109.0
+
+On the slice's side alone its sign-off (S7) has +73.7 ps of setup at SS and +3.2 ps of hold at FF over
+all its paths, port paths included. At the top, on the slice's views, the report group's hold is the
+tightest: -2.0 ps at SS on one bit in S9, the open item below, against +42.2 ps in flat timing.
 
 The top's own ports carry the budgets of the requirements, counted in the same way from the mean clock
 arrival at the top's registers, with the same driver and load.
@@ -384,8 +437,11 @@ M6.
 
 ``clk_core`` enters on the west edge in the channel between the west slices and is built as one tree from
 the spine's centre to the top's registers and the four slice clock pins, balanced against the slice's mean
-arrival in ``csb_slice_clock.txt``. Its insertion delay, skew by instance and buffer count will be added
-from the release run.
+arrival in ``csb_slice_clock.txt``. In the tree stage of the current top (T6) the balance pass added 150
+buffers and the repair 2,404 hold buffers. In flat timing of the current layouts (S9) at SS, the top's
+registers are clocked 533.0 to 600.7 ps after the clock pin (mean 561.8 ps, spread 67.6 ps), and each
+slice's registers over 59.1 ps, from 532.9 ps (``u_slice3``) to 609.8 ps (``u_slice2``); the slice's own
+tree has 320.8 ps of insertion delay from its clock pin and 59.1 ps of skew (S7).
 
 South-edge pin order
 --------------------
@@ -420,7 +476,8 @@ to east.
 
 ``make check-top-floorplan`` runs ``scripts/check_top_floorplan.py`` on the placed top (or on
 ``CHECK_TOP_DB``), compares every south pin with the file position by position, and measures the plain
-channels between the slices. Its last result will come with the release run. The table below is written by
+channels between the slices. On the current top (S9) it passed: 680 south pins in the file's order, plain
+channels of 11.964 um. The table below is written by
 ``python3 scripts/handoff_tables.py``, which reads the pins from the placed top database and stops when they
 differ from the file.
 
@@ -441,8 +498,20 @@ of each slice instance.
 ``scripts/flat_summary.py`` collects them in ``build/flat/summary.txt`` and fails on negative slack, a
 missing figure, a session error or a register that sees no clock.
 
-The worst setup and hold slack and the worst paths for each mode and corner come from that run. The excerpts
-of the reports will be committed with the release run.
+The current layouts (S9, ``runs/s9_top_fix.rst``) give, in ps:
+
+::
+
+    report        setup WNS   setup TNS   hold WNS    hold TNS
+    func_SS            73.7         0.0       14.6         0.0
+    func_TT           260.5         0.0        8.6         0.0
+    func_FF           322.1         0.0        3.0         0.0
+    shift_SS         5105.9         0.0       14.6         0.0
+    shift_TT         5225.3         0.0        8.6         0.0
+    shift_FF         5301.8         0.0        3.0         0.0
+
+The worst setup path at SS is the slice's own, ``u_state_pipe.i_message[22]`` to ``record[24]`` (S7). The
+full reports are remade by ``make flat-timing`` into ``build/flat/``.
 
 Scan
 ----
@@ -510,8 +579,9 @@ The chain lengths are generated with the pin table.
 The shift simulation is ``make check-scan-slice`` for the slice and ``make check-scan-top`` for the top
 (``mk/checks.mk``). It writes the netlist of the placed database, or of ``CHECK_SLICE_DB`` and
 ``CHECK_TOP_DB``, shifts a random pattern through every chain in Icarus at 100 MHz with ``scan_en`` and the
-resets held high, and checks each chain's length and data against the chain list. Its last result on the
-routed databases will come with the release run.
+resets held high, and checks each chain's length and data against the chain list. On the final databases
+(S9) it passed: 8 chains and 4,404 flops in the slice, 40 chains and 23,391 flops at the top, 941 cycles at
+100 MHz.
 
 Power and IR drop
 -----------------
@@ -519,7 +589,9 @@ Power and IR drop
 Power and the static IR drop come from the sign-off command's power and ir checks at each level
 (``make signoff-slice``, ``make signoff-top``), on the testbench's workload run (``+test=workload``) in the
 functional mode at the typical corner. The slice's power is that of ``u_slice0`` in the top's workload. Power per level, and
-the drop on VDD and VSS with its worst point, will be added from the sign-off runs, which are being remade.
+the drop with its worst point: the slice 54.74 mW and 0.51% (S7); the top with its four slices 226.58 mW and
+1.24% on VSS at the centre of ``u_slice3`` (S9); on S8's layout VSS 1.24% and VDD 1.15% (drop maps in
+``runs/``).
 The drop may reach 1.0% of the supply in the slice, fed at its M6 pins, and 2.0% at the top, fed at its M9
 pins, because the two drops add within the 3% of each rail.
 
@@ -558,6 +630,17 @@ through an SRAM is an estimate, and hold at FF on the SRAM outputs rests on typi
 Figures from the flow's own stages (placement, clock tree, global routing, the ECO) use the flow's
 extraction and the SRAMs' typical view, and are estimates. Power and IR drop rest on the stated SRAM power
 and are estimates too.
+
+Hold across the slice boundary reads differently on the slice's Liberty view and in flat timing. On the
+view, the slice's own clock tree takes the early derate with no reconvergence credit against the top's
+tree, so a slice output into a top register is 15 to 30 ps more pessimistic than in flat timing, where
+both trees are traced: ``u_slice3/rp_data[114]`` into the report merger was -3.4 ps at SS in the top's
+sign-off run and +11.9 ps in flat timing (S8). The top's sign-off, on the views, is the bar.
+
+Port budgets count from a reference register near the mean clock arrival, which each timing session picks
+among the corners that it has loaded. The flow's two-corner sessions and the sign-off command's one-corner
+sessions can pick different registers: at FF the top's reference in sign-off arrived 12.4 ps earlier than
+in the flow (S8), which the flow's last fix round allows for on paths from input ports.
 
 The kit's clock gate has its one rising clock arc without a condition beside falling arcs with conditions.
 With ``scan_en`` at 1, OpenSTA passes no rising clock through a gate, and shift-mode timing on the kit's

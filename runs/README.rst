@@ -256,3 +256,11 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
        gatesim 24 of 24 and IR drop 1.24% pass, failing only on their pending rows; flat timing met in
        every mode and corner (setup +73.7 ps, hold +1.3 ps at FF); scan, reset and floorplan checks pass
      - `S8 sign-off run of the rebuilt top <s8_top_signoff.rst>`_
+   * - S9
+     - d82388d (layout), 7ae8183 (checks)
+     - fix round after the top's ECO; ``signoff run signoff/emuwren_csb.toml -j 14 --record``;
+       ``make flat-timing``; ``make checks`` on both final databases
+     - SIGNOFF FAIL on the clocks row alone, which is then removed (OPEN): hold -2.0 ps (SS) on one
+       endpoint, 15 slew-buffer inputs over 320 ps (pending); clock slew 37.4 ps; flat timing met
+       (setup +73.7 ps, hold +3.0 ps at FF); checks pass
+     - `S9 fix round after the top's ECO <s9_top_fix.rst>`_

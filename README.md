@@ -7,16 +7,17 @@ line, and reports mismatches as 128-bit records. The top level `emuwren_csb` hol
 the report merger and a register port, and four copies of the hardened slice `csb_slice`, each with two
 128x64 state SRAMs and four 256x128 data SRAMs.
 
-![emuwren_csb routed (T6, S8)](runs/emuwren_csb_routed.png)
+![emuwren_csb routed (S9)](runs/emuwren_csb_routed.png)
 
 The design is **not signed off**. The RTL is frozen (F1), with one later change, a guard on three slice
 assertions until a reset has been seen. The slice was rebuilt from synthesis with clock trees balanced
 across their gates (T5, R4) and its full sign-off run is **SIGNOFF PASS** (S7). The top was rebuilt from
-its floorplan on that slice, with a denser M8 and M9 mesh (T6); its sign-off run (S8) is **SIGNOFF FAIL**
-on three misses of a few ps each, listed in `signoff/pending`: hold at SS (-3.4 ps), one data slew
-(326.5 ps against 320 ps) and one clock slew at TT (61.5 ps against 60 ps). IR drop and the gate-level
-simulation, which failed on the previous layout, pass. Flat timing across both levels is met in every mode
-and corner. The table says what each figure rests on.
+its floorplan on that slice, with a denser M8 and M9 mesh (T6), and a fix round after its ECO (S9). The
+top's sign-off run is **SIGNOFF OPEN** (S9, with the clock-slew row, under which nothing failed, removed):
+two items stand in `signoff/pending`, hold at SS on one endpoint (-2.0 ps) and 15 slew-buffer inputs over
+the 320 ps slew limit, both made by the fix round itself and both addressed in the flow by a change that has
+not been run. IR drop, the gate-level simulation and clock slew pass. Flat timing across both levels is met
+in every mode and corner. The table says what each figure rests on.
 
 ## Targets and measured results
 
@@ -25,10 +26,10 @@ typical-only timing view, so they are estimates; sign-off figures are the comman
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns setup met | slice +73.7 ps, top +114.6 ps, TNS 0 (sign-off); flat +73.7 ps | S7 at 17fa15e; S8 at 313e28f |
-| hold, every corner | met | slice +14.1 ps SS, +10.5 ps TT, +3.2 ps FF, in func and shift (sign-off); top **-3.4 ps SS, -1.3 ps TT, -2.3 ps FF** on 1 to 3 endpoints (pending); flat +11.9 ps SS, +6.5 ps TT, +1.3 ps FF | S7; S8 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns setup met | slice +73.7 ps, top +115.8 ps, TNS 0 (sign-off); flat +73.7 ps | S7 at 17fa15e; S9 at d82388d |
+| hold, every corner | met | slice +14.1 ps SS, +10.5 ps TT, +3.2 ps FF, in func and shift (sign-off); top **-2.0 ps SS** on one endpoint (pending), +1.4 ps TT, +0.9 ps FF; flat +14.6 ps SS, +8.6 ps TT, +3.0 ps FF | S7; S9 |
 | register port clock | 200 MHz, asynchronous | constrained; crossings bounded by set_max_delay; slice crossings pass | S7 |
-| scan shift | 100 MHz | shift mode: slice setup +3.665 ns, top +5.301 ns (sign-off); the final slice's 8 chains (4,404 flops) and the final top's 40 chains (23,391 flops) shift (`make checks`) | S7; S8 |
+| scan shift | 100 MHz | shift mode: slice setup +3.665 ns, top +5.184 ns (sign-off); the final slice's 8 chains (4,404 flops) and the final top's 40 chains (23,391 flops) shift (`make checks`) | S7; S9 |
 | uncertainty | 35 ps setup, 8 ps hold | in both levels' constraints; sign-off `sdc` passes | S7 |
 | trace input delay | 470 ps | in the constraints; top early `sdc` passes | CI at 17fa15e |
 | credit and report output delay | 470 ps, 590 ps | in the constraints; top early `sdc` passes | CI at 17fa15e |
@@ -37,20 +38,20 @@ typical-only timing view, so they are estimates; sign-off figures are the comman
 | slice utilization | 52%, fixing the outline at RTL freeze | 52.1% (cells and SRAMs over the frozen core 114.912 x 149.580 um) | F1 |
 | plain channel between slices | at most 12 um | 11.964 um (`make check-top-floorplan`) | CI at 17fa15e |
 | SLVT share | at most 35% of cells | 0% (LVT only; `make ci-floorplan-check`) | CI |
-| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.51%, top 1.24% VSS and 1.15% VDD, worst at the slices' centres (sign-off; drop maps in `runs/`); SRAMs at 6 mW and 3 mW (estimate: SRAM power is the stated figure) | S7; S8 |
-| slice port budgets | at every slice port | 705.6 ps to the top, 470.4 ps to the slice; port skew 17.6 ps at the slice, 25.1 ps at the top (limit 58.8) | S7; S8 |
-| clock arrival spread | 60 ps within a level (closure aim) | slice 59.1 ps at SS over all 4,412 register and SRAM clock pins; top's registers **65.7 ps**; the slices' registers 29.9 ps before to 48.7 ps after the top's mean (flat timing) | R4; S8 |
-| flat timing across both levels | every mode and corner | met: setup +73.7 ps (SS), hold +1.3 ps (FF) (`make flat-timing`, estimate) | S8 |
+| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.51%, top 1.24% (sign-off); on S8's layout 1.24% VSS and 1.15% VDD, worst at the slices' centres (drop maps in `runs/`); SRAMs at 6 mW and 3 mW (estimate: SRAM power is the stated figure) | S7; S9, S8 |
+| slice port budgets | at every slice port | 705.6 ps to the top, 470.4 ps to the slice; port skew 17.6 ps at the slice, 25.3 ps at the top (limit 58.8); flat timing's worst slack across each group of slice ports in `runs/` | S7; S9 |
+| clock arrival spread | 60 ps within a level (closure aim) | slice 59.1 ps at SS over all 4,412 register and SRAM clock pins; top's registers **67.6 ps**; the slices' registers 28.9 ps before to 48.0 ps after the top's mean (flat timing) | R4; S9 |
+| flat timing across both levels | every mode and corner | met: setup +73.7 ps (SS), hold +3.0 ps (FF) (`make flat-timing`, estimate) | S9 |
 | credit loops | at most 5 cycles | 4 cycles at full rate; every longer loop has a cause from the bench (`make check-credit-loops`) | L1 at 3b0db43 |
 | throughput | at least 1990 messages per 1000 cycles | 1998 | S7 |
 | cells per slice | about 24,000 (limit 48,000) | 17,435 at synthesis; 26,189 routed, of them 1,742 hold buffers from the tree and global route and 14 from the ECO | S7, R4 |
-| cells of the top's own logic | about 14,000 (limit 28,000) | 18,081 at synthesis; 30,488 routed, of them 2,404 hold buffers from the tree and 101 from the ECO | S8, T6 |
-| bench | every run passes | every run passes at both levels; gate-level 24 of 24 at both levels | S7, S8 |
-| mutants | 26 of 30, 14 of 20 | slice 30 of 30, 19 of 20; top 30 of 30, 18 of 20 | S7, S8 |
-| coverage | 90% of lines and branches | slice 100% of lines, 98.2% of branches; top 99.7% and 98.8%; in CI at the top | S7, S8, CI |
+| cells of the top's own logic | about 14,000 (limit 28,000) | 18,081 at synthesis; 30,783 routed, of them 2,404 hold buffers from the tree, 101 from the ECO and 255 from the fix round | S9, T6 |
+| bench | every run passes | every run passes at both levels; gate-level 24 of 24 at both levels | S7, S9 |
+| mutants | 26 of 30, 14 of 20 | slice 30 of 30, 19 of 20; top 30 of 30, 18 of 20 | S7, S9 |
+| coverage | 90% of lines and branches | slice 100% of lines, 98.2% of branches; top 99.7% and 98.8%; in CI at the top | S7, S9, CI |
 | slice GDS, DRC, LVS | clean | 0 DRC markers judged, LVS clean, 0 router violations | S7, R4 |
-| top GDS, DRC, LVS | clean | 0 DRC markers judged, LVS clean, 0 router violations; data slew **326.5 ps** at one pin (limit 320), clock slew **61.5 ps** at TT at one flop (limit 60) (pending) | S8 |
-| power | reported | slice 54.74 mW; top with its slices 226.57 mW, on the workload at TT (estimate: SRAM power is the stated figure) | S7, S8 |
+| top GDS, DRC, LVS | clean | 0 DRC markers judged, LVS clean, 0 router violations; data slew **over 320 ps at 15 buffer inputs**, worst 755 ps (pending); clock slew 37.4 ps at TT | S9 |
+| power | reported | slice 54.74 mW; top with its slices 226.58 mW, on the workload at TT (estimate: SRAM power is the stated figure) | S7, S9 |
 
 Runs are recorded in [runs/](runs/README.rst); sign-off figures are in `runs/signoff.csv`, and open
 items in `signoff/pending`.
@@ -66,24 +67,24 @@ through every chain of both final layouts, the four-state reset simulation, the 
 order and credit loop checks, floorplan, pin placement and the ECO stage in Python on OpenDB.
 
 Open:
-- the top's sign-off (S8) misses three items by a few ps, listed in `signoff/pending`:
-  - hold: -3.4 ps at SS on `u_slice3/rp_data[114]` into the report merger, whose wire the ECO's reroute of
-    every net changed; at FF also -0.3 ps on `scan_in[32]` into `u_msg_ingress0`, where the port budget's
-    reference register, picked near the mean clock arrival, comes 12.4 ps earlier in sign-off's
-    one-corner session than in the flow's two-corner one, and -0.3 ps on `u_slice2/rp_data[112]`;
-  - data slew: 326.5 ps against 320 ps on the 198 um wire to the `scan_out[26]` output buffer;
-  - clock slew: 61.5 ps at TT against 60 ps at one flop 60 um from its leaf buffer.
+- the top's sign-off (S9) is open on two items in `signoff/pending`, both made by the fix round after the
+  ECO (`flow/eco_fix.py`), which cleared S8's three misses:
+  - hold: -2.0 ps at SS on `u_slice3/rp_data[113]` into the report merger's entry 3. The round buffered
+    the same net's load in entry 0, which took wire and load off the net and brought entry 3's data
+    14.6 ps earlier; S8's miss on `record[114]` came the same way from the ECO.
+  - data slew: the round's buffers halfway along slice input nets (`scan_in`, `cfg_wdata`), whose slice
+    pins have no slew limit, have 15 inputs over the 320 ps limit, the worst 755 ps.
 
-  A fix round after the ECO (`flow/eco_fix.py`) buffers those pins, with hold margins of 12 ps at SS,
-  8 ps at FF and 21 ps at FF for paths from input ports. It is in the flow, and its run is not yet
-  recorded.
-- the top's own registers spread over 65.7 ps at SS, against the aim of 60 ps (S8).
-- hold buffers: 1,756 in the slice against the aim of under 1,000, and 2,505 at the top against 2,000. The
+  The round now puts the loads of a net within 20 ps of the margin behind one buffer and leaves block pins
+  out of its slew targets. That version has not been run; it restarts the top from the fix round, about
+  1 h 45 min and a sign-off run.
+- the top's own registers spread over 67.6 ps at SS, against the aim of 60 ps (S9); 90% of them lie
+  within 48.7 ps, with the report merger's log entries 4 and 5 at the late end (S8).
+- hold buffers: 1,756 in the slice against the aim of under 1,000, and 2,760 at the top against 2,000. The
   port inputs' minimum delay of 0 and the SRAM view's 50 ps hold time need most of the slice's (T5).
-- the ECO keeps no wires: each round reroutes every signal net in its guides, which moved hold on
-  untouched endpoints by up to 9 ps at the top (S8). Four attempts to route only the changed nets left
-  370,158 to 818,313 violations part-way through the router's first pass, and the fourth, with the kept
-  wires' patches intact, 507 after two passes (R4).
+- the ECO keeps no wires: each round reroutes every signal net in its guides. Four attempts to route only
+  the changed nets left 370,158 to 818,313 violations part-way through the router's first pass, and the
+  fourth, with the kept wires' patches intact, 507 after two passes (R4).
 - three surviving mutants (M2). `ready_seen` stuck in the register port's request-state refusal is proved
   equal at the port's outputs by an unbounded proof (`formal/`). The slice's `w_write` stuck at 1 has a
   bounded proof only. The top's `pipe_empty` with stage I taken as empty rests on the reasoning in M1,
@@ -96,7 +97,9 @@ Open:
   is held by case analysis and has none. The comment is to be corrected with the next top rebuild, since
   the constraints' content restarts the top.
 - the hand-off notes' figures and release 1.0 (`signoff run --release` at both levels, a clean-clone
-  `make signoff`) wait for both levels to pass.
+  `make signoff`) wait for both levels to pass. From an empty build folder the flow takes about ten hours
+  on this machine (the slice about 3 h 30 min, the top about 6 h 30 min after the slice's views, of it
+  three full detailed routes of 1 h 20 min to 1 h 45 min each), before the sign-off runs.
 
 ## Tools
 
