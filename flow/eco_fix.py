@@ -190,13 +190,15 @@ def slews_over(pins_command, limit):
     return sorted(pins, key=lambda pin: -pin[1])
 
 
-# The slices' clock pins are left out: a buffer there would delay a whole slice against the tree
+# Pins of blocks are left out. A buffer at a slice's clock pin would delay the whole slice against the
+# tree; at a slice's data pin it only moves the slew to its own input, which, unlike the slice's pin, has a
+# slew limit (S9: 16 such buffer inputs over 320 ps).
 def register_clock_pins(pins):
     kept = []
     for name, slew in pins:
         inst = block.findInst(name.rsplit("/", 1)[0])
         if inst is not None and inst.getMaster().isBlock():
-            print(f"ECO fix: clock slew {slew:.1f} ps at the block pin {name}, left to the block's own limits")
+            print(f"ECO fix: slew {slew:.1f} ps at the block pin {name}, left to the block's own limits")
             continue
         kept.append((name, slew))
     return kept
@@ -212,14 +214,17 @@ def driver_of(name):
                "-filter {direction == output}] 0]")
 
 
-def place_buffer(cell, rows, pin, x, y, name, net):
+def place_buffer(cell, rows, pins, x, y, name, net):
+    pins = [pins] if isinstance(pins, str) else pins
+    pin = " ".join(pins)
     master = db.findMaster(cell)
     if master is None:
         raise RuntimeError(f"no cell {cell}")
     site = clear_site(rows, x, y, master.getWidth())
     if site is None:
         raise RuntimeError(f"no fill near ({x / dbu}, {y / dbu}) for {pin}")
-    tcl(f"insert_buffer -buffer_cell {cell} -load_pins [sta::find_pin {{{pin}}}] "
+    load_pins = " ".join(f"[sta::find_pin {{{load}}}]" for load in pins)
+    tcl(f"insert_buffer -buffer_cell {cell} -load_pins [list {load_pins}] "
         f"-location {{{site[0] / dbu} {site[1] / dbu}}} -buffer_name {name} -net_name {net}")
     print(f"ECO fix: {name} ({cell}) at ({site[0] / dbu:.2f}, {site[1] / dbu:.2f}) for {pin}")
 
@@ -232,7 +237,7 @@ summary = open(f"{stage_dir}/eco_fix.txt", "w")
 
 extract("fix_0")
 before = worst_slacks("routed, before the fix")
-data_pins = slews_over("get_pins -hierarchical -filter {direction == input}", data_slew)
+data_pins = register_clock_pins(slews_over("get_pins -hierarchical -filter {direction == input}", data_slew))
 clock_pins = register_clock_pins(slews_over("all_registers -clock_pins", clock_slew))
 for name, slew in data_pins:
     print(f"ECO fix: data slew {slew:.1f} ps at {name}, over {data_slew} ps")
@@ -280,9 +285,34 @@ for name, (slack, corner) in misses:
     print(f"ECO fix: {name} hold slack {slack:.1f} ps at {corner}, setup slack {setup:.1f} ps")
     targets.append(name)
 print(f"ECO fix: {len(targets)} endpoints under the hold margins {corner_margin}")
-for index, name in enumerate(targets):
-    inst, (x, y) = db_location(name)
-    place_buffer(env["ECO_HOLD_BUFFER"], rows, name, x, y, f"eco_fix_hold_{index}", f"eco_fix_hold_net_{index}")
+# A buffer before one load of a net takes that load off the net, so the net's other loads see less
+# wire and capacitance and get faster: in S9 a load 12 ps above the margin fell to -2.0 ps so. Loads of
+# the same net whose hold slack is within ECO_FIX_SIBLING_HOLD of the margin go behind the same buffer.
+sibling_margin = margin + float(env["ECO_FIX_SIBLING_HOLD"])
+covered = set()
+groups = []
+for name in targets:
+    if name in covered:
+        continue
+    group = [name]
+    loads = tcl(f"join [lmap pin [get_pins -of_objects [get_nets -of_objects [get_pins {{{name}}}]] "
+                "-filter {direction == input}] {get_full_name $pin}] \\n").splitlines()
+    for load in loads:
+        if load == name or load in covered:
+            continue
+        if load in targets:
+            group.append(load)
+            continue
+        hold = float(tcl(f"get_property [sta::find_pin {{{load}}}] slack_min"))
+        setup = float(tcl(f"get_property [sta::find_pin {{{load}}}] slack_max"))
+        if hold < sibling_margin and setup >= 4 * margin:
+            print(f"ECO fix: {load} goes with {name}: hold slack {hold:.1f} ps on the same net")
+            group.append(load)
+    covered.update(group)
+    groups.append(group)
+for index, group in enumerate(groups):
+    inst, (x, y) = db_location(group[0])
+    place_buffer(env["ECO_HOLD_BUFFER"], rows, group, x, y, f"eco_fix_hold_{index}", f"eco_fix_hold_net_{index}")
 buffers = [inst for inst in block.getInsts() if inst.getName() not in old_insts]
 
 # Only the new buffers move
@@ -312,7 +342,7 @@ odb.write_db(db, partial)
 extract("fix_1")
 after = worst_slacks("after the fix")
 left = [(name, slack, corner) for name, (slack, corner) in hold_misses()]
-data_left = slews_over("get_pins -hierarchical -filter {direction == input}", data_slew)
+data_left = register_clock_pins(slews_over("get_pins -hierarchical -filter {direction == input}", data_slew))
 clock_left = register_clock_pins(slews_over("all_registers -clock_pins", clock_slew))
 for name, slack, corner in left:
     print(f"ECO fix: left under the margin: {name} hold slack {slack:.1f} ps at {corner}")

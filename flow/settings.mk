@@ -139,6 +139,9 @@ export ECO_FIX_HOLD_SLOW := 12
 export ECO_FIX_HOLD_FAST := 8
 # 8 ps and the 12.4 ps by which sign-off's FF reference for the port budgets came earlier (S8)
 export ECO_FIX_PORT_HOLD_FAST := 21
+# Loads of a buffered net within this of the margin share its buffer: in S9 a load's hold fell by 14 ps
+# when a buffer took its sibling off the net
+export ECO_FIX_SIBLING_HOLD := 20
 export ECO_FIX_SLEW := 300
 export ECO_FIX_CLOCK_SLEW := 50
 export ECO_FIX_SLEW_BUFFER := BUFx4_ASAP7_75t_L

@@ -295,7 +295,7 @@ $(TOP_DIR)/5_route/5_4_eco.odb: $(TOP_DIR)/5_route/eco.stamp $(TOP_DIR)/5_route/
 	  ECO_REROUTE=$(TOP_ECO_REROUTE) $(OPENROAD_PYTHON) flow/eco.py > $(@D)/5_4_eco.log 2>&1 || { tail $(@D)/5_4_eco.log; exit 1; }
 
 # Sign-off fix round on the routed top: the last slew and hold misses, with wider hold margins
-ECO_FIX_SETTINGS = $(ECO_FIX_HOLD_SLOW) $(ECO_FIX_HOLD_FAST) $(ECO_FIX_PORT_HOLD_FAST) $(ECO_FIX_SLEW) $(ECO_FIX_CLOCK_SLEW) \
+ECO_FIX_SETTINGS = $(ECO_FIX_HOLD_SLOW) $(ECO_FIX_HOLD_FAST) $(ECO_FIX_PORT_HOLD_FAST) $(ECO_FIX_SIBLING_HOLD) $(ECO_FIX_SLEW) $(ECO_FIX_CLOCK_SLEW) \
   $(ECO_FIX_SLEW_BUFFER) $(ECO_FIX_CLOCK_BUFFER) $(ECO_HOLD_BUFFER) $(ROUTE_SETTINGS) $(DETAIL_ROUTE_SETTINGS)
 
 $(TOP_DIR)/5_route/fix.stamp: FORCE $(TOP_DIR)/5_route/eco.stamp
