@@ -3,7 +3,10 @@
 #
 # It starts as flow/eco.py does (that file is hashed into the slice's stamps, so its code is repeated
 # here rather than changed). Three kinds of repair go in before one reroute of every signal net:
-# - a data pin whose slew at SS is over ECO_FIX_SLEW (ps) gets a buffer halfway along its net;
+# - a data pin whose slew at SS is over ECO_FIX_SLEW (ps) gets a chain of repeaters from its driver,
+#   one every ECO_FIX_REPEATER_SPACING (um) or one halfway on a shorter net, along the L-shaped path that
+#   keeps them nearer the rows. A slice's data pin counts too: its view carries no slew limit, but the
+#   slice's own cells behind it have one, and the slice was signed off with a BUFx2 driving each input;
 # - a register clock pin (not a block's) whose slew at SS is over ECO_FIX_CLOCK_SLEW (ps) gets a clock buffer next to
 #   it, so that the long leaf wire ends at a buffer input, which has no clock slew limit;
 # - an endpoint under ECO_FIX_HOLD_SLOW (ps) at SS or ECO_FIX_HOLD_FAST at FF gets a hold buffer. The
@@ -13,6 +16,7 @@
 #   command picks with one corner loaded and this two-corner session picks otherwise; at FF sign-off's
 #   reference was 12.4 ps earlier (315.9 against 328.3 ps), which takes 12.4 ps from the hold slack of
 #   every clk_core input (S8).
+import math
 import os
 import subprocess
 
@@ -133,13 +137,12 @@ def fill_by_row():
     return rows
 
 
-# Make room for a buffer next to a load pin: the nearest run of abutting fill wide enough for the
-# buffer gives its site, and the fill over that site and one site either side is removed
-def clear_site(rows, x, y, width=None):
-    width = buffer_width if width is None else width
+# The nearest run of abutting fill wide enough for a cell: (distance, x, row y), or None. A hold buffer
+# looks within eight rows of its pin; a repeater in any row, since its point may lie over a slice.
+def nearest_site(rows, x, y, width, any_row=False):
     best = None
     for row_y, fills in rows.items():
-        if abs(row_y - y) > 8 * row_height:
+        if not any_row and abs(row_y - y) > 8 * row_height:
             continue
         start = 0
         while start < len(fills):
@@ -153,6 +156,14 @@ def clear_site(rows, x, y, width=None):
                 if best is None or distance < best[0]:
                     best = (distance, site_x, row_y)
             start = end + 1
+    return best
+
+
+# Make room for a buffer next to a point: the nearest site, and the fill over it and one site either
+# side is removed
+def clear_site(rows, x, y, width=None, any_row=False):
+    width = buffer_width if width is None else width
+    best = nearest_site(rows, x, y, width, any_row)
     if best is None:
         return None
     distance, site_x, row_y = best
@@ -190,9 +201,8 @@ def slews_over(pins_command, limit):
     return sorted(pins, key=lambda pin: -pin[1])
 
 
-# Pins of blocks are left out. A buffer at a slice's clock pin would delay the whole slice against the
-# tree; at a slice's data pin it only moves the slew to its own input, which, unlike the slice's pin, has a
-# slew limit (S9: 16 such buffer inputs over 320 ps).
+# Clock pins of blocks are left out: a buffer at a slice's clock pin would delay the whole slice against
+# the tree, and the clock slew limit is at registers' clock pins
 def register_clock_pins(pins):
     kept = []
     for name, slew in pins:
@@ -214,19 +224,43 @@ def driver_of(name):
                "-filter {direction == output}] 0]")
 
 
-def place_buffer(cell, rows, pins, x, y, name, net):
+def place_buffer(cell, rows, pins, x, y, name, net, any_row=False):
     pins = [pins] if isinstance(pins, str) else pins
     pin = " ".join(pins)
     master = db.findMaster(cell)
     if master is None:
         raise RuntimeError(f"no cell {cell}")
-    site = clear_site(rows, x, y, master.getWidth())
+    site = clear_site(rows, x, y, master.getWidth(), any_row)
     if site is None:
         raise RuntimeError(f"no fill near ({x / dbu}, {y / dbu}) for {pin}")
     load_pins = " ".join(f"[sta::find_pin {{{load}}}]" for load in pins)
     tcl(f"insert_buffer -buffer_cell {cell} -load_pins [list {load_pins}] "
         f"-location {{{site[0] / dbu} {site[1] / dbu}}} -buffer_name {name} -net_name {net}")
     print(f"ECO fix: {name} ({cell}) at ({site[0] / dbu:.2f}, {site[1] / dbu:.2f}) for {pin}")
+
+
+# Points for n repeaters on an L-shaped path from (dx, dy) to (x, y), evenly spaced, nearest the load
+# first. Of the two L shapes, the one whose points lie nearer free sites is taken: across a slice a path
+# has no rows under it, along the spine or a channel it has.
+def repeater_points(rows, width, dx, dy, x, y, count):
+    length = abs(x - dx) + abs(y - dy)
+    best = None
+    for corner in ((x, dy), (dx, y)):
+        points = []
+        for index in range(count, 0, -1):
+            along = length * index / (count + 1)
+            first = abs(corner[0] - dx) + abs(corner[1] - dy)
+            if along <= first:
+                start, end, part = (dx, dy), corner, along
+            else:
+                start, end, part = corner, (x, y), along - first
+            span = abs(end[0] - start[0]) + abs(end[1] - start[1])
+            fraction = part / span if span else 0
+            points.append((int(start[0] + (end[0] - start[0]) * fraction), int(start[1] + (end[1] - start[1]) * fraction)))
+        cost = sum(nearest_site(rows, px, py, width, True)[0] for px, py in points)
+        if best is None or cost < best[0]:
+            best = (cost, points)
+    return best[1]
 
 
 # The database is written before the extraction, which drops the router's patches, and again after the
@@ -237,7 +271,7 @@ summary = open(f"{stage_dir}/eco_fix.txt", "w")
 
 extract("fix_0")
 before = worst_slacks("routed, before the fix")
-data_pins = register_clock_pins(slews_over("get_pins -hierarchical -filter {direction == input}", data_slew))
+data_pins = slews_over("get_pins -hierarchical -filter {direction == input}", data_slew)
 clock_pins = register_clock_pins(slews_over("all_registers -clock_pins", clock_slew))
 for name, slew in data_pins:
     print(f"ECO fix: data slew {slew:.1f} ps at {name}, over {data_slew} ps")
@@ -250,11 +284,19 @@ old_insts = {inst.getName() for inst in block.getInsts()}
 rows = fill_by_row()
 
 # Slew first, so that the hold targets see the clock buffers' delay
+spacing = float(env["ECO_FIX_REPEATER_SPACING"]) * dbu
+repeater = db.findMaster(env["ECO_FIX_SLEW_BUFFER"])
 for index, (name, slew) in enumerate(data_pins):
     inst, (x, y) = db_location(name)
     _, (dx, dy) = db_location(driver_of(name))
-    place_buffer(env["ECO_FIX_SLEW_BUFFER"], rows, name, (x + dx) // 2, (y + dy) // 2,
-                 f"eco_slew_{index}", f"eco_slew_net_{index}")
+    count = max(1, math.ceil((abs(x - dx) + abs(y - dy)) / spacing) - 1)
+    print(f"ECO fix: {count} repeaters over {(abs(x - dx) + abs(y - dy)) / dbu:.1f} um for {name}")
+    load = name
+    for step, (px, py) in enumerate(repeater_points(rows, repeater.getWidth(), dx, dy, x, y, count)):
+        buffer = f"eco_slew_{index}_{step}"
+        place_buffer(env["ECO_FIX_SLEW_BUFFER"], rows, load, px, py, buffer, f"eco_slew_net_{index}_{step}", True)
+        # insert_buffer appends a number to the name that it is given
+        load = driver_of(load).rsplit("/", 1)[0] + "/A"
 for index, (name, slew) in enumerate(clock_pins):
     inst, (x, y) = db_location(name)
     place_buffer(env["ECO_FIX_CLOCK_BUFFER"], rows, name, x, y, f"eco_clock_{index}", f"eco_clock_net_{index}")
@@ -342,7 +384,7 @@ odb.write_db(db, partial)
 extract("fix_1")
 after = worst_slacks("after the fix")
 left = [(name, slack, corner) for name, (slack, corner) in hold_misses()]
-data_left = register_clock_pins(slews_over("get_pins -hierarchical -filter {direction == input}", data_slew))
+data_left = slews_over("get_pins -hierarchical -filter {direction == input}", data_slew)
 clock_left = register_clock_pins(slews_over("all_registers -clock_pins", clock_slew))
 for name, slack, corner in left:
     print(f"ECO fix: left under the margin: {name} hold slack {slack:.1f} ps at {corner}")

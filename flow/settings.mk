@@ -145,6 +145,9 @@ export ECO_FIX_SIBLING_HOLD := 20
 export ECO_FIX_SLEW := 300
 export ECO_FIX_CLOCK_SLEW := 50
 export ECO_FIX_SLEW_BUFFER := BUFx4_ASAP7_75t_L
+# A repeater every 100 um: unbuffered, a BUFx24 gave 1,141 ps over 472 um to a slice's scan input, and a
+# BUFx24 755 ps over 336 um of routed wire to a repeater's input (S9)
+export ECO_FIX_REPEATER_SPACING := 100
 export ECO_FIX_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
 export DECAP_CELLS := DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
   DECAPx1_ASAP7_75t_L

@@ -296,7 +296,7 @@ $(TOP_DIR)/5_route/5_4_eco.odb: $(TOP_DIR)/5_route/eco.stamp $(TOP_DIR)/5_route/
 
 # Sign-off fix round on the routed top: the last slew and hold misses, with wider hold margins
 ECO_FIX_SETTINGS = $(ECO_FIX_HOLD_SLOW) $(ECO_FIX_HOLD_FAST) $(ECO_FIX_PORT_HOLD_FAST) $(ECO_FIX_SIBLING_HOLD) $(ECO_FIX_SLEW) $(ECO_FIX_CLOCK_SLEW) \
-  $(ECO_FIX_SLEW_BUFFER) $(ECO_FIX_CLOCK_BUFFER) $(ECO_HOLD_BUFFER) $(ROUTE_SETTINGS) $(DETAIL_ROUTE_SETTINGS)
+  $(ECO_FIX_SLEW_BUFFER) $(ECO_FIX_REPEATER_SPACING) $(ECO_FIX_CLOCK_BUFFER) $(ECO_HOLD_BUFFER) $(ROUTE_SETTINGS) $(DETAIL_ROUTE_SETTINGS)
 
 $(TOP_DIR)/5_route/fix.stamp: FORCE $(TOP_DIR)/5_route/eco.stamp
 	$(call stamp,$(TOP_DIR)/5_route/eco.stamp flow/eco_fix.py,$(ECO_FIX_SETTINGS))

@@ -7,12 +7,13 @@ import sys
 from pathlib import Path
 
 SLACK_NAMES = ["setup_wns", "setup_tns", "hold_wns", "hold_tns"]
-COUNT_NAMES = ["clock_pins", "unclocked_pins"]
+COUNT_NAMES = ["clock_pins", "unclocked_pins", "slew_violations", "tie_slew_pins", "capacitance_violations"]
 GROUPS = ["all", "top", "u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 FIGURE = re.compile(r"^FLAT (\w+) (-?[\d.]+|INF|-INF)$", re.MULTILINE)
 CLOCK = re.compile(r"^FLAT clock (\S+) (\S+) pins (\d+) min (-?[\d.]+) max (-?[\d.]+) mean (-?[\d.]+) skew (-?[\d.]+)$",
                    re.MULTILINE)
 PORT = re.compile(r"^FLAT port (\S+) (max|min) (-?[\d.]+|none) \((\d+) pins\)$", re.MULTILINE)
+VIOLATION = re.compile(r"^FLAT violation (slew|capacitance) (\S+) (-?[\d.]+)$", re.MULTILINE)
 PORT_GROUPS = ["data", "report", "reset", "queue_credit", "release_count", "message", "register_bus", "scan"]
 ERROR = re.compile(r"^Error|\[ERROR", re.MULTILINE)
 
@@ -25,6 +26,7 @@ failures = []
 slack_rows = []
 clock_rows = []
 port_rows = []
+slew_rows = []
 for path in args.reports:
     name = Path(path).stem
     try:
@@ -44,6 +46,13 @@ for path in args.reports:
     for figure in ("setup_wns", "hold_wns"):
         if figure in figures and float(figures[figure]) < 0:
             failures.append(f"{name}: {figure} {figures[figure]} ps")
+    for figure in ("slew_violations", "capacitance_violations"):
+        if int(figures.get(figure, "0")) > 0:
+            failures.append(f"{name}: {figures[figure]} {figure.replace('_', ' ')}")
+    slew_rows.append([name] + [figures.get(figure, "-") for figure in
+                               ("slew_violations", "tie_slew_pins", "capacitance_violations")])
+    for section, pin, slack in VIOLATION.findall(text)[:5]:
+        failures.append(f"{name}: max {section} at {pin}, slack {slack}")
     if int(figures.get("unclocked_pins", "0")) > 0:
         failures.append(f"{name}: {figures['unclocked_pins']} register clock pins see no clock")
 
@@ -75,6 +84,11 @@ print(f"{'report':12s} {'clock':10s} {'instance':10s} {'pins':>6s} {'min':>8s} {
       "(ps, clock arrival at the pin)")
 for row in clock_rows:
     print(f"{row[0]:12s} {row[1]:10s} {row[2]:10s} {row[3]:>6s} {row[4]:>8s} {row[5]:>8s} {row[6]:>8s} {row[7]:>7s}")
+print()
+
+print(f"{'report':12s} {'slew':>6s} {'on tie nets':>12s} {'capacitance':>12s}  (pins over the Liberty limits)")
+for row in slew_rows:
+    print(f"{row[0]:12s} {row[1]:>6s} {row[2]:>12s} {row[3]:>12s}")
 print()
 
 print(f"{'report':12s} {'slice ports':14s} {'setup':>8s} {'hold':>8s}  (ps, worst over the four instances)")

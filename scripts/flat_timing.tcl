@@ -32,6 +32,45 @@ puts "FLAT hold_wns [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]"
 puts "FLAT setup_tns [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]]"
 puts "FLAT hold_tns [format %.1f [expr {[sta::total_negative_slack_cmd min] * 1e12}]]"
 
+# Slew and capacitance against the Liberty limits across both levels. Each level's sign-off reads the
+# other through its views, which carry no limit on the slice's pins, so a long top wire into a slice pin
+# shows only here, at the slice's cells behind the pin. A net driven by a tie cell never switches, and
+# the slew that the session gives it from the tie's missing drive is counted apart.
+proc tie_driven {pin} {
+  set tie 0
+  set pins [[get_nets -of_objects $pin] connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {[$other is_leaf] && [$other is_driver] && [string match TIE* [get_property [$other instance] ref_name]]} {
+      set tie 1
+    }
+  }
+  $pins finish
+  return $tie
+}
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators -digits 1
+set checks [sta::redirect_string_end]
+puts $checks
+set section ""
+set counts {slew 0 tie_slew 0 capacitance 0}
+foreach line [split $checks "\n"] {
+  if {[regexp {^max (slew|capacitance)} $line -> section]} continue
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+(-?[\d.]+) \(VIOLATED\)} $line -> name slack]} continue
+  if {$section eq "slew" && [tie_driven [get_pins $name]]} {
+    dict incr counts tie_slew
+    continue
+  }
+  if {$section eq ""} {
+    error "a violation outside a slew or capacitance section: $line"
+  }
+  dict incr counts $section
+  puts "FLAT violation $section $name $slack"
+}
+puts "FLAT slew_violations [dict get $counts slew]"
+puts "FLAT tie_slew_pins [dict get $counts tie_slew]"
+puts "FLAT capacitance_violations [dict get $counts capacitance]"
+
 # Worst slack of the paths through each group of slice ports, over the four instances, in ps; "none"
 # where no timed path crosses the group in this mode
 set port_groups {

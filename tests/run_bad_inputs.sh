@@ -33,6 +33,8 @@ expect_fail flat_timing_clock_report python3 scripts/flat_summary.py tests/cases
 
 expect_fail flat_timing_port_report python3 scripts/flat_summary.py tests/cases/flat_missing_port_report.rpt
 
+expect_fail flat_timing_slew python3 scripts/flat_summary.py tests/cases/flat_slew_violation.rpt
+
 # The clean figures pass, so each bad input fails on its own fault
 if python3 scripts/flat_summary.py tests/cases/flat_clean.rpt >/dev/null; then
   echo "ok   flat_timing: passed its clean input"
