@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Proves a design module equal at its outputs to a variant of it, with SymbiYosys."""
+"""Proves a design module equal at its outputs to a variant of it, or checks one design, with SymbiYosys."""
 
 import argparse
+import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 from pathlib import Path
@@ -34,14 +36,43 @@ VARIANTS = {
     },
 }
 
+# Checks of one design, so the variant replaces its module in place rather than standing beside it
+VARIANTS["state_pipe_lemmas"] = {
+    "source": "rtl/slice/csb_state_pipe.sv",
+    "module": "csb_state_pipe",
+    "replace": True,
+    "claim": "every W stage that does not write holds its line's stored state",
+    "variants": {
+        "as_designed": None,
+        "w_write_responses": VARIANTS["state_pipe"]["variants"]["w_write_responses"],
+    },
+}
+
+VARIANTS["init_drain"] = {
+    "source": "rtl/top/csb_core_regs.sv",
+    "module": "csb_core_regs",
+    "replace": True,
+    "claim": "stage I is empty wherever a slice reads pipe_empty",
+    "variants": {
+        "as_designed": None,
+        "drained_without_credits": ("assign drained = !active && buffers_empty && queues_full;",
+                                    "assign drained = !active && buffers_empty;"),
+    },
+}
+
 
 def make_variant(proof, name, work):
     table = VARIANTS[proof]
     text = (ROOT / table["source"]).read_text()
-    before, after = table["variants"][name]
-    if text.count(before) != 1:
-        sys.exit(f"FAIL {proof}: the text of variant {name} is not found once in {table['source']}")
-    text = text.replace(before, after)
+    change = table["variants"][name]
+    if change is not None:
+        before, after = change
+        if text.count(before) != 1:
+            sys.exit(f"FAIL {proof}: the text of variant {name} is not found once in {table['source']}")
+        text = text.replace(before, after)
+    if table.get("replace"):
+        (work / Path(table["source"]).name).write_text(text)
+        return
     text, renamed = re.subn(rf"\bmodule {table['module']}\b", f"module {table['module']}_variant", text)
     if renamed != 1:
         sys.exit(f"FAIL {proof}: module {table['module']} not found in {table['source']}")
@@ -68,18 +99,22 @@ template = (ROOT / "formal" / f"{args.proof}.sby.in").read_text()
 sby = template.replace("@RTL@", str(ROOT)).replace("@WORK@", str(work)).replace("@DEPTH@", str(args.depth))
 (work / f"{args.proof}.sby").write_text(sby)
 
+# sby's solvers run as its children, so a time-out stops the whole process group
+process = subprocess.Popen(["sby", "-f", f"{args.proof}.sby", args.task], cwd=work, stdout=subprocess.PIPE,
+                           stderr=subprocess.STDOUT, text=True, start_new_session=True)
 try:
-    result = subprocess.run(["sby", "-f", f"{args.proof}.sby", args.task], cwd=work, capture_output=True, text=True,
-                            timeout=args.timeout)
+    output, _ = process.communicate(timeout=args.timeout)
 except subprocess.TimeoutExpired:
+    os.killpg(process.pid, signal.SIGTERM)
+    process.communicate()
     sys.exit(f"FAIL {args.proof} {args.variant}: no answer in {args.timeout} s")
-(work / f"{args.task}.log").write_text(result.stdout + result.stderr)
+(work / f"{args.task}.log").write_text(output)
 status = (work / f"{args.proof}_{args.task}" / "status")
 verdict = status.read_text().split()[0] if status.exists() else "ERROR"
 print(f"{args.proof} {args.variant} {args.task} depth {args.depth}: {verdict}")
 if verdict != "PASS":
-    for line in result.stdout.splitlines():
+    for line in output.splitlines():
         if "Assert failed" in line or "counterexample" in line.lower() or "ERROR" in line:
             print(line)
     sys.exit(f"FAIL {args.proof} {args.variant}: {verdict}, see {work}")
-print(f"PASS {args.proof} {args.variant}: equal at every output")
+print(f"PASS {args.proof} {args.variant}: {VARIANTS[args.proof].get('claim', 'equal at every output')}")

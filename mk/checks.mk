@@ -8,7 +8,7 @@ CHECK_SLICE_DB ?= build/csb_slice/3_place/3_place.odb
 CHECK_TOP_DB ?= build/emuwren_csb/3_place/3_place.odb
 CHECK_OPENROAD := openroad -python -no_splash -exit
 
-.PHONY: checks check-scan check-scan-slice check-scan-top check-reset check-top-floorplan \
+.PHONY: check-mutant-proofs checks check-scan check-scan-slice check-scan-top check-reset check-top-floorplan \
   checks-bad-inputs check-scan-bad check-top-floorplan-bad
 
 checks: check-scan check-reset check-top-floorplan
@@ -29,6 +29,13 @@ check-reset:
 # Plain channels between the slices and the south-edge pin order
 check-top-floorplan:
 	$(CHECK_OPENROAD) scripts/check_top_floorplan.py $(CHECK_TOP_DB) --south-pins $(TOP_SOUTH_PINS)
+
+# Proofs that the surviving mutants change no port behaviour (formal/README.rst); their variants that
+# must fail are in tests/run_bad_inputs.sh
+check-mutant-proofs:
+	python3 formal/run_proof.py reg_port ready_seen_in_request --task prove
+	python3 formal/run_proof.py state_pipe_lemmas as_designed --task prove --depth 4
+	python3 formal/run_proof.py init_drain as_designed --task prove
 
 # Bad inputs that need a database; the reset check's bad input is in tests/run_bad_inputs.sh
 checks-bad-inputs: check-scan-bad check-top-floorplan-bad

@@ -56,4 +56,8 @@ expect_fail credit_loop_causes python3 scripts/check_credit_loops.py --log tests
 
 expect_fail reg_port_proof python3 formal/run_proof.py reg_port ready_seen_in_drain --task bmc --depth 60
 
+expect_fail state_pipe_lemmas_proof python3 formal/run_proof.py state_pipe_lemmas w_write_responses --task prove --depth 4
+
+expect_fail init_drain_proof python3 formal/run_proof.py init_drain drained_without_credits --task bmc --depth 200
+
 exit $status
