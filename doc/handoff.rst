@@ -11,8 +11,9 @@ interface), and the structure, floorplan and budgets in the specification (Emuwr
 
 Every file below is rebuilt from a checkout by the make target given. The files that are handed over come
 from the release run, which is a ``make signoff`` from a clean checkout of the commit that is handed over.
-That run has not been made. The design is not yet signed off, and its open items stand in
-``signoff/pending`` and in the README's list of open items.
+That run has not been made. Both levels have passed the sign-off command (the slice in S7, the top in
+S10), but flat timing's slew check across the slice boundary is open (below), and the release runs have not
+been made. Open items stand in ``signoff/pending`` and in the README's list of open items.
 
 Slice views
 -----------
@@ -179,7 +180,7 @@ to north in the order of the table's edge column, so the spine taps both copies 
      - 0
 
 Flat timing measures the margin across the boundary, over the four instances, in the functional mode
-(run S9, on the slice of S7 and the top of S9; ps):
+(run S10, on the slice of S7 and the top of S10; ps):
 
 .. list-table:: Worst slack of the paths through each group of slice ports
    :header-rows: 1
@@ -190,49 +191,49 @@ Flat timing measures the margin across the boundary, over the four instances, in
      - setup at FF
      - hold at FF
    * - data
-     - +553.7
-     - +96.8
-     - +816.5
-     - +29.8
+     - +552.4
+     - +97.5
+     - +814.5
+     - +30.3
    * - report
-     - +457.0
-     - +42.2
-     - +730.2
-     - +33.0
+     - +462.6
+     - +52.5
+     - +735.0
+     - +34.8
    * - reset
-     - +759.6
-     - +165.8
-     - +915.3
-     - +81.3
+     - +759.4
+     - +157.3
+     - +915.2
+     - +74.6
    * - queue credit
-     - +529.2
-     - +231.5
-     - +757.8
-     - +132.0
+     - +531.0
+     - +235.0
+     - +759.3
+     - +134.4
    * - release count
-     - +625.7
-     - +173.7
-     - +826.2
-     - +90.5
+     - +623.3
+     - +174.0
+     - +835.8
+     - +90.6
    * - message
-     - +658.4
-     - +104.0
-     - +887.7
-     - +38.7
+     - +655.2
+     - +101.7
+     - +885.6
+     - +35.6
    * - register bus
-     - +307.4
-     - +92.4
-     - +599.4
-     - +47.3
+     - +306.4
+     - +93.2
+     - +594.8
+     - +46.8
    * - scan
-     - not timed in func (+5,105.9 in shift)
-     - +153.9
+     - not timed in func (+5,179.2 in shift)
+     - +136.6
      - not timed in func
-     - +109.0
+     - +99.2
 
 On the slice's side alone its sign-off (S7) has +73.7 ps of setup at SS and +3.2 ps of hold at FF over
 all its paths, port paths included. At the top, on the slice's views, the report group's hold is the
-tightest: -2.0 ps at SS on one bit in S9, the open item below, against +42.2 ps in flat timing.
+tightest: +5.9 ps at FF on ``record[121]`` of entry 1 in S10, against +34.8 ps in flat timing.
 
 The top's own ports carry the budgets of the requirements, counted in the same way from the mean clock
 arrival at the top's registers, with the same driver and load.
@@ -438,9 +439,9 @@ M6.
 ``clk_core`` enters on the west edge in the channel between the west slices and is built as one tree from
 the spine's centre to the top's registers and the four slice clock pins, balanced against the slice's mean
 arrival in ``csb_slice_clock.txt``. In the tree stage of the current top (T6) the balance pass added 150
-buffers and the repair 2,404 hold buffers. In flat timing of the current layouts (S9) at SS, the top's
-registers are clocked 533.0 to 600.7 ps after the clock pin (mean 561.8 ps, spread 67.6 ps), and each
-slice's registers over 59.1 ps, from 532.9 ps (``u_slice3``) to 609.8 ps (``u_slice2``); the slice's own
+buffers and the repair 2,404 hold buffers. In flat timing of the current layouts (S10) at SS, the top's
+registers are clocked 531.0 to 597.6 ps after the clock pin (mean 559.8 ps, spread 66.6 ps), and each
+slice's registers over 59.1 ps, from 530.1 ps (``u_slice3``) to 615.7 ps (``u_slice2``); the slice's own
 tree has 320.8 ps of insertion delay from its clock pin and 59.1 ps of skew (S7).
 
 South-edge pin order
@@ -476,7 +477,7 @@ to east.
 
 ``make check-top-floorplan`` runs ``scripts/check_top_floorplan.py`` on the placed top (or on
 ``CHECK_TOP_DB``), compares every south pin with the file position by position, and measures the plain
-channels between the slices. On the current top (S9) it passed: 680 south pins in the file's order, plain
+channels between the slices. On the current top (S10) it passed: 680 south pins in the file's order, plain
 channels of 11.964 um. The table below is written by
 ``python3 scripts/handoff_tables.py``, which reads the pins from the placed top database and stops when they
 differ from the file.
@@ -495,20 +496,30 @@ the kit's libraries of that corner, with the SRAMs' typical view at every corner
 ``build/flat/MODE_CORNER.rpt`` with the five worst setup and hold paths of each path group, the worst and
 total negative slack, and the spread of clock arrival over the register and SRAM clock pins of the top and
 of each slice instance.
+Each session also reports every pin over the Liberty slew and capacitance limits, across both levels. Each
+level's sign-off reads the other through its views, and the slice's views carry no slew limit on its pins,
+so a long top wire into a slice pin shows only here, at the slice's cells behind the pin. Pins on nets that
+a tie cell drives are counted apart, since those nets never switch.
 ``scripts/flat_summary.py`` collects them in ``build/flat/summary.txt`` and fails on negative slack, a
-missing figure, a session error or a register that sees no clock.
+slew or capacitance violation, a missing figure, a session error or a register that sees no clock.
 
-The current layouts (S9, ``runs/s9_top_fix.rst``) give, in ps:
+The current layouts (S10, ``runs/s10_top_signoff.rst``) give, in ps:
 
 ::
 
     report        setup WNS   setup TNS   hold WNS    hold TNS
-    func_SS            73.7         0.0       14.6         0.0
-    func_TT           260.5         0.0        8.6         0.0
-    func_FF           322.1         0.0        3.0         0.0
-    shift_SS         5105.9         0.0       14.6         0.0
-    shift_TT         5225.3         0.0        8.6         0.0
-    shift_FF         5301.8         0.0        3.0         0.0
+    func_SS            73.7         0.0       13.0         0.0
+    func_TT           261.5         0.0        7.8         0.0
+    func_FF           323.2         0.0        2.4         0.0
+    shift_SS         5179.2         0.0       13.0         0.0
+    shift_TT         5308.1         0.0        7.8         0.0
+    shift_FF         5384.4         0.0        2.4         0.0
+
+Setup and hold are met in every mode and corner. The slew check fails at SS, in both modes, on four slice
+cells: the hold buffers right behind ``cfg_wdata[5]`` and ``cfg_wdata[6]`` of ``u_slice2`` and ``u_slice3``
+are 0.1 to 4.5 ps over 320 ps (worst 324.5 ps at ``u_slice3/hold11004/A``). The top drives those pins at
+313 to 316 ps. No capacitance limit is broken. The 33 tie-net pins are the top's loads of each slice's
+``pt_release[1]``, which the slice ties low.
 
 The worst setup path at SS is the slice's own, ``u_state_pipe.i_message[22]`` to ``record[24]`` (S7). The
 full reports are remade by ``make flat-timing`` into ``build/flat/``.
@@ -580,7 +591,7 @@ The shift simulation is ``make check-scan-slice`` for the slice and ``make check
 (``mk/checks.mk``). It writes the netlist of the placed database, or of ``CHECK_SLICE_DB`` and
 ``CHECK_TOP_DB``, shifts a random pattern through every chain in Icarus at 100 MHz with ``scan_en`` and the
 resets held high, and checks each chain's length and data against the chain list. On the final databases
-(S9) it passed: 8 chains and 4,404 flops in the slice, 40 chains and 23,391 flops at the top, 941 cycles at
+(S10) it passed: 8 chains and 4,404 flops in the slice, 40 chains and 23,391 flops at the top, 941 cycles at
 100 MHz.
 
 Power and IR drop
@@ -590,7 +601,7 @@ Power and the static IR drop come from the sign-off command's power and ir check
 (``make signoff-slice``, ``make signoff-top``), on the testbench's workload run (``+test=workload``) in the
 functional mode at the typical corner. The slice's power is that of ``u_slice0`` in the top's workload. Power per level, and
 the drop with its worst point: the slice 54.74 mW and 0.51% (S7); the top with its four slices 226.58 mW and
-1.24% on VSS at the centre of ``u_slice3`` (S9); on S8's layout VSS 1.24% and VDD 1.15% (drop maps in
+1.24% on VSS at the centre of ``u_slice3`` (S10); on S8's layout VSS 1.24% and VDD 1.15% (drop maps in
 ``runs/``).
 The drop may reach 1.0% of the supply in the slice, fed at its M6 pins, and 2.0% at the top, fed at its M9
 pins, because the two drops add within the 3% of each rail.
@@ -648,6 +659,11 @@ libraries leaves the registers behind the gates unchecked. Flat timing reads cop
 without that condition, as the sign-off command does in its own sessions. The flow repairs timing in the
 functional mode only, and the slice's Liberty views are written from the functional constraints, so shift
 timing across the slice boundary is judged by flat timing.
+
+The slice's Liberty views carry no slew limit on the slice's input pins, so neither the top's repair nor its
+sign-off limits the slew of a top wire into a slice. The slice was signed off with a BUFx2 driving each
+input. The top's fix round puts repeaters on any data pin over 300 ps at SS, slice pins included, and flat
+timing checks the slice's cells behind the pins; in S10 four of them are up to 4.5 ps over the limit.
 
 The kit has no layout for its SRAMs, so both GDS files hold them as empty cells. Neither ``make slice-final``
 nor ``make top-final`` writes a netlist; ``make netlists`` writes them from the final databases.

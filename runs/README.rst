@@ -264,3 +264,17 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
        endpoint, 15 slew-buffer inputs over 320 ps (pending); clock slew 37.4 ps; flat timing met
        (setup +73.7 ps, hold +3.0 ps at FF); checks pass
      - `S9 fix round after the top's ECO <s9_top_fix.rst>`_
+   * - M3
+     - 7df7862
+     - ``formal/run_proof.py``: unbounded proofs for the ``w_write`` and ``pipe_empty`` survivors
+     - both proved to change no port behaviour (k-induction 3 s, PDR 101 s); their bad variants fail at
+       steps 271 and 65
+     - `M3 proofs for the last surviving mutants <m3_mutants.rst>`_
+   * - S10
+     - fc58f75 (layout), ad363c4 (sign-off), 7df7862 (flat timing, checks)
+     - corrected fix round after the top's ECO; ``signoff run signoff/emuwren_csb.toml -j 14 --record``;
+       ``make flat-timing``; ``make checks`` on both final databases
+     - **SIGNOFF PASS**: 29 pass; setup +117.4 ps, hold +7.1 ps (SS), +3.4 ps (FF); flat setup and hold
+       met (+73.7 ps, +2.4 ps at FF); flat slew fails on 4 slice cells at SS, by 0.1 to 4.5 ps; checks
+       pass
+     - `S10 corrected fix round on the top <s10_top_signoff.rst>`_
