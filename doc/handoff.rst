@@ -663,7 +663,9 @@ timing across the slice boundary is judged by flat timing.
 The slice's Liberty views carry no slew limit on the slice's input pins, so neither the top's repair nor its
 sign-off limits the slew of a top wire into a slice. The slice was signed off with a BUFx2 driving each
 input. The top's fix round puts repeaters on any data pin over 300 ps at SS, slice pins included, and flat
-timing checks the slice's cells behind the pins; in S10 four of them are up to 4.5 ps over the limit.
+timing checks the slice's cells behind the pins; in S10 four of them are up to 4.5 ps over the limit. A
+design-wide ``set_max_transition`` in the top's constraints, or a limit on the view's input pins, would let
+the top's repair and sign-off see these wires; neither is in the current layouts.
 
 The kit has no layout for its SRAMs, so both GDS files hold them as empty cells. Neither ``make slice-final``
 nor ``make top-final`` writes a netlist; ``make netlists`` writes them from the final databases.

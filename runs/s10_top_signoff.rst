@@ -178,5 +178,5 @@ Beside the sign-off run, a trim round on the fix round's database put 16 repeate
 280 ps at SS (the four above among them) and routed only the 25 changed nets, keeping every other net's
 wires, with the database extracted in a session of its own so that the router's patches stay. This is the
 incremental ECO of the closure plan's section 3 once more, on the top. Pin access took 9 minutes at 4
-threads; the router's first pass then reported 232 violations at 30% and 383 at 60% after 26 minutes, as the
-slice's attempts did (R4), so it is not a stage of the flow.
+threads; the router's first pass then reported 232 violations at 30%, 383 at 60% after 26 minutes and 590 at
+70% after 35 minutes, when it was stopped, as the slice's attempts did (R4), so it is not a stage of the flow.

@@ -73,8 +73,10 @@ Open:
   The top drives those pins at 313 to 316 ps and the slice's wire adds up to 8.5 ps; the fix round's 300 ps
   target at the pin, met before its reroute, was lost in it. Neither level's sign-off sees this, because
   the slice's Liberty views carry no slew limit on its pins. The cause is fixed where it starts by a slew
-  limit on the slice view's input pins, which lets the top's own repair see long wires into the slices;
-  that restarts the top from its floorplan. Until then `make flat-timing` fails on it.
+  limit that covers the slice pins, which both the top's repair and its sign-off then read: a design-wide
+  `set_max_transition` of 300 ps in the top's constraints, with `max_slew_ns` under `[timing]` in the
+  top's sign-off configuration, or a limit on the slice view's input pins. Either restarts the top, with
+  the constraints comment below. Until then `make flat-timing` fails on it.
 - the top's own registers spread over 66.6 ps at SS, against the aim of 60 ps (S10); in S8, 90% of them lay
   within 48.7 ps, with the report merger's log entries 4 and 5 at the late end.
 - hold buffers: 1,756 in the slice against the aim of under 1,000, and 2,736 at the top against 2,000. The
@@ -82,7 +84,7 @@ Open:
 - the ECO keeps no wires: each round reroutes every signal net in its guides. Four attempts at the slice
   to route only the changed nets left 370,158 to 818,313 violations part-way through the router's first
   pass, and the fourth, with the kept wires' patches intact, 507 after two passes (R4). A fifth, at the top
-  with 25 changed nets, had 383 violations at 60% of the first pass after 26 minutes (S10).
+  with 25 changed nets, had 590 violations at 70% of the first pass after 35 minutes and was stopped (S10).
 - the kit's clock gate has its one rising clock arc without a condition beside conditioned falling arcs,
   so OpenSTA passes no rising clock through a gate with scan_en at 1, and shift-mode timing on the kit's
   libraries leaves about 78% of the registers untimed. Flat timing reads a copy without that condition;
