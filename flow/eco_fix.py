@@ -6,7 +6,12 @@
 # - a data pin whose slew at SS is over ECO_FIX_SLEW (ps) gets a chain of repeaters from its driver,
 #   one every ECO_FIX_REPEATER_SPACING (um) or one halfway on a shorter net, along the L-shaped path that
 #   keeps them nearer the rows. A slice's data pin counts too: its view carries no slew limit, but the
-#   slice's own cells behind it have one, and the slice was signed off with a BUFx2 driving each input;
+#   slice's own cells behind it have one, and the slice was signed off with a BUFx2 driving each input.
+#   A slice's data pin more than one repeater spacing from its driver gets a chain whatever its slew:
+#   the reroute below changes such a wire's slew by more than any margin on it, since the slew read
+#   before it is that of the old route. In S10 no cell on the register bus's write data bit 6 changed,
+#   and its slew at the north slices went from 172.9 to 316.3 ps; the scan input chains, with a repeater
+#   every 100 um, stayed under 220 ps;
 # - a register clock pin (not a block's) whose slew at SS is over ECO_FIX_CLOCK_SLEW (ps) gets a clock buffer next to
 #   it, so that the long leaf wire ends at a buffer input, which has no clock slew limit;
 # - an endpoint under ECO_FIX_HOLD_SLOW (ps) at SS or ECO_FIX_HOLD_FAST at FF gets a hold buffer. The
@@ -214,6 +219,33 @@ def register_clock_pins(pins):
     return kept
 
 
+# Data input pins of blocks whose driver is more than a distance away (Manhattan, in database units):
+# (name, distance), farthest first. Clock pins are left to the tree; a pin driven only by a port has no
+# driver in the top to chain from and is listed.
+def block_pins_beyond(distance):
+    found = []
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        for term in inst.getITerms():
+            net = term.getNet()
+            if net is None or term.getMTerm().getIoType() != "INPUT" or net.getSigType() != "SIGNAL":
+                continue
+            name = f"{inst.getName()}/{term.getMTerm().getName()}"
+            if tcl(f"get_property [sta::find_pin {{{name}}}] is_clock") == "1":
+                continue
+            drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+            if not drivers:
+                print(f"ECO fix: slice pin {name} has no driving cell in the top, left as it is")
+                continue
+            _, x, y = term.getAvgXY()
+            _, dx, dy = drivers[0].getAvgXY()
+            span = abs(x - dx) + abs(y - dy)
+            if span > distance:
+                found.append((name, span))
+    return sorted(found, key=lambda pin: -pin[1])
+
+
 def db_location(name):
     term = tcl(f"sta::sta_to_db_pin [sta::find_pin {{{name}}}]")
     return tcl(f"[{term} getInst] getName"), [int(value) for value in tcl(f"{term} getAvgXY").split()[1:]]
@@ -275,6 +307,15 @@ data_pins = slews_over("get_pins -hierarchical -filter {direction == input}", da
 clock_pins = register_clock_pins(slews_over("all_registers -clock_pins", clock_slew))
 for name, slew in data_pins:
     print(f"ECO fix: data slew {slew:.1f} ps at {name}, over {data_slew} ps")
+long_pins = block_pins_beyond(float(env["ECO_FIX_REPEATER_SPACING"]) * dbu)
+chained = {name for name, _ in data_pins}
+for name, span in long_pins:
+    if name not in chained:
+        slew = float(tcl(f"set pin [sta::find_pin {{{name}}}]; "
+                         "expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}"))
+        print(f"ECO fix: slice pin {name} {span / dbu:.1f} um from its driver, slew {slew:.1f} ps")
+        data_pins.append((name, slew))
+        chained.add(name)
 for name, slew in clock_pins:
     print(f"ECO fix: clock slew {slew:.1f} ps at {name}, over {clock_slew} ps")
 
