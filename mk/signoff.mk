@@ -11,15 +11,23 @@ FLAT_LIBS_TT = $(call flat_libs,$(TYPICAL_LIBS))
 FLAT_LIBS_FF = $(call flat_libs,$(FAST_LIBS))
 RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
-.PHONY: signoff signoff-slice signoff-top flat-timing check-credit-loops netlists handoff
+.PHONY: signoff signoff-slice signoff-top flat-timing check-credit-loops netlists handoff release
+
+# Flags of both sign-off runs: 'make release' sets --release, under which an open item fails
+SIGNOFF_FLAGS ?=
 
 signoff: signoff-slice signoff-top flat-timing check-credit-loops checks
 
 signoff-slice: slice-final slice-views
-	signoff run signoff/csb_slice.toml
+	signoff run signoff/csb_slice.toml $(SIGNOFF_FLAGS)
 
 signoff-top: top-final signoff-slice
-	signoff run signoff/emuwren_csb.toml
+	signoff run signoff/emuwren_csb.toml $(SIGNOFF_FLAGS)
+
+# Release: the whole sign-off under the release bars, then the hand-off manifest
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) handoff
 
 $(FLAT_DIR)/%.spef: $(BUILD_DIR)/%/6_final/final.odb scripts/flat_extract.tcl
 	@mkdir -p $(@D)
