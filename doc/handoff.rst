@@ -10,49 +10,59 @@ both levels. Ports, registers and resets are specified in the interface specific
 interface), and the structure, floorplan and budgets in the specification (Emuwren-CSB specification).
 
 Every file below is rebuilt from a checkout by the make target given. The files that are handed over come
-from the release run, which is a ``make signoff`` from a clean checkout of the commit that is handed over.
-That run has not been made. Both levels have passed the sign-off command (the slice in S7, the top in
-S10), but flat timing's slew check across the slice boundary is open (below), and the release runs have not
-been made. Open items stand in ``signoff/pending`` and in the README's list of open items.
+from the release run, ``make release`` (``make signoff`` with both sign-off runs under ``--release``, then
+``make handoff``) from a clean checkout of the commit that is handed over. That run has not been made. Both
+levels pass the sign-off command under its release bars on the current layouts (S11: the slice of R4 and
+the top of S11), and flat timing is met in every mode and corner (S11). The files and hashes below are
+those of the builds that S11 signed. Open items stand in the README's list of open items; ``signoff/pending``
+is empty.
 
 Slice views
 -----------
 
-The run and commit that made each file in this table and in the top's table, and the SHA-256 of every GDS,
-netlist and SPEF, will be added to both tables as a column with the release run.
+Each table names the run and commit that made each file. The SHA-256 of every file are listed after the
+top's table; they are those of the builds of R4 and S11, and a release run will list its own.
 
 .. list-table:: Slice files
    :header-rows: 1
-   :widths: 32 48 20
+   :widths: 28 42 14 16
 
    * - file
      - content
      - made by
+     - run, commit
    * - ``build/csb_slice/6_final/final.gds``
      - layout of the routed slice with the kit's cells, in which the six SRAMs stand as empty cells because
        the kit has no layout for them
      - ``make slice-final``
+     - R4 at 17fa15e; signed off in S7, and under the release bars in S11
    * - ``build/csb_slice/views/csb_slice.lef``
      - abstract of 115.344 x 150.660 um with 773 signal pins on the east edge on M4 and M6, supply pins on
        M6 and obstructions over the whole outline on M1 to M6. It is written from the placed slice, whose
        outline and pins are fixed at the floorplan.
      - ``make slice-views``
+     - R4 at 17fa15e
    * - ``build/csb_slice/views/csb_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing model of the routed slice with its extracted parasitics and the functional constraints, one
        corner a file, written without a driver on ``clk_core``
      - ``make slice-views``
+     - R4 at 17fa15e
    * - ``build/csb_slice/views/csb_slice_clock.txt``
      - mean clock arrival at the slice's registers and SRAMs, which the top's tree balances against
      - ``make slice-views``
+     - R4 at 17fa15e
    * - ``build/flat/csb_slice.v``
      - gate-level netlist of the routed slice
      - ``make netlists``
+     - R4 at 17fa15e (``make netlists`` on its database)
    * - ``build/flat/csb_slice.spef``
      - parasitics of the routed slice, extracted with the kit's rules
      - ``make netlists``
+     - R4 at 17fa15e (``make netlists`` on its database)
    * - ``constraints/csb_slice.func.sdc``, ``constraints/csb_slice.shift.sdc``
      - the slice's constraints in the functional and scan shift modes
      - committed
+     - abbc306
 
 The netlist and SPEF are written together by ``scripts/flat_extract.tcl`` from the routed database;
 ``make netlists`` writes them for both levels, and flat timing reads the same files. ``make handoff``
@@ -180,7 +190,7 @@ to north in the order of the table's edge column, so the spine taps both copies 
      - 0
 
 Flat timing measures the margin across the boundary, over the four instances, in the functional mode
-(run S10, on the slice of S7 and the top of S10; ps):
+(run S11, on the slice of S7 and the top of S11; ps):
 
 .. list-table:: Worst slack of the paths through each group of slice ports
    :header-rows: 1
@@ -191,49 +201,49 @@ Flat timing measures the margin across the boundary, over the four instances, in
      - setup at FF
      - hold at FF
    * - data
-     - +552.4
-     - +97.5
-     - +814.5
-     - +30.3
+     - +553.3
+     - +98.3
+     - +816.2
+     - +30.1
    * - report
-     - +462.6
-     - +52.5
-     - +735.0
-     - +34.8
+     - +458.1
+     - +52.9
+     - +729.4
+     - +35.2
    * - reset
-     - +759.4
-     - +157.3
-     - +915.2
-     - +74.6
+     - +751.7
+     - +164.9
+     - +925.1
+     - +80.3
    * - queue credit
-     - +531.0
-     - +235.0
-     - +759.3
-     - +134.4
+     - +531.6
+     - +228.7
+     - +759.7
+     - +129.6
    * - release count
-     - +623.3
-     - +174.0
-     - +835.8
-     - +90.6
+     - +628.8
+     - +174.6
+     - +835.0
+     - +91.2
    * - message
-     - +655.2
-     - +101.7
-     - +885.6
-     - +35.6
+     - +654.1
+     - +104.4
+     - +885.2
+     - +38.6
    * - register bus
-     - +306.4
-     - +93.2
-     - +594.8
-     - +46.8
+     - +301.9
+     - +92.7
+     - +595.1
+     - +46.5
    * - scan
-     - not timed in func (+5,179.2 in shift)
-     - +136.6
+     - not timed in func (+5,184.7 in shift)
+     - +228.5
      - not timed in func
-     - +99.2
+     - +140.2
 
 On the slice's side alone its sign-off (S7) has +73.7 ps of setup at SS and +3.2 ps of hold at FF over
 all its paths, port paths included. At the top, on the slice's views, the report group's hold is the
-tightest: +5.9 ps at FF on ``record[121]`` of entry 1 in S10, against +34.8 ps in flat timing.
+tightest: +5.1 ps at FF on ``record[113]`` of entry 0 in S11, against +35.2 ps in flat timing.
 
 The top's own ports carry the budgets of the requirements, counted in the same way from the mean clock
 arrival at the top's registers, with the same driver and load.
@@ -303,23 +313,35 @@ Top level
 
 .. list-table:: Top files
    :header-rows: 1
-   :widths: 32 48 20
+   :widths: 28 42 14 16
 
    * - file
      - content
      - made by
+     - run, commit
    * - ``build/emuwren_csb/6_final/final.gds``
      - layout of the routed top with the slice's GDS and the kit's cells
      - ``make top-final``
+     - S11 at fe7916b (T6 at 17fa15e, 23c7652 and 313e28f up to the ECO)
    * - ``build/flat/emuwren_csb.v``
      - gate-level netlist of the routed top, with the four slices as instances of ``csb_slice``
      - ``make netlists``
+     - S11 at fe7916b
    * - ``build/flat/emuwren_csb.spef``
      - parasitics of the routed top, the slices excluded
      - ``make netlists``
+     - S11 at fe7916b
    * - ``constraints/emuwren_csb.func.sdc``, ``constraints/emuwren_csb.shift.sdc``
      - the top's constraints in the functional and scan shift modes
      - committed
+     - f1f31f7 (func), b899576 (shift)
+
+The SHA-256 of every hand-off file, as ``make handoff`` lists them (``build/handoff/manifest.txt``),
+written with ``python3 scripts/handoff_manifest.py --out build/handoff/manifest.txt --rst
+doc/handoff_files.rst`` from the builds of R4 (slice) and S11 (top). The slice's GDS has the hash that both
+of its sign-off runs read (S7, S11); the top's GDS the one that S11's runs read.
+
+.. include:: handoff_files.rst
 
 The Makefile writes no LEF or Liberty view of the top itself. The floorplan is drawn by
 ``flow/floorplan_top.py`` from the slice's outline and the settings in ``flow/settings.mk``. The figures below
@@ -439,10 +461,11 @@ M6.
 ``clk_core`` enters on the west edge in the channel between the west slices and is built as one tree from
 the spine's centre to the top's registers and the four slice clock pins, balanced against the slice's mean
 arrival in ``csb_slice_clock.txt``. In the tree stage of the current top (T6) the balance pass added 150
-buffers and the repair 2,404 hold buffers. In flat timing of the current layouts (S10) at SS, the top's
-registers are clocked 531.0 to 597.6 ps after the clock pin (mean 559.8 ps, spread 66.6 ps), and each
-slice's registers over 59.1 ps, from 530.1 ps (``u_slice3``) to 615.7 ps (``u_slice2``); the slice's own
-tree has 320.8 ps of insertion delay from its clock pin and 59.1 ps of skew (S7).
+buffers and the repair 2,404 hold buffers. In flat timing of the current layouts (S11) at SS, the top's
+registers are clocked 531.6 to 598.2 ps after the clock pin (mean 560.5 ps, spread 66.6 ps), and each
+slice's registers over 59.1 ps, from 530.6 ps (``u_slice3``) to 610.5 ps (``u_slice2``); the slice's own
+tree has 320.8 ps of insertion delay from its clock pin and 59.1 ps of skew (S7). The top's sign-off reads
+558.8 ps of insertion delay and 64.7 ps of skew at its registers (S11).
 
 South-edge pin order
 --------------------
@@ -477,7 +500,7 @@ to east.
 
 ``make check-top-floorplan`` runs ``scripts/check_top_floorplan.py`` on the placed top (or on
 ``CHECK_TOP_DB``), compares every south pin with the file position by position, and measures the plain
-channels between the slices. On the current top (S10) it passed: 680 south pins in the file's order, plain
+channels between the slices. On the current top (S11) it passed: 680 south pins in the file's order, plain
 channels of 11.964 um. The table below is written by
 ``python3 scripts/handoff_tables.py``, which reads the pins from the placed top database and stops when they
 differ from the file.
@@ -503,26 +526,26 @@ a tie cell drives are counted apart, since those nets never switch.
 ``scripts/flat_summary.py`` collects them in ``build/flat/summary.txt`` and fails on negative slack, a
 slew or capacitance violation, a missing figure, a session error or a register that sees no clock.
 
-The current layouts (S10, ``runs/s10_top_signoff.rst``) give, in ps:
+The current layouts (S11, ``runs/s11_release_signoff.rst``) give, in ps:
 
 ::
 
     report        setup WNS   setup TNS   hold WNS    hold TNS
     func_SS            73.7         0.0       13.0         0.0
-    func_TT           261.5         0.0        7.8         0.0
-    func_FF           323.2         0.0        2.4         0.0
-    shift_SS         5179.2         0.0       13.0         0.0
-    shift_TT         5308.1         0.0        7.8         0.0
-    shift_FF         5384.4         0.0        2.4         0.0
+    func_TT           260.4         0.0        8.2         0.0
+    func_FF           321.3         0.0        2.8         0.0
+    shift_SS         5184.7         0.0       13.0         0.0
+    shift_TT         5309.7         0.0        8.2         0.0
+    shift_FF         5384.9         0.0        2.8         0.0
 
-Setup and hold are met in every mode and corner. The slew check fails at SS, in both modes, on four slice
-cells: the hold buffers right behind ``cfg_wdata[5]`` and ``cfg_wdata[6]`` of ``u_slice2`` and ``u_slice3``
-are 0.1 to 4.5 ps over 320 ps (worst 324.5 ps at ``u_slice3/hold11004/A``). The top drives those pins at
-313 to 316 ps. No capacitance limit is broken. The 33 tie-net pins are the top's loads of each slice's
-``pt_release[1]``, which the slice ties low.
+Setup, hold, slew and capacitance are met in every mode and corner, with no pin over a Liberty limit. The
+slices' worst input pin slew at SS is 159.3 ps (``u_slice3/cfg_wdata[23]``). The 33 tie-net pins are the
+top's loads of each slice's ``pt_release[1]``, which the slice ties low.
 
-The worst setup path at SS is the slice's own, ``u_state_pipe.i_message[22]`` to ``record[24]`` (S7). The
-full reports are remade by ``make flat-timing`` into ``build/flat/``.
+The worst setup path at SS is the slice's own, ``u_state_pipe.i_message[22]`` to ``record[24]`` (+73.7 ps
+in each instance). The worst hold path at FF is inside ``u_slice2``, ``u_regs.init_address[2]`` to
+``u_state_pipe.x_message[21]`` (+2.8 ps); at SS it is between two report merger entries at the top (+13.0
+ps). The full reports are remade by ``make flat-timing`` into ``build/flat/``.
 
 Scan
 ----
@@ -591,7 +614,7 @@ The shift simulation is ``make check-scan-slice`` for the slice and ``make check
 (``mk/checks.mk``). It writes the netlist of the placed database, or of ``CHECK_SLICE_DB`` and
 ``CHECK_TOP_DB``, shifts a random pattern through every chain in Icarus at 100 MHz with ``scan_en`` and the
 resets held high, and checks each chain's length and data against the chain list. On the final databases
-(S10) it passed: 8 chains and 4,404 flops in the slice, 40 chains and 23,391 flops at the top, 941 cycles at
+(S11) it passed: 8 chains and 4,404 flops in the slice, 40 chains and 23,391 flops at the top, 941 cycles at
 100 MHz.
 
 Power and IR drop
@@ -600,8 +623,8 @@ Power and IR drop
 Power and the static IR drop come from the sign-off command's power and ir checks at each level
 (``make signoff-slice``, ``make signoff-top``), on the testbench's workload run (``+test=workload``) in the
 functional mode at the typical corner. The slice's power is that of ``u_slice0`` in the top's workload. Power per level, and
-the drop with its worst point: the slice 54.74 mW and 0.51% (S7); the top with its four slices 226.58 mW and
-1.24% on VSS at the centre of ``u_slice3`` (S10); on S8's layout VSS 1.24% and VDD 1.15% (drop maps in
+the drop with its worst point: the slice 54.74 mW and 0.51% (S7); the top with its four slices 226.59 mW and
+1.24% (8.68 mV) on VSS at the centre of ``u_slice3`` (S11); on S8's layout VSS 1.24% and VDD 1.15% (drop maps in
 ``runs/``).
 The drop may reach 1.0% of the supply in the slice, fed at its M6 pins, and 2.0% at the top, fed at its M9
 pins, because the two drops add within the 3% of each rail.
@@ -662,10 +685,11 @@ timing across the slice boundary is judged by flat timing.
 
 The slice's Liberty views carry no slew limit on the slice's input pins, so neither the top's repair nor its
 sign-off limits the slew of a top wire into a slice. The slice was signed off with a BUFx2 driving each
-input. The top's fix round puts repeaters on any data pin over 300 ps at SS, slice pins included, and flat
-timing checks the slice's cells behind the pins; in S10 four of them are up to 4.5 ps over the limit. A
-design-wide ``set_max_transition`` in the top's constraints, or a limit on the view's input pins, would let
-the top's repair and sign-off see these wires; neither is in the current layouts.
+input. The top's fix round puts a chain of repeaters, one every 100 um, on every slice data pin more than
+100 um from its driver and on any data pin over 300 ps at SS, and flat timing checks the slice's cells
+behind the pins: in S11 none is over its limit, and the worst slice input pin is at 159.3 ps. A design-wide
+``set_max_transition`` in the top's constraints, or a limit on the view's input pins, would let the top's
+repair and sign-off see these wires too; neither is in the current layouts.
 
 The kit has no layout for its SRAMs, so both GDS files hold them as empty cells. Neither ``make slice-final``
 nor ``make top-final`` writes a netlist; ``make netlists`` writes them from the final databases.

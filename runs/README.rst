@@ -278,3 +278,12 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
        met (+73.7 ps, +2.4 ps at FF); flat slew fails on 4 slice cells at SS, by 0.1 to 4.5 ps; checks
        pass
      - `S10 corrected fix round on the top <s10_top_signoff.rst>`_
+   * - S11
+     - fe7916b (layout), 13f5034 (sign-off records), e93717f (slice release run)
+     - fix round with a repeater chain on every slice data pin over 100 um from its driver;
+       ``signoff run signoff/emuwren_csb.toml -j 12 --record`` and ``--release`` at both levels;
+       ``make flat-timing``, ``make check-credit-loops``; ``make checks`` on both final databases
+     - **SIGNOFF PASS** at both levels under the release bars (slice 29 checks, top 30); setup +118.7 ps,
+       hold +6.9 ps (SS), +5.1 ps (FF) at the top; flat timing met in every mode and corner with no slew
+       or capacitance violation (setup +73.7 ps, hold +2.8 ps at FF); checks pass
+     - `S11 fix round with slice pin chains, release sign-off <s11_release_signoff.rst>`_

@@ -7,17 +7,22 @@ line, and reports mismatches as 128-bit records. The top level `emuwren_csb` hol
 the report merger and a register port, and four copies of the hardened slice `csb_slice`, each with two
 128x64 state SRAMs and four 256x128 data SRAMs.
 
-![emuwren_csb routed (S10)](runs/emuwren_csb_routed.png)
+![emuwren_csb routed (S11)](runs/emuwren_csb_routed.png)
 
-Both levels are at **SIGNOFF PASS**: the slice `csb_slice` in S7 and the top `emuwren_csb`, with its four
-slice instances, in S10. The RTL is frozen (F1), with one later change, a guard on three slice assertions
-until a reset has been seen. The slice was rebuilt from synthesis with clock trees balanced across their
-gates (T5, R4); the top was rebuilt from its floorplan on that slice with a denser M8 and M9 mesh (T6), then
-went through its hold ECO and a fix round with repeater chains and sibling-aware hold buffers (S10). Flat
-timing across both levels meets setup and hold in every mode and corner. It also checks slew across the
-slice boundary, which neither level's sign-off sees, and that check is **open**: four slice cells behind
-two top wires are 0.1 to 4.5 ps over the 320 ps limit at SS (S10). Release 1.0 has not been made. The
-table says what each figure rests on.
+**Release 1.0 is not made.** Both levels pass the sign-off command under its release bars
+(`signoff run --release`, run S11): the slice `csb_slice` on the layout of R4 and the top `emuwren_csb`,
+with its four slice instances, on the layout of S11 (fe7916b). Flat timing across both levels meets setup,
+hold, slew and capacitance in every mode and corner (S11), and the project's own checks pass. What is
+missing for 1.0 is the release run itself, `make release` from a clean checkout with an empty build folder,
+which takes about ten hours of flow on this machine and has not been run; the figures below are from the
+stage-by-stage builds named beside them, at the commits named (records at 13f5034). Release notes are in
+[doc/release_notes.rst](doc/release_notes.rst), the hand-off in [doc/handoff.rst](doc/handoff.rst).
+
+The RTL is frozen (F1), with one later change, a guard on three slice assertions until a reset has been
+seen. The slice was rebuilt from synthesis with clock trees balanced across their gates (T5, R4); the top
+was rebuilt from its floorplan on that slice with a denser M8 and M9 mesh (T6), then went through its hold
+ECO and a fix round with repeater chains on every long wire into a slice and sibling-aware hold buffers
+(S11). The table says what each figure rests on.
 
 ## Targets and measured results
 
@@ -26,10 +31,10 @@ typical-only timing view, so they are estimates; sign-off figures are the comman
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns setup met | slice +73.7 ps, top +117.4 ps, TNS 0 (sign-off); flat +73.7 ps | S7 at 17fa15e; S10 at fc58f75 (sign-off at ad363c4) |
-| hold, every corner | met | slice +14.1 ps SS, +10.5 ps TT, +3.2 ps FF, in func and shift (sign-off); top +7.1 ps SS, +8.6 ps TT, +3.4 ps FF; flat +13.0 ps SS, +7.8 ps TT, +2.4 ps FF | S7; S10 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns setup met | slice +73.7 ps, top +118.7 ps, TNS 0 (sign-off); flat +73.7 ps | S7 at 17fa15e; S11 at fe7916b (sign-off at 13f5034) |
+| hold, every corner | met | slice +14.1 ps SS, +10.5 ps TT, +3.2 ps FF, in func and shift (sign-off); top +6.9 ps SS, +8.4 ps TT, +5.1 ps FF; flat +13.0 ps SS, +8.2 ps TT, +2.8 ps FF | S7; S11 |
 | register port clock | 200 MHz, asynchronous | constrained; crossings bounded by set_max_delay; slice crossings pass | S7 |
-| scan shift | 100 MHz | shift mode: slice setup +3.665 ns, top +5.227 ns (sign-off); the final slice's 8 chains (4,404 flops) and the final top's 40 chains (23,391 flops) shift (`make checks`) | S7; S10 |
+| scan shift | 100 MHz | shift mode: slice setup +3.665 ns, top +5.219 ns (sign-off); the final slice's 8 chains (4,404 flops) and the final top's 40 chains (23,391 flops) shift (`make checks`) | S7; S11 |
 | uncertainty | 35 ps setup, 8 ps hold | in both levels' constraints; sign-off `sdc` passes | S7 |
 | trace input delay | 470 ps | in the constraints; top early `sdc` passes | CI at 17fa15e |
 | credit and report output delay | 470 ps, 590 ps | in the constraints; top early `sdc` passes | CI at 17fa15e |
@@ -38,20 +43,21 @@ typical-only timing view, so they are estimates; sign-off figures are the comman
 | slice utilization | 52%, fixing the outline at RTL freeze | 52.1% (cells and SRAMs over the frozen core 114.912 x 149.580 um) | F1 |
 | plain channel between slices | at most 12 um | 11.964 um (`make check-top-floorplan`) | CI at 17fa15e |
 | SLVT share | at most 35% of cells | 0% (LVT only; `make ci-floorplan-check`) | CI |
-| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.51%, top 1.24% (sign-off); on S8's layout 1.24% VSS and 1.15% VDD, worst at the slices' centres (drop maps in `runs/`); SRAMs at 6 mW and 3 mW (estimate: SRAM power is the stated figure) | S7; S10, S8 |
-| slice port budgets | at every slice port | 705.6 ps to the top, 470.4 ps to the slice; port skew 17.6 ps at the slice, 25.0 ps at the top (limit 58.8); flat timing's worst slack across each group of slice ports in `runs/` | S7; S10 |
-| clock arrival spread | 60 ps within a level (closure aim) | slice 59.1 ps at SS over all 4,412 register and SRAM clock pins; top's registers **66.6 ps**; the slices' registers 29.7 ps before to 55.9 ps after the top's mean (flat timing) | R4; S10 |
-| flat timing across both levels | every mode and corner | setup and hold met: setup +73.7 ps (SS), hold +2.4 ps (FF); slew across the slice boundary **4 slice cells over 320 ps at SS**, worst 324.5 ps; capacitance met (`make flat-timing`, estimate) | S10 |
-| credit loops | at most 5 cycles | 4 cycles at full rate; every longer loop has a cause from the bench (`make check-credit-loops`) | L1 at 3b0db43 |
+| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.51%, top 1.24% (sign-off); on S8's layout 1.24% VSS and 1.15% VDD, worst at the slices' centres (drop maps in `runs/`); SRAMs at 6 mW and 3 mW (estimate: SRAM power is the stated figure) | S7; S11, S8 |
+| slice port budgets | at every slice port | 705.6 ps to the top, 470.4 ps to the slice; port skew 17.6 ps at the slice, 25.2 ps at the top (limit 58.8); flat timing's worst slack across each group of slice ports in `runs/` | S7; S11 |
+| clock arrival spread | 60 ps within a level (closure aim) | slice 59.1 ps at SS over all 4,412 register and SRAM clock pins; top's registers **66.6 ps**; the slices' registers 29.9 ps before to 50.0 ps after the top's mean (flat timing) | R4; S11 |
+| flat timing across both levels | every mode and corner | setup, hold, slew and capacitance met: setup +73.7 ps (SS), hold +2.8 ps (FF); the slices' worst input pin slew 159.3 ps at SS (`make flat-timing`, estimate) | S11 |
+| credit loops | at most 5 cycles | 4 cycles at full rate; every longer loop has a cause from the bench (`make check-credit-loops`) | L1 at 3b0db43; S11 |
 | throughput | at least 1990 messages per 1000 cycles | 1998 | S7 |
 | cells per slice | about 24,000 (limit 48,000) | 17,435 at synthesis; 26,189 routed, of them 1,742 hold buffers from the tree and global route and 14 from the ECO | S7, R4 |
-| cells of the top's own logic | about 14,000 (limit 28,000) | 18,081 at synthesis; 30,822 routed, of them 2,404 hold buffers from the tree, 101 from the ECO and 231 from the fix round, and 102 repeaters | S10, T6 |
-| bench | every run passes | every run passes at both levels; gate-level 24 of 24 at both levels | S7, S10 |
-| mutants | 26 of 30, 14 of 20 | slice 30 of 30, 19 of 20; top 30 of 30, 18 of 20; the three survivors proved to change no port behaviour (`make check-mutant-proofs`) | S7, S10, M3 |
-| coverage | 90% of lines and branches | slice 100% of lines, 98.2% of branches; top 99.7% and 98.8%; in CI at the top | S7, S10, CI |
+| cells of the top's own logic | about 14,000 (limit 28,000) | 18,081 at synthesis; 30,910 routed, of them 2,404 hold buffers from the tree, 101 from the ECO and 231 from the fix round, and 190 repeaters | S11, T6 |
+| bench | every run passes | every run passes at both levels; gate-level 24 of 24 at both levels | S7, S11 |
+| mutants | 26 of 30, 14 of 20 | slice 30 of 30, 19 of 20; top 30 of 30, 18 of 20; the three survivors proved to change no port behaviour (`make check-mutant-proofs`) | S7, S11, M3 |
+| coverage | 90% of lines and branches | slice 100% of lines, 98.2% of branches; top 99.7% and 98.8%; in CI at the top | S7, S11, CI |
 | slice GDS, DRC, LVS | clean | 0 DRC markers judged, LVS clean, 0 router violations | S7, R4 |
-| top GDS, DRC, LVS | clean | 0 DRC markers judged, LVS clean, 0 router violations; data slew met; clock slew 36.9 ps at TT | S10 |
-| power | reported | slice 54.74 mW; top with its slices 226.58 mW, on the workload at TT (estimate: SRAM power is the stated figure) | S7, S10 |
+| top GDS, DRC, LVS | clean | 0 DRC markers judged, LVS clean, 0 router violations; data slew met; clock slew 36.4 ps at TT | S11 |
+| power | reported | slice 54.74 mW; top with its slices 226.59 mW, on the workload at TT (estimate: SRAM power is the stated figure) | S7, S11 |
+| release bars | `signoff run --release` passes at both levels | slice SIGNOFF PASS (at e93717f), top SIGNOFF PASS (at 13f5034) | S11 |
 
 Runs are recorded in [runs/](runs/README.rst); sign-off figures are in `runs/signoff.csv`, and open
 items in `signoff/pending`.
@@ -62,22 +68,14 @@ Closed: the specification and interface, the review table, the reference model a
 the full-size RTL of both levels and its freeze (F1), the testbench with all twelve runs passing, coverage
 and mutants (in CI), proofs that the three surviving mutants change no port behaviour (M3), constraints for
 both modes at both levels, the slice rebuilt from synthesis to GDS with balanced trees and its hold ECO,
-signed off (R4, S7), the top rebuilt on it to GDS (T6) with its hold ECO and fix round, signed off (S10),
-flat setup and hold in every mode and corner, scan shift through every chain of both final layouts, the
-four-state reset simulation, the channel width, south pin order and credit loop checks, floorplan, pin
-placement and the ECO stages in Python on OpenDB.
+signed off (R4, S7), the top rebuilt on it to GDS (T6) with its hold ECO and fix round, signed off (S11),
+both levels under the release bars (S11), flat setup, hold, slew and capacitance in every mode and corner
+(S11), the hand-off notes and the manifest of the hand-off files, scan shift through every chain of both
+final layouts, the four-state reset simulation, the channel width, south pin order and credit loop checks,
+floorplan, pin placement and the ECO stages in Python on OpenDB.
 
 Open:
-- flat timing's slew check across the slice boundary (S10): four slice cells, the hold buffers behind
-  `cfg_wdata[5]` and `cfg_wdata[6]` of `u_slice2` and `u_slice3`, are 0.1 to 4.5 ps over 320 ps at SS.
-  The top drives those pins at 313 to 316 ps and the slice's wire adds up to 8.5 ps; the fix round's 300 ps
-  target at the pin, met before its reroute, was lost in it. Neither level's sign-off sees this, because
-  the slice's Liberty views carry no slew limit on its pins. The cause is fixed where it starts by a slew
-  limit that covers the slice pins, which both the top's repair and its sign-off then read: a design-wide
-  `set_max_transition` of 300 ps in the top's constraints, with `max_slew_ns` under `[timing]` in the
-  top's sign-off configuration, or a limit on the slice view's input pins. Either restarts the top, with
-  the constraints comment below. Until then `make flat-timing` fails on it.
-- the top's own registers spread over 66.6 ps at SS, against the aim of 60 ps (S10); in S8, 90% of them lay
+- the top's own registers spread over 66.6 ps at SS, against the aim of 60 ps (S11); in S8, 90% of them lay
   within 48.7 ps, with the report merger's log entries 4 and 5 at the late end.
 - hold buffers: 1,756 in the slice against the aim of under 1,000, and 2,736 at the top against 2,000. The
   port inputs' minimum delay of 0 and the SRAM view's 50 ps hold time need most of the slice's (T5).
@@ -92,10 +90,12 @@ Open:
 - the top's functional constraints say in a comment that every scan input keeps its hold check; `scan_en`
   is held by case analysis and has none. The comment is to be corrected with the next top rebuild, since
   the constraints' content restarts the top.
-- release 1.0: `signoff run --release` at both levels and a clean-clone `make signoff` have not been run.
-  From an empty build folder the flow takes about ten hours on this machine (the slice about 3 h 30 min,
-  the top about 6 h 30 min after the slice's views, of it three full detailed routes of 1 h 20 min to
-  1 h 45 min each), before the sign-off runs.
+- release 1.0: the release run, `make release` (the whole `make signoff` under `--release`, then
+  `make handoff`) from a clean checkout with an empty build folder, has not been run. From an empty build
+  folder the flow takes about ten hours on this machine (the slice about 3 h 30 min, the top about
+  6 h 30 min after the slice's views, of it three full detailed routes of 1 h 20 min to 1 h 45 min each),
+  before the sign-off runs of about an hour. The SHA-256 in the hand-off notes are those of the builds of
+  R4 and S11, not of a release run.
 
 ## Tools
 
@@ -115,6 +115,8 @@ which it installs.
   depend on). A stage restarts when the content of its inputs changes.
 - `make signoff` rebuilds both levels, runs the sign-off command at each level, flat timing
   (`make flat-timing`), the credit loop check (`make check-credit-loops`) and `make checks`. It takes hours.
+- `make release` runs `make signoff` with both sign-off runs under `--release`, where an open item fails,
+  and then `make handoff`.
 - `make netlists` writes the gate-level netlist and SPEF of each routed level to `build/flat/`, and
   `make handoff` lists every hand-off file with its size and SHA-256 in `build/handoff/manifest.txt`,
   failing on a missing one.
