@@ -14,8 +14,9 @@ from the release run, ``make release`` (``make signoff`` with both sign-off runs
 ``make handoff``) from a clean checkout of the commit that is handed over. That run has not been made. Both
 levels pass the sign-off command under its release bars on the current layouts (S11: the slice of R4 and
 the top of S11), and flat timing is met in every mode and corner (S11). The files and hashes below are
-those of the builds that S11 signed. Open items stand in the README's list of open items; ``signoff/pending``
-is empty.
+those of the builds that S11 signed. Open items stand in the README's list of open items and in
+``signoff/pending``, whose three rows are the project's own (the incremental ECO and two closure aims),
+which the sign-off command does not judge.
 
 Slice views
 -----------

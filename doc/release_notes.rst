@@ -123,6 +123,7 @@ What stays open
   66.6 ps at SS (aim 60 ps); hold buffers 1,756 in the slice (aim under 1,000) and 2,736 at the top (aim
   under 2,000).
 - The ECO stages reroute every signal net; five attempts to route only the changed nets did not converge.
+  This and the two aims above stand in ``signoff/pending`` as the project's own rows.
 - The kit's clock gate: OpenSTA passes no rising clock through it with ``scan_en`` at 1, so shift-mode
   timing on the kit's libraries leaves the gated registers untimed; flat timing and the sign-off command
   read a corrected copy.

@@ -54,7 +54,11 @@ the record), so the top ran twice on the same layout: with ``--record`` (34 min 
 the record was committed in 13f5034, with ``--release`` (27 min 23 s at 14 jobs), where the record check
 passed on all 17 figures and every figure in its report equalled the first run's but the RTL simulation's
 run time. The slice's release run took 26 min 18 s at 6 jobs, beside the fix round; its 14 recorded figures equal S7's.
-The project's pending list is empty for both runs.
+The pending list was empty for these runs. A third run of the top with ``--release`` on the same layout, at
+13f5034 with one row of the project's own in the pending list (key ``closure:...``, which names no design),
+passed as well (29 checks; ``lock`` not applicable in that copy of the project, which had no lock beside it),
+so the project's own rows do not hold the release bars open; the incremental ECO and the two missed closure
+aims then went into the list as such rows.
 
 .. list-table::
    :header-rows: 1

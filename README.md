@@ -60,7 +60,9 @@ typical-only timing view, so they are estimates; sign-off figures are the comman
 | release bars | `signoff run --release` passes at both levels | slice SIGNOFF PASS (at e93717f), top SIGNOFF PASS (at 13f5034) | S11 |
 
 Runs are recorded in [runs/](runs/README.rst); sign-off figures are in `runs/signoff.csv`, and open
-items in `signoff/pending`.
+items in `signoff/pending`. Its three rows are the project's own (the incremental ECO and the two missed
+closure aims below), which the sign-off command does not judge: a `--release` run with such a row passes
+(S11).
 
 ## Closed and open
 
