@@ -9,13 +9,13 @@ the report merger and a register port, and four copies of the hardened slice `cs
 
 ![emuwren_csb routed (S11)](runs/emuwren_csb_routed.png)
 
-**Release 1.0 is not made.** Both levels pass the sign-off command under its release bars
-(`signoff run --release`, run S11): the slice `csb_slice` on the layout of R4 and the top `emuwren_csb`,
-with its four slice instances, on the layout of S11 (fe7916b). Flat timing across both levels meets setup,
-hold, slew and capacitance in every mode and corner (S11), and the project's own checks pass. What is
-missing for 1.0 is the release run itself, `make release` from a clean checkout with an empty build folder,
-which takes about ten hours of flow on this machine and has not been run; the figures below are from the
-stage-by-stage builds named beside them, at the commits named (records at 13f5034). Release notes are in
+**Release 1.0 is not made.** Both levels pass the sign-off command under its release bars (`signoff run
+--release`, run S11): the slice `csb_slice` on the layout of R4 and the top `emuwren_csb`, with its four
+slice instances, on the layout of S11 (fe7916b). Flat timing across both levels meets setup, hold, slew and
+capacitance in every mode and corner (S11), and the project's own checks pass. What is missing for 1.0 is
+the release run itself, `make release` from a clean checkout with an empty build folder, which takes about
+ten hours of flow on this machine and has not been run; the figures below are from the stage-by-stage builds
+named beside them, at the commits named (sign-off record at 13f5034). Release notes are in
 [doc/release_notes.rst](doc/release_notes.rst), the hand-off in [doc/handoff.rst](doc/handoff.rst).
 
 The RTL is frozen (F1), with one later change, a guard on three slice assertions until a reset has been
