@@ -625,8 +625,9 @@ Power and the static IR drop come from the sign-off command's power and ir check
 (``make signoff-slice``, ``make signoff-top``), on the testbench's workload run (``+test=workload``) in the
 functional mode at the typical corner. The slice's power is that of ``u_slice0`` in the top's workload. Power per level, and
 the drop with its worst point: the slice 54.74 mW and 0.51% (S7); the top with its four slices 226.59 mW and
-1.24% (8.68 mV) on VSS at the centre of ``u_slice3`` (S11); on S8's layout VSS 1.24% and VDD 1.15% (drop maps in
-``runs/``).
+1.24% (8.68 mV) on VSS at (213.2, 251.0) um in ``u_slice3`` and 1.15% (8.07 mV) on VDD at (57.9, 88.7) um in
+``u_slice0``, near each slice's centre (S11, the sign-off command's ``ir/VSS.voltage.csv`` and
+``ir/VDD.voltage.csv``); the drop maps in ``runs/`` are of S8's layout, whose figures were the same.
 The drop may reach 1.0% of the supply in the slice, fed at its M6 pins, and 2.0% at the top, fed at its M9
 pins, because the two drops add within the 3% of each rail.
 

@@ -43,7 +43,7 @@ typical-only timing view, so they are estimates; sign-off figures are the comman
 | slice utilization | 52%, fixing the outline at RTL freeze | 52.1% (cells and SRAMs over the frozen core 114.912 x 149.580 um) | F1 |
 | plain channel between slices | at most 12 um | 11.964 um (`make check-top-floorplan`) | CI at 17fa15e |
 | SLVT share | at most 35% of cells | 0% (LVT only; `make ci-floorplan-check`) | CI |
-| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.51%, top 1.24% (sign-off); on S8's layout 1.24% VSS and 1.15% VDD, worst at the slices' centres (drop maps in `runs/`); SRAMs at 6 mW and 3 mW (estimate: SRAM power is the stated figure) | S7; S11, S8 |
+| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.51%, top 1.24% VSS and 1.15% VDD (sign-off), worst near the slices' centres (drop maps of S8's layout, with the same figures, in `runs/`); SRAMs at 6 mW and 3 mW (estimate: SRAM power is the stated figure) | S7; S11, S8 |
 | slice port budgets | at every slice port | 705.6 ps to the top, 470.4 ps to the slice; port skew 17.6 ps at the slice, 25.2 ps at the top (limit 58.8); flat timing's worst slack across each group of slice ports in `runs/` | S7; S11 |
 | clock arrival spread | 60 ps within a level (closure aim) | slice 59.1 ps at SS over all 4,412 register and SRAM clock pins; top's registers **66.6 ps**; the slices' registers 29.9 ps before to 50.0 ps after the top's mean (flat timing) | R4; S11 |
 | flat timing across both levels | every mode and corner | setup, hold, slew and capacitance met: setup +73.7 ps (SS), hold +2.8 ps (FF); the slices' worst input pin slew 159.3 ps at SS (`make flat-timing`, estimate) | S11 |
