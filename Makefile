@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-NUM_THREADS ?= 8
+NUM_THREADS ?= 14
 export NUM_THREADS
 
 include $(sort $(wildcard mk/*.mk))

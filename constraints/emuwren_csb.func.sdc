@@ -45,8 +45,9 @@ set_input_delay {*}$reg -min 0 $reg_inputs
 set_output_delay {*}$reg -max 2500 $reg_outputs
 set_output_delay {*}$reg -min 0 $reg_outputs
 
-# Scan ports are static here. The inputs carry the trace port's budget and their hold check, and the
-# outputs their hold check, but neither has a setup check: with scan_en held at 0 a scan input reaches
+# Scan ports are static here. scan_en is held at 0 by the case analysis above and so has no check of its
+# own. The scan data inputs carry the trace port's budget and their hold check, and the outputs their
+# hold check, but neither has a setup check: with scan_en held at 0 a scan input reaches
 # only flop scan inputs that the mux deselects (sign-off's rtl check proves every register's next state
 # equal to the RTL, which reads no scan input, at scan_en = 0), and the tester reads the outputs only in
 # scan shift, where both are timed. Chain 39 holds the clk_reg flops, so its ports are timed against

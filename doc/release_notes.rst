@@ -129,5 +129,6 @@ What stays open
   read a corrected copy.
 - The slice's Liberty views carry no slew limit on its input pins; flat timing covers those wires, and
   the top's fix round chains every long one.
-- A comment in the top's functional constraints says that every scan input keeps its hold check, which
-  ``scan_en`` does not (it is held by case analysis); it is corrected with the next top rebuild.
+- The layouts above were built with a comment in the top's functional constraints that said every scan
+  input keeps its hold check, which ``scan_en`` does not (it is held by case analysis). The comment is
+  corrected in the constraints; the next top build reads the corrected file.

@@ -1,5 +1,5 @@
-# Sign-off fix round on the routed top, after the hold ECO: the last slew and hold misses that the
-# sign-off command reads on the slice views, in one round with its own margins
+# Sign-off fix round on the routed top: the slew and hold misses that the sign-off command reads on the
+# slice views, in one round with its own margins (the top runs no hold ECO before it)
 #
 # It starts as flow/eco.py does (that file is hashed into the slice's stamps, so its code is repeated
 # here rather than changed). Three kinds of repair go in before one reroute of every signal net:
@@ -393,9 +393,25 @@ for name in targets:
             group.append(load)
     covered.update(group)
     groups.append(group)
+# One buffer gives about 10 ps at FF. A group whose worst target is under ECO_FIX_HOLD_SERIES (ps) at either
+# corner would stay under the FF margin behind one, so it gets a second in series before the first, as it
+# got the ECO's buffer and then this round's when the top ran the ECO first; only where its setup slack
+# covers both (8 times the margin).
+series = float(env["ECO_FIX_HOLD_SERIES"])
+target_slack = {name: slack for name, (slack, corner) in misses}
 for index, group in enumerate(groups):
     inst, (x, y) = db_location(group[0])
     place_buffer(env["ECO_HOLD_BUFFER"], rows, group, x, y, f"eco_fix_hold_{index}", f"eco_fix_hold_net_{index}")
+    worst = min(target_slack.get(name, margin) for name in group)
+    if worst < series:
+        setup = min(float(tcl(f"get_property [sta::find_pin {{{name}}}] slack_max")) for name in group)
+        if setup >= 8 * margin:
+            first = driver_of(group[0]).rsplit("/", 1)[0] + "/A"
+            print(f"ECO fix: second hold buffer for {group[0]}: hold slack {worst:.1f} ps, setup slack {setup:.1f} ps")
+            place_buffer(env["ECO_HOLD_BUFFER"], rows, first, x, y, f"eco_fix_hold2_{index}",
+                         f"eco_fix_hold2_net_{index}")
+        else:
+            print(f"ECO fix: one hold buffer for {group[0]}: hold slack {worst:.1f} ps, setup slack {setup:.1f} ps")
 buffers = [inst for inst in block.getInsts() if inst.getName() not in old_insts]
 
 # Only the new buffers move

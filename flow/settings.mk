@@ -1,7 +1,9 @@
 # Flow settings by stage, for both levels
 
-# Run
-NUM_THREADS ?= 8
+# Run. Placement and routing results depend on the thread count, so it is fixed: 14 of the machine's 15
+# cores. At 8 threads the slice and the top took about 8 h 40 min from synthesis to GDS, 7 h 50 min of it
+# in detailed routing (R4, T6 and S11).
+NUM_THREADS ?= 14
 BUILD_DIR ?= build
 export NUM_THREADS
 
@@ -109,6 +111,12 @@ export TOP_HOLD_BUFFER_PERCENT := 70
 # on a fast-corner WNS of -6.6 ps (TNS -43.9 ps). Only misses beyond -10 ps are repaired there; the ECO
 # on the routed database, whose extraction is the better estimate, takes every endpoint under its margin.
 TOP_ROUTE_HOLD_MARGIN := -10
+# The slice's hold repair at global routing takes a margin of its own, so that the routed slice meets the
+# ECO's margin and the ECO, whose reroute of every net took 1 h 54 min at 8 threads, changes nothing. At
+# 8 ps routing took the worst endpoint at FF from +8.0 to +1.0 ps and the ECO took 14 endpoints (the slice
+# of R4); 14 ps covers that 7 ps and the ECO's 5. On that slice's tree, 13 ps took 480 buffers at global
+# routing where 8 ps took 41.
+SLICE_ROUTE_HOLD_MARGIN := 14
 
 # Routing: signals from M2, slices up to M6 and the top up to M7; M8 and M9 carry power
 export MIN_ROUTING_LAYER := M2
@@ -125,11 +133,11 @@ export ECO_HOLD_MARGIN := 5
 export ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_L
 # Each round reroutes every signal net, about an hour at the slice and at the top. On the rebuilt slice
 # (T5) the first round took hold at FF from +1.0 to +3.2 ps and the second to +3.8 ps, so one is run.
+# The top runs no ECO of this kind; its fix round below takes the hold misses.
 export ECO_ROUNDS := 1
 # A round reroutes every signal net (all) or only the nets that it changed (changed)
 export ECO_REROUTE := all
-TOP_ECO_REROUTE := all
-# The top's sign-off fix round after its ECO (flow/eco_fix.py). T6's sign-off run (S8) missed hold by
+# The top's sign-off fix round (flow/eco_fix.py). T6's sign-off run (S8) missed hold by
 # 3.4 ps at SS on a slice output into the report merger, data slew by 6.5 ps (326.5 against 320 ps) on a
 # 198 um scan output wire, and clock slew at TT by 1.5 ps (61.5 against 60 ps) on one flop 60 um from
 # its leaf buffer. The ECO's reroute of every net moved untouched endpoints' hold by up to 9 ps, hence the
@@ -142,6 +150,10 @@ export ECO_FIX_PORT_HOLD_FAST := 21
 # Loads of a buffered net within this of the margin share its buffer: in S9 a load's hold fell by 14 ps
 # when a buffer took its sibling off the net
 export ECO_FIX_SIBLING_HOLD := 20
+# A group under this (ps) at either corner gets two hold buffers in series: one gives about 10 ps at FF,
+# and an endpoint under 0 ps would stay under the 8 ps FF margin behind one. The top of T6 was routed
+# with hold at -6.5 ps at SS and -8.4 ps at FF before any ECO.
+export ECO_FIX_HOLD_SERIES := 0
 export ECO_FIX_SLEW := 300
 export ECO_FIX_CLOCK_SLEW := 50
 export ECO_FIX_SLEW_BUFFER := BUFx4_ASAP7_75t_L

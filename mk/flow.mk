@@ -115,7 +115,8 @@ $(SLICE_DIR)/4_cts/4_cts.odb: $(SLICE_DIR)/4_cts/stamp $(SLICE_DIR)/3_place/3_pl
 	  $(OPENROAD) -log $(@D)/4_cts.log flow/cts.tcl
 
 $(SLICE_DIR)/5_route/stamp: FORCE $(SLICE_DIR)/4_cts/stamp
-	$(call stamp,$(SLICE_DIR)/4_cts/stamp flow/open_corners.tcl flow/report_corners.tcl flow/global_route.tcl,$(ROUTE_SETTINGS))
+	$(call stamp,$(SLICE_DIR)/4_cts/stamp flow/open_corners.tcl flow/report_corners.tcl flow/global_route.tcl,$(ROUTE_SETTINGS) \
+	  $(SLICE_ROUTE_HOLD_MARGIN))
 
 # Routing after the repair has a stamp of its own, so that it restarts without a new repair
 $(SLICE_DIR)/5_route/guides.stamp: FORCE $(SLICE_DIR)/5_route/stamp
@@ -123,7 +124,8 @@ $(SLICE_DIR)/5_route/guides.stamp: FORCE $(SLICE_DIR)/5_route/stamp
 
 $(SLICE_DIR)/5_route/5_1_grt.odb: $(SLICE_DIR)/5_route/stamp $(SLICE_DIR)/4_cts/4_cts.odb
 	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$(SLICE_DIR)/4_cts/4_cts.odb OUTPUT_DB=$@ \
-	  MAX_ROUTING_LAYER=$(SLICE_MAX_ROUTING_LAYER) $(OPENROAD) -log $(@D)/5_1_grt.log flow/global_route.tcl
+	  MAX_ROUTING_LAYER=$(SLICE_MAX_ROUTING_LAYER) HOLD_MARGIN=$(SLICE_ROUTE_HOLD_MARGIN) \
+	  $(OPENROAD) -log $(@D)/5_1_grt.log flow/global_route.tcl
 
 $(SLICE_DIR)/5_route/5_2_guides.odb: $(SLICE_DIR)/5_route/guides.stamp $(SLICE_DIR)/5_route/5_1_grt.odb
 	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$(@D)/5_1_grt.odb OUTPUT_DB=$@ \
@@ -284,26 +286,21 @@ $(TOP_DIR)/5_route/5_3_route.odb: $(TOP_DIR)/5_route/5_2_guides.odb
 	  INPUT_DB=$< OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
 	  $(OPENROAD) -log $(@D)/5_3_route.log flow/detail_route.tcl
 
-# Hold ECO on the routed top, as at the slice. Each round reroutes every signal net in its guides,
-# which took the top about an hour of detailed routing (T4).
-$(TOP_DIR)/5_route/eco.stamp: FORCE $(TOP_DIR)/5_route/guides.stamp
-	$(call stamp,$(TOP_DIR)/5_route/guides.stamp flow/eco.py,$(ECO_SETTINGS) $(TOP_ECO_REROUTE))
+# Sign-off fix round on the routed top: slew, clock slew and hold misses with their own margins, then
+# one reroute. The top has no hold ECO (flow/eco.py, which the slice keeps) before it: at 8 threads that
+# stage's reroute of every net took 1 h 30 min at the top (T6) and the fix round 1 h 54 min (S11), and the
+# fix round's hold margins are wider than the ECO's, so the one round does both. An endpoint that the
+# ECO's buffer and then the fix round's would each have taken gets two buffers in series here.
+ECO_FIX_SETTINGS = $(ECO_FIX_HOLD_SLOW) $(ECO_FIX_HOLD_FAST) $(ECO_FIX_PORT_HOLD_FAST) $(ECO_FIX_SIBLING_HOLD) \
+  $(ECO_FIX_HOLD_SERIES) $(ECO_FIX_SLEW) $(ECO_FIX_CLOCK_SLEW) $(ECO_FIX_SLEW_BUFFER) $(ECO_FIX_REPEATER_SPACING) \
+  $(ECO_FIX_CLOCK_BUFFER) $(ECO_HOLD_BUFFER) $(ROUTE_SETTINGS) $(DETAIL_ROUTE_SETTINGS)
 
-$(TOP_DIR)/5_route/5_4_eco.odb: $(TOP_DIR)/5_route/eco.stamp $(TOP_DIR)/5_route/5_3_route.odb
+$(TOP_DIR)/5_route/fix.stamp: FORCE $(TOP_DIR)/5_route/guides.stamp
+	$(call stamp,$(TOP_DIR)/5_route/guides.stamp flow/eco_fix.py,$(ECO_FIX_SETTINGS))
+
+$(TOP_DIR)/5_route/5_5_fix.odb: $(TOP_DIR)/5_route/fix.stamp $(TOP_DIR)/5_route/5_3_route.odb
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
 	  INPUT_DB=$(TOP_DIR)/5_route/5_3_route.odb OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
-	  ECO_REROUTE=$(TOP_ECO_REROUTE) $(OPENROAD_PYTHON) flow/eco.py > $(@D)/5_4_eco.log 2>&1 || { tail $(@D)/5_4_eco.log; exit 1; }
-
-# Sign-off fix round on the routed top: the last slew and hold misses, with wider hold margins
-ECO_FIX_SETTINGS = $(ECO_FIX_HOLD_SLOW) $(ECO_FIX_HOLD_FAST) $(ECO_FIX_PORT_HOLD_FAST) $(ECO_FIX_SIBLING_HOLD) $(ECO_FIX_SLEW) $(ECO_FIX_CLOCK_SLEW) \
-  $(ECO_FIX_SLEW_BUFFER) $(ECO_FIX_REPEATER_SPACING) $(ECO_FIX_CLOCK_BUFFER) $(ECO_HOLD_BUFFER) $(ROUTE_SETTINGS) $(DETAIL_ROUTE_SETTINGS)
-
-$(TOP_DIR)/5_route/fix.stamp: FORCE $(TOP_DIR)/5_route/eco.stamp
-	$(call stamp,$(TOP_DIR)/5_route/eco.stamp flow/eco_fix.py,$(ECO_FIX_SETTINGS))
-
-$(TOP_DIR)/5_route/5_5_fix.odb: $(TOP_DIR)/5_route/fix.stamp $(TOP_DIR)/5_route/5_4_eco.odb
-	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
-	  INPUT_DB=$(TOP_DIR)/5_route/5_4_eco.odb OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
 	  $(OPENROAD_PYTHON) flow/eco_fix.py > $(@D)/5_5_fix.log 2>&1 || { tail $(@D)/5_5_fix.log; exit 1; }
 
 $(TOP_DIR)/6_final/stamp: FORCE $(TOP_DIR)/5_route/fix.stamp

@@ -18,8 +18,9 @@ SIGNOFF_FLAGS ?=
 
 signoff: signoff-slice signoff-top flat-timing check-credit-loops checks
 
+# The slice's run goes beside the top's routing, so it takes 4 cores
 signoff-slice: slice-final slice-views
-	signoff run signoff/csb_slice.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/csb_slice.toml -j 4 $(SIGNOFF_FLAGS)
 
 signoff-top: top-final signoff-slice
 	signoff run signoff/emuwren_csb.toml $(SIGNOFF_FLAGS)

@@ -89,15 +89,14 @@ Open:
   so OpenSTA passes no rising clock through a gate with scan_en at 1, and shift-mode timing on the kit's
   libraries leaves about 78% of the registers untimed. Flat timing reads a copy without that condition;
   the flow repairs only in func, and its own shift figures would miss the same registers.
-- the top's functional constraints say in a comment that every scan input keeps its hold check; `scan_en`
-  is held by case analysis and has none. The comment is to be corrected with the next top rebuild, since
-  the constraints' content restarts the top.
 - release 1.0: the release run, `make release` (the whole `make signoff` under `--release`, then
-  `make handoff`) from a clean checkout with an empty build folder, has not been run. From an empty build
-  folder the flow takes about ten hours on this machine (the slice about 3 h 30 min, the top about
-  6 h 30 min after the slice's views, of it three full detailed routes of 1 h 20 min to 1 h 45 min each),
-  before the sign-off runs of about an hour. The SHA-256 in the hand-off notes are those of the builds of
-  R4 and S11, not of a release run.
+  `make handoff`) from a clean checkout with an empty build folder, has not been run. At 8 threads the
+  flow took about 8 h 40 min from synthesis to GDS (R4, T6, S11), longer with the sign-off runs than a
+  working session on this machine. The flow now runs at 14 threads, repairs the slice's hold at global
+  routing to 14 ps so that its ECO finds nothing to reroute, and gives the top one reroute, its fix round
+  taking the hold misses that its ECO took before. The figures above are from the 8-thread flow; the
+  14-thread flow has not yet built a signed-off layout. The SHA-256 in the hand-off notes are those of the
+  builds of R4 and S11, not of a release run.
 
 ## Tools
 
@@ -113,8 +112,8 @@ which it installs.
   top through global placement, the floorplan and scan target check, and `signoff run --early` at both
   levels.
 - `make slice-final slice-views` takes the slice to GDS and writes its LEF and one Liberty view per
-  corner; `make top-final` does the same for the top (`NUM_THREADS`, default 8, which placement results
-  depend on). A stage restarts when the content of its inputs changes.
+  corner; `make top-final` does the same for the top (`NUM_THREADS`, default 14, which placement and
+  routing results depend on; CI runs at 8). A stage restarts when the content of its inputs changes.
 - `make signoff` rebuilds both levels, runs the sign-off command at each level, flat timing
   (`make flat-timing`), the credit loop check (`make check-credit-loops`) and `make checks`. It takes hours.
 - `make release` runs `make signoff` with both sign-off runs under `--release`, where an open item fails,
