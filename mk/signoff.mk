@@ -11,12 +11,12 @@ FLAT_LIBS_TT = $(call flat_libs,$(TYPICAL_LIBS))
 FLAT_LIBS_FF = $(call flat_libs,$(FAST_LIBS))
 RCX_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
-.PHONY: signoff signoff-slice signoff-top flat-timing check-credit-loops netlists handoff release
+.PHONY: signoff signoff-slice signoff-top signoff-checks flat-timing check-credit-loops netlists handoff release
 
 # Flags of both sign-off runs: 'make release' sets --release, under which an open item fails
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-slice signoff-top flat-timing check-credit-loops checks
+signoff: signoff-slice signoff-top flat-timing check-credit-loops signoff-checks
 
 # The slice's run goes beside the top's routing, so it takes 4 cores
 signoff-slice: slice-final slice-views
@@ -24,6 +24,11 @@ signoff-slice: slice-final slice-views
 
 signoff-top: top-final signoff-slice
 	signoff run signoff/emuwren_csb.toml $(SIGNOFF_FLAGS)
+
+# The own checks on both final databases. 'make checks' alone takes no database as a prerequisite, so
+# under 'make -j' it would start before the flow had placed anything.
+signoff-checks: slice-final top-final
+	$(MAKE) checks CHECK_SLICE_DB=$(SLICE_DIR)/6_final/final.odb CHECK_TOP_DB=$(TOP_DIR)/6_final/final.odb
 
 # Release: the whole sign-off under the release bars, then the hand-off manifest
 release:

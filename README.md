@@ -115,7 +115,8 @@ which it installs.
   corner; `make top-final` does the same for the top (`NUM_THREADS`, default 14, which placement and
   routing results depend on; CI runs at 8). A stage restarts when the content of its inputs changes.
 - `make signoff` rebuilds both levels, runs the sign-off command at each level, flat timing
-  (`make flat-timing`), the credit loop check (`make check-credit-loops`) and `make checks`. It takes hours.
+  (`make flat-timing`), the credit loop check (`make check-credit-loops`) and `make checks` on both final
+  databases. It takes hours, and runs under `make -j4`.
 - `make release` runs `make signoff` with both sign-off runs under `--release`, where an open item fails,
   and then `make handoff`.
 - `make netlists` writes the gate-level netlist and SPEF of each routed level to `build/flat/`, and
