@@ -1,9 +1,14 @@
 # Flow settings by stage, for both levels
 
-# Run. Placement and routing results depend on the thread count, so it is fixed: 14 of the machine's 15
-# cores. At 8 threads the slice and the top took about 8 h 40 min from synthesis to GDS, 7 h 50 min of it
-# in detailed routing (R4, T6 and S11).
+# Run. Routing results may depend on the thread count, so every stage's is fixed: 14 of the machine's 15
+# cores, but 8 for the slice's ECO and 7 for the top's tree and routing, which run side by side. At 8
+# threads throughout, the slice and the top took about 8 h 40 min from synthesis to GDS, 7 h 50 min of it
+# in detailed routing (R4, T6 and S11). The router keeps 14 threads only about half busy (6 h 27 min of
+# CPU in 58 min for the slice, V1) and 8 about three quarters (7 h 02 min in 1 h 08 min, R4), so two
+# routers side by side finish sooner than one after the other.
 NUM_THREADS ?= 14
+SLICE_ECO_THREADS := 8
+TOP_ROUTE_THREADS := 7
 BUILD_DIR ?= build
 export NUM_THREADS
 
@@ -111,12 +116,9 @@ export TOP_HOLD_BUFFER_PERCENT := 70
 # on a fast-corner WNS of -6.6 ps (TNS -43.9 ps). Only misses beyond -10 ps are repaired there; the ECO
 # on the routed database, whose extraction is the better estimate, takes every endpoint under its margin.
 TOP_ROUTE_HOLD_MARGIN := -10
-# The slice's hold repair at global routing takes a margin of its own, so that the routed slice meets the
-# ECO's margin and the ECO, whose reroute of every net took 1 h 54 min at 8 threads, changes nothing. At
-# 8 ps routing took the worst endpoint at FF from +8.0 to +1.0 ps and the ECO took 14 endpoints (the slice
-# of R4); 14 ps covers that 7 ps and the ECO's 5. On that slice's tree, 13 ps took 480 buffers at global
-# routing where 8 ps took 41.
-SLICE_ROUTE_HOLD_MARGIN := 14
+# The slice's ECO is not avoided by a wider margin here: at 14 ps global routing took 600 hold buffers
+# (41 at 8 ps), and routing still took u_data_path.d0_tag[22] to -1.7 ps at SS, so the ECO took 4
+# endpoints and rerouted every net (V1). The ECO runs beside the top's routing instead (mk/flow.mk).
 
 # Routing: signals from M2, slices up to M6 and the top up to M7; M8 and M9 carry power
 export MIN_ROUTING_LAYER := M2

@@ -115,8 +115,7 @@ $(SLICE_DIR)/4_cts/4_cts.odb: $(SLICE_DIR)/4_cts/stamp $(SLICE_DIR)/3_place/3_pl
 	  $(OPENROAD) -log $(@D)/4_cts.log flow/cts.tcl
 
 $(SLICE_DIR)/5_route/stamp: FORCE $(SLICE_DIR)/4_cts/stamp
-	$(call stamp,$(SLICE_DIR)/4_cts/stamp flow/open_corners.tcl flow/report_corners.tcl flow/global_route.tcl,$(ROUTE_SETTINGS) \
-	  $(SLICE_ROUTE_HOLD_MARGIN))
+	$(call stamp,$(SLICE_DIR)/4_cts/stamp flow/open_corners.tcl flow/report_corners.tcl flow/global_route.tcl,$(ROUTE_SETTINGS))
 
 # Routing after the repair has a stamp of its own, so that it restarts without a new repair
 $(SLICE_DIR)/5_route/guides.stamp: FORCE $(SLICE_DIR)/5_route/stamp
@@ -124,8 +123,7 @@ $(SLICE_DIR)/5_route/guides.stamp: FORCE $(SLICE_DIR)/5_route/stamp
 
 $(SLICE_DIR)/5_route/5_1_grt.odb: $(SLICE_DIR)/5_route/stamp $(SLICE_DIR)/4_cts/4_cts.odb
 	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$(SLICE_DIR)/4_cts/4_cts.odb OUTPUT_DB=$@ \
-	  MAX_ROUTING_LAYER=$(SLICE_MAX_ROUTING_LAYER) HOLD_MARGIN=$(SLICE_ROUTE_HOLD_MARGIN) \
-	  $(OPENROAD) -log $(@D)/5_1_grt.log flow/global_route.tcl
+	  MAX_ROUTING_LAYER=$(SLICE_MAX_ROUTING_LAYER) $(OPENROAD) -log $(@D)/5_1_grt.log flow/global_route.tcl
 
 $(SLICE_DIR)/5_route/5_2_guides.odb: $(SLICE_DIR)/5_route/guides.stamp $(SLICE_DIR)/5_route/5_1_grt.odb
 	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$(@D)/5_1_grt.odb OUTPUT_DB=$@ \
@@ -135,14 +133,16 @@ $(SLICE_DIR)/5_route/5_3_route.odb: $(SLICE_DIR)/5_route/5_2_guides.odb
 	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$< OUTPUT_DB=$@ \
 	  MAX_ROUTING_LAYER=$(SLICE_MAX_ROUTING_LAYER) $(OPENROAD) -log $(@D)/5_3_route.log flow/detail_route.tcl
 
-# Hold ECO on the routed database; it changes nothing where hold is met
+# Hold ECO on the routed database; it changes nothing where hold is met. It runs beside the top's tree and
+# routing (below), each with part of the cores.
 $(SLICE_DIR)/5_route/eco.stamp: FORCE $(SLICE_DIR)/5_route/guides.stamp
-	$(call stamp,$(SLICE_DIR)/5_route/guides.stamp flow/eco.py,$(ECO_SETTINGS))
+	$(call stamp,$(SLICE_DIR)/5_route/guides.stamp flow/eco.py,$(ECO_SETTINGS) $(SLICE_ECO_THREADS))
 
 $(SLICE_DIR)/5_route/5_4_eco.odb: $(SLICE_DIR)/5_route/eco.stamp $(SLICE_DIR)/5_route/5_3_route.odb
-	$(call level_env,$(SLICE),$(@D)) \
+	$(call level_env,$(SLICE),$(@D)) NUM_THREADS=$(SLICE_ECO_THREADS) \
 	  INPUT_DB=$(SLICE_DIR)/5_route/5_3_route.odb OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(SLICE_MAX_ROUTING_LAYER) \
-	  $(OPENROAD_PYTHON) flow/eco.py > $(@D)/5_4_eco.log 2>&1 || { tail $(@D)/5_4_eco.log; exit 1; }
+	  openroad -python -no_splash -exit -threads $(SLICE_ECO_THREADS) flow/eco.py > $(@D)/5_4_eco.log 2>&1 \
+	  || { tail $(@D)/5_4_eco.log; exit 1; }
 
 $(SLICE_DIR)/6_final/stamp: FORCE $(SLICE_DIR)/5_route/eco.stamp
 	$(call stamp,$(SLICE_DIR)/5_route/eco.stamp flow/final.tcl flow/stream_gds.py flow/image.tcl,$(FINAL_SETTINGS))
@@ -178,6 +178,27 @@ $(SLICE_VIEW_DIR)/$(SLICE)_%.lib: $(SLICE_VIEW_DB) flow/abstract.tcl $(SLOW_LIBS
 	$(liberty_view)
 $(SLICE_PLACE_VIEW_DIR)/$(SLICE)_%.lib: $(SLICE_PLACE_VIEW_DB) flow/abstract.tcl $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)
 	$(liberty_view)
+
+# Views of the routed slice before its ECO. The top's tree and routing read them, so that they run beside
+# the slice's ECO, whose reroute of every net took 1 h 54 min at 8 threads (R4); the ECO adds hold buffers
+# on data paths and changes no clock cell. The top's fix round and every later stage read the final views.
+SLICE_ROUTE_VIEW_DB := $(SLICE_DIR)/5_route/5_3_route.odb
+SLICE_ROUTE_VIEW_DIR := $(SLICE_DIR)/5_route/views
+SLICE_ROUTE_SPEF := $(SLICE_ROUTE_VIEW_DIR)/$(SLICE).spef
+SLICE_ROUTE_CLOCK := $(SLICE_ROUTE_VIEW_DIR)/$(SLICE)_clock.txt
+
+$(SLICE_ROUTE_VIEW_DIR)/$(SLICE)_%.lib: $(SLICE_ROUTE_VIEW_DB) flow/abstract.tcl $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)
+	$(liberty_view)
+
+$(SLICE_ROUTE_SPEF): $(SLICE_ROUTE_VIEW_DB) scripts/flat_extract.tcl
+	@mkdir -p $(@D)
+	INPUT_DB=$< OUTPUT_SPEF=$@ OUTPUT_VERILOG=$(@D)/$(SLICE).v \
+	  openroad -no_init -no_splash -exit -threads $(NUM_THREADS) -log $(@D)/extract.log scripts/flat_extract.tcl
+
+$(SLICE_ROUTE_CLOCK): $(SLICE_ROUTE_SPEF) scripts/clock_spread.tcl
+	$(call level_env,$(SLICE),$(@D)) INPUT_DB=$(SLICE_ROUTE_VIEW_DB) SPEF=$(SLICE_ROUTE_SPEF) \
+	  $(OPENROAD) -log $(@D)/clock.log scripts/clock_spread.tcl > /dev/null
+	grep -A1 '^SPREAD' $(@D)/clock.log > $@
 
 # Mean clock arrival at the slice's registers and SRAMs, which the top's tree balances against
 SLICE_CLOCK := $(SLICE_VIEW_DIR)/$(SLICE)_clock.txt
@@ -248,19 +269,26 @@ $(TOP_DIR)/3_place/3_place.odb: $(TOP_DIR)/3_place/3_2_scan.odb
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_PLACE_MACRO_LIBS)) INPUT_DB=$@ IMAGE=$(@D)/$(TOP).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -log $(@D)/3_4_image.log flow/image.tcl
 
-# The top's tree is balanced against the slice's insertion delay, which its Liberty views carry
+# The top's tree is balanced against the slice's insertion delay, which its Liberty views carry. The tree
+# and routing read the views of the slice before its ECO and run beside it with TOP_ROUTE_THREADS; the fix
+# round and the final stage read the final views.
 TOP_FAST_MACRO_LIBS = $(SLICE_VIEW_DIR)/$(SLICE)_FF.lib
+TOP_ROUTE_MACRO_LIBS = $(SLICE_ROUTE_VIEW_DIR)/$(SLICE)_SS.lib
+TOP_ROUTE_FAST_MACRO_LIBS = $(SLICE_ROUTE_VIEW_DIR)/$(SLICE)_FF.lib
+TOP_ROUTE_OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS)
+top_route_env = $(call level_env,$(TOP),$(1),$(TOP_MACRO_LEFS),$(TOP_ROUTE_MACRO_LIBS),$(TOP_ROUTE_FAST_MACRO_LIBS)) \
+  NUM_THREADS=$(TOP_ROUTE_THREADS)
 
-$(TOP_DIR)/4_cts/stamp: FORCE $(TOP_DIR)/3_place/stamp $(TOP_MACRO_LIBS) $(TOP_FAST_MACRO_LIBS) $(SLICE_CLOCK)
+$(TOP_DIR)/4_cts/stamp: FORCE $(TOP_DIR)/3_place/stamp $(TOP_ROUTE_MACRO_LIBS) $(TOP_ROUTE_FAST_MACRO_LIBS) $(SLICE_ROUTE_CLOCK)
 	$(call stamp,$(TOP_DIR)/3_place/stamp flow/open_corners.tcl flow/report_corners.tcl flow/cts.tcl \
-	  flow/clock_balance.tcl constraints/$(TOP).func.sdc $(TOP_MACRO_LIBS) $(TOP_FAST_MACRO_LIBS) $(SLICE_CLOCK), \
-	  $(CTS_SETTINGS) $(TOP_HOLD_BUFFER_PERCENT))
+	  flow/clock_balance.tcl constraints/$(TOP).func.sdc $(TOP_ROUTE_MACRO_LIBS) $(TOP_ROUTE_FAST_MACRO_LIBS) \
+	  $(SLICE_ROUTE_CLOCK),$(CTS_SETTINGS) $(TOP_HOLD_BUFFER_PERCENT) $(TOP_ROUTE_THREADS))
 
 $(TOP_DIR)/4_cts/4_cts.odb: $(TOP_DIR)/4_cts/stamp $(TOP_DIR)/3_place/3_place.odb $(FAST_LIBS)
-	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
+	$(call top_route_env,$(@D)) \
 	  INPUT_DB=$(TOP_DIR)/3_place/3_place.odb OUTPUT_DB=$@ HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) \
-	  MACRO_CLOCK_LATENCY="$(SLICE) $$(awk '$$1 == "SPREAD" && $$3 == "all" {print $$11}' $(SLICE_CLOCK))" \
-	  $(OPENROAD) -log $(@D)/4_cts.log flow/cts.tcl
+	  MACRO_CLOCK_LATENCY="$(SLICE) $$(awk '$$1 == "SPREAD" && $$3 == "all" {print $$11}' $(SLICE_ROUTE_CLOCK))" \
+	  $(TOP_ROUTE_OPENROAD) -log $(@D)/4_cts.log flow/cts.tcl
 
 $(TOP_DIR)/5_route/stamp: FORCE $(TOP_DIR)/4_cts/stamp
 	$(call stamp,$(TOP_DIR)/4_cts/stamp flow/open_corners.tcl flow/report_corners.tcl flow/global_route.tcl,$(ROUTE_SETTINGS) \
@@ -271,20 +299,20 @@ $(TOP_DIR)/5_route/guides.stamp: FORCE $(TOP_DIR)/5_route/stamp
 	$(call stamp,$(TOP_DIR)/5_route/stamp flow/route_guides.tcl flow/detail_route.tcl,$(DETAIL_ROUTE_SETTINGS))
 
 $(TOP_DIR)/5_route/5_1_grt.odb: $(TOP_DIR)/5_route/stamp $(TOP_DIR)/4_cts/4_cts.odb
-	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
+	$(call top_route_env,$(@D)) \
 	  INPUT_DB=$(TOP_DIR)/4_cts/4_cts.odb OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
 	  HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN) \
-	  $(OPENROAD) -log $(@D)/5_1_grt.log flow/global_route.tcl
+	  $(TOP_ROUTE_OPENROAD) -log $(@D)/5_1_grt.log flow/global_route.tcl
 
 $(TOP_DIR)/5_route/5_2_guides.odb: $(TOP_DIR)/5_route/guides.stamp $(TOP_DIR)/5_route/5_1_grt.odb
-	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
+	$(call top_route_env,$(@D)) \
 	  INPUT_DB=$(@D)/5_1_grt.odb OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
-	  $(OPENROAD) -log $(@D)/5_2_guides.log flow/route_guides.tcl
+	  $(TOP_ROUTE_OPENROAD) -log $(@D)/5_2_guides.log flow/route_guides.tcl
 
 $(TOP_DIR)/5_route/5_3_route.odb: $(TOP_DIR)/5_route/5_2_guides.odb
-	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \
+	$(call top_route_env,$(@D)) \
 	  INPUT_DB=$< OUTPUT_DB=$@ MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
-	  $(OPENROAD) -log $(@D)/5_3_route.log flow/detail_route.tcl
+	  $(TOP_ROUTE_OPENROAD) -log $(@D)/5_3_route.log flow/detail_route.tcl
 
 # Sign-off fix round on the routed top: slew, clock slew and hold misses with their own margins, then
 # one reroute. The top has no hold ECO (flow/eco.py, which the slice keeps) before it: at 8 threads that
@@ -295,8 +323,8 @@ ECO_FIX_SETTINGS = $(ECO_FIX_HOLD_SLOW) $(ECO_FIX_HOLD_FAST) $(ECO_FIX_PORT_HOLD
   $(ECO_FIX_HOLD_SERIES) $(ECO_FIX_SLEW) $(ECO_FIX_CLOCK_SLEW) $(ECO_FIX_SLEW_BUFFER) $(ECO_FIX_REPEATER_SPACING) \
   $(ECO_FIX_CLOCK_BUFFER) $(ECO_HOLD_BUFFER) $(ROUTE_SETTINGS) $(DETAIL_ROUTE_SETTINGS)
 
-$(TOP_DIR)/5_route/fix.stamp: FORCE $(TOP_DIR)/5_route/guides.stamp
-	$(call stamp,$(TOP_DIR)/5_route/guides.stamp flow/eco_fix.py,$(ECO_FIX_SETTINGS))
+$(TOP_DIR)/5_route/fix.stamp: FORCE $(TOP_DIR)/5_route/guides.stamp $(TOP_MACRO_LIBS) $(TOP_FAST_MACRO_LIBS)
+	$(call stamp,$(TOP_DIR)/5_route/guides.stamp flow/eco_fix.py $(TOP_MACRO_LIBS) $(TOP_FAST_MACRO_LIBS),$(ECO_FIX_SETTINGS))
 
 $(TOP_DIR)/5_route/5_5_fix.odb: $(TOP_DIR)/5_route/fix.stamp $(TOP_DIR)/5_route/5_3_route.odb
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \

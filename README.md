@@ -92,10 +92,10 @@ Open:
 - release 1.0: the release run, `make release` (the whole `make signoff` under `--release`, then
   `make handoff`) from a clean checkout with an empty build folder, has not been run. At 8 threads the
   flow took about 8 h 40 min from synthesis to GDS (R4, T6, S11), longer with the sign-off runs than a
-  working session on this machine. The flow now runs at 14 threads, repairs the slice's hold at global
-  routing to 14 ps so that its ECO finds nothing to reroute, and gives the top one reroute, its fix round
-  taking the hold misses that its ECO took before. The figures above are from the 8-thread flow; the
-  14-thread flow has not yet built a signed-off layout. The SHA-256 in the hand-off notes are those of the
+  working session on this machine. The flow now gives the top one reroute, its fix round taking the
+  hold misses that its ECO took before, and runs the top's tree and routing on the views of the slice
+  before its ECO, beside that ECO. The figures above are from the 8-thread flow; the present flow has not
+  yet been run from an empty build folder to the end. The SHA-256 in the hand-off notes are those of the
   builds of R4 and S11, not of a release run.
 
 ## Tools
@@ -112,8 +112,9 @@ which it installs.
   top through global placement, the floorplan and scan target check, and `signoff run --early` at both
   levels.
 - `make slice-final slice-views` takes the slice to GDS and writes its LEF and one Liberty view per
-  corner; `make top-final` does the same for the top (`NUM_THREADS`, default 14, which placement and
-  routing results depend on; CI runs at 8). A stage restarts when the content of its inputs changes.
+  corner; `make top-final` does the same for the top. Each stage's thread count is fixed in
+  `flow/settings.mk` (`NUM_THREADS` 14, the slice's ECO 8, the top's tree and routing 7, which run beside
+  it), since routing results may depend on it; CI runs at 8. A stage restarts when the content of its inputs changes.
 - `make signoff` rebuilds both levels, runs the sign-off command at each level, flat timing
   (`make flat-timing`), the credit loop check (`make check-credit-loops`) and `make checks` on both final
   databases. It takes hours, and runs under `make -j4`.
