@@ -18,6 +18,15 @@ those of the builds that S11 signed. Open items stand in the README's list of op
 ``signoff/pending``, whose three rows are the project's own (the incremental ECO and two closure aims),
 which the sign-off command does not judge.
 
+Those builds were made by the flow as it stood at 17fa15e (slice) and fe7916b (top), at 8 threads. The
+flow has changed since, so that a build from an empty folder fits a working session, and a rebuild from
+the present commit makes new files, not those listed: every stage has a fixed thread count (14, with 8 for
+the slice's ECO and 7 for the top's tree and routing, which run beside it); the top's tree and routing read
+the views of the routed slice before its ECO (``build/csb_slice/5_route/views/``), and only the fix round
+and later stages read the final views; and the top runs no hold ECO of its own, its fix round taking
+those hold misses with two buffers in series where one would not do. Run V1 (``runs/``) records the first
+attempt at the release run.
+
 Slice views
 -----------
 
@@ -49,7 +58,8 @@ top's table; they are those of the builds of R4 and S11, and a release run will 
      - ``make slice-views``
      - R4 at 17fa15e
    * - ``build/csb_slice/views/csb_slice_clock.txt``
-     - mean clock arrival at the slice's registers and SRAMs, which the top's tree balances against
+     - mean clock arrival at the slice's registers and SRAMs (in the present flow the top's tree balances
+       against the same file of the slice before its ECO, in ``build/csb_slice/5_route/views/``)
      - ``make slice-views``
      - R4 at 17fa15e
    * - ``build/flat/csb_slice.v``
