@@ -7,8 +7,10 @@ Status
 Release 1.0 is not made. Both levels pass the sign-off command under its release bars
 (``signoff run --release``): the slice ``csb_slice`` on the layout of R4 and the top ``emuwren_csb`` on the
 layout of S11, both in run S11. The release run itself, ``make release`` from a clean checkout with an
-empty build folder, has not been made: from an empty build folder the flow takes about ten hours on this
-machine before the sign-off runs, and no run of that length has been made. Until it is, the figures below
+empty build folder, has not been completed: at 8 threads the flow took about 8 h 40 min on this machine
+before the sign-off runs, longer than a working session. A first attempt (V1, at 14 threads) signed off
+the slice under the release bars and had not finished the top at the end of its session; the flow has
+since been reordered to run the top's routing beside the slice's ECO. Until the run is made, the figures below
 are those of the runs named beside them, built stage by stage on one machine from the commits named, and the
 SHA-256 of the hand-off files in the hand-off notes (Emuwren-CSB hand-off) are those of those builds.
 
@@ -117,8 +119,9 @@ What stays open
 ---------------
 
 - The release run itself, ``make release`` from a clean checkout with an empty build folder, has not
-  been made: the flow takes about ten hours on this machine before the sign-off runs. Until it is, the
-  SHA-256 in the hand-off notes are those of the builds named above.
+  been completed (V1 above). Until it is, the SHA-256 in the hand-off notes are those of the builds named
+  above, made by the flow as it stood then; the present flow makes other files (the hand-off notes say
+  how it differs).
 - Aims of the closure plan that are not met, with their best figures: the top's register arrival spread
   66.6 ps at SS (aim 60 ps); hold buffers 1,756 in the slice (aim under 1,000) and 2,736 at the top (aim
   under 2,000).

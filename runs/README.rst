@@ -287,3 +287,11 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
        hold +6.9 ps (SS), +5.1 ps (FF) at the top; flat timing met in every mode and corner with no slew
        or capacitance violation (setup +73.7 ps, hold +2.8 ps at FF); checks pass
      - `S11 fix round with slice pin chains, release sign-off <s11_release_signoff.rst>`_
+   * - V1
+     - f6cb86e (failed after 2 min), 6fb6449
+     - first attempt at the release run: ``make -j4 release`` in a clean clone with an empty build folder,
+       at 14 threads
+     - the slice built and signed off under the release bars (SIGNOFF PASS, 29 checks, the record check
+       passing; setup +52.9 ps, hold +8.8 ps at FF) 3 h 11 min after the start; the top
+       routed (0 violations) at 3 h 45 min, its fix round rerouting at the end of the session; no top sign-off
+     - `V1 first attempt at the release run <v1_release_run.rst>`_

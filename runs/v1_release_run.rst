@@ -58,8 +58,16 @@ Times are those of each stage's log files (UTC, start to end).
      - 08:26 to 08:38
      - 49 buffers for slew; before repair setup +102.8 ps at SS, hold -7.0 ps at FF
    * - top detailed route
-     - from 08:38
-     - TOPDR
+     - 08:38 to 09:42
+     - 12,533, 1,506, 968, 14, 2, 2 and 0 violations; the router's own time 61 min, 11 h 00 min of CPU
+       (10.8 of 14 threads busy; T6 at 8 threads: 80 min)
+   * - top fix round (ECO and fix round in one)
+     - from 09:42
+     - routed hold +1.5 ps at SS and -9.7 ps at FF, setup +114.6 ps at SS; 113 nets chained with 188
+       repeaters (76 slice pins over 100 um from their drivers, 37 pins over 300 ps), 1 clock buffer, 348
+       endpoints under the margins in 317 groups with 334 hold buffers, 17 of them second buffers in
+       series; 523 cells and 914 changed nets (T6 and S11 together: 101 + 422 cells); then every net
+       rerouted; the reroute had not ended when the run was stopped at the end of the session.
 
 The slice against the README
 ----------------------------

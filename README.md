@@ -13,8 +13,10 @@ the report merger and a register port, and four copies of the hardened slice `cs
 --release`, run S11): the slice `csb_slice` on the layout of R4 and the top `emuwren_csb`, with its four
 slice instances, on the layout of S11 (fe7916b). Flat timing across both levels meets setup, hold, slew and
 capacitance in every mode and corner (S11), and the project's own checks pass. What is missing for 1.0 is
-the release run itself, `make release` from a clean checkout with an empty build folder, which takes about
-ten hours of flow on this machine and has not been run; the figures below are from the stage-by-stage builds
+the release run itself, `make release` from a clean checkout with an empty build folder, in one run. A first
+attempt (V1, at 14 threads) built the slice and signed it off under the release bars with the record check
+passing, and had not finished the top when the working session ended; the flow has been reordered since
+(c268824) so that the whole run fits a session. The figures below are from the stage-by-stage builds
 named beside them, at the commits named (sign-off record at 13f5034). Release notes are in
 [doc/release_notes.rst](doc/release_notes.rst), the hand-off in [doc/handoff.rst](doc/handoff.rst).
 
@@ -90,13 +92,15 @@ Open:
   libraries leaves about 78% of the registers untimed. Flat timing reads a copy without that condition;
   the flow repairs only in func, and its own shift figures would miss the same registers.
 - release 1.0: the release run, `make release` (the whole `make signoff` under `--release`, then
-  `make handoff`) from a clean checkout with an empty build folder, has not been run. At 8 threads the
+  `make handoff`) from a clean checkout with an empty build folder, has not been completed. At 8 threads the
   flow took about 8 h 40 min from synthesis to GDS (R4, T6, S11), longer with the sign-off runs than a
-  working session on this machine. The flow now gives the top one reroute, its fix round taking the
-  hold misses that its ECO took before, and runs the top's tree and routing on the views of the slice
-  before its ECO, beside that ECO. The figures above are from the 8-thread flow; the present flow has not
-  yet been run from an empty build folder to the end. The SHA-256 in the hand-off notes are those of the
-  builds of R4 and S11, not of a release run.
+  working session on this machine. The first attempt, V1 at 6fb6449 (14 threads, the top's ECO folded
+  into its fix round), had the slice signed off under the release bars 3 h 11 min after its start
+  (SIGNOFF PASS, the record check passing) and the top routed 3 h 45 min after it, its fix round still
+  rerouting when the working session ended. The flow now runs the top's tree and routing on the views of
+  the slice before its ECO, beside that ECO (c268824); it has not been run from an empty build folder to
+  the end. The figures above are from the 8-thread flow. The SHA-256 in the hand-off notes are those of
+  the builds of R4 and S11, not of a release run.
 
 ## Tools
 
