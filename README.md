@@ -91,16 +91,16 @@ Open:
   so OpenSTA passes no rising clock through a gate with scan_en at 1, and shift-mode timing on the kit's
   libraries leaves about 78% of the registers untimed. Flat timing reads a copy without that condition;
   the flow repairs only in func, and its own shift figures would miss the same registers.
-- release 1.0: the release run, `make release` (the whole `make signoff` under `--release`, then
-  `make handoff`) from a clean checkout with an empty build folder, has not been completed. At 8 threads the
-  flow took about 8 h 40 min from synthesis to GDS (R4, T6, S11), longer with the sign-off runs than a
-  working session on this machine. The first attempt, V1 at 6fb6449 (14 threads, the top's ECO folded
-  into its fix round), had the slice signed off under the release bars 3 h 11 min after its start
-  (SIGNOFF PASS, the record check passing) and the top routed 3 h 45 min after it, its fix round still
-  rerouting when the working session ended. The flow now runs the top's tree and routing on the views of
-  the slice before its ECO, beside that ECO (c268824); it has not been run from an empty build folder to
-  the end. The figures above are from the 8-thread flow. The SHA-256 in the hand-off notes are those of
-  the builds of R4 and S11, not of a release run.
+- release 1.0: the release run, `make release` (the whole `make signoff` under `--release`, then `make
+  handoff`) from a clean checkout with an empty build folder, has not been completed. At 8 threads the flow
+  took about 8 h 40 min from synthesis to GDS (R4, T6, S11), longer with the sign-off runs than a working
+  session on this machine. The first attempt, V1 at 6fb6449 (14 threads, the top's ECO folded into its fix
+  round), had the slice signed off under the release bars 3 h 11 min after its start (SIGNOFF PASS, the
+  record check passing) and the top routed 3 h 45 min after the start, its fix round still rerouting when
+  the working session ended. The flow now runs the top's tree and routing on the views of the slice before
+  its ECO, beside that ECO (c268824); it has not been run from an empty build folder to the end. The figures
+  above are from the 8-thread flow. The SHA-256 in the hand-off notes are those of the builds of R4 and S11,
+  not of a release run.
 
 ## Tools
 
