@@ -356,6 +356,30 @@ for line in ends.splitlines():
     if name not in known:
         misses.append((name, (float(slack), "fast, from a port")))
         known.add(name)
+# A register whose clock pin got a buffer above has its clock delayed by that buffer and the wire behind
+# it, which the timing read before the reroute does not see in full: in V1 the scan input of the report
+# merger's rp_credit[1] went from +23.3 ps, as read with the buffer in place, to -10.8 ps at FF behind its
+# new clock buffer. Every data input of such a register under ECO_FIX_CLOCK_BUFFER_HOLD (ps) as read is a
+# target, with a hold buffer in series for every 10 ps under it, at least two and at most four.
+clock_buffered = {}
+clock_buffer_hold = float(env["ECO_FIX_CLOCK_BUFFER_HOLD"])
+for clock_pin, _ in clock_pins:
+    term = tcl(f"sta::sta_to_db_pin [sta::find_pin {{{clock_pin}}}]")
+    inst = block.findInst(tcl(f"[{term} getInst] getName"))
+    inst_name = clock_pin.rsplit("/", 1)[0]
+    inputs = [f"{inst_name}/{iterm.getMTerm().getName()}" for iterm in inst.getITerms()
+              if iterm.getMTerm().getIoType() == "INPUT" and iterm.getMTerm().getSigType() not in ("POWER", "GROUND")]
+    for name in inputs:
+        if name == clock_pin or name.endswith("/SE"):
+            continue
+        slack = float(tcl(f"get_property [sta::find_pin {{{name}}}] slack_min"))
+        print(f"ECO fix: {name} is behind a new clock buffer: hold slack {slack:.1f} ps")
+        if slack >= clock_buffer_hold:
+            continue
+        clock_buffered[name] = min(4, max(2, math.ceil((clock_buffer_hold - slack) / 10)))
+        if name not in known:
+            misses.append((name, (slack, "behind a new clock buffer")))
+            known.add(name)
 targets = []
 for name, (slack, corner) in misses:
     if "/" not in name:
@@ -396,20 +420,23 @@ for name in targets:
 # One buffer gives about 10 ps at FF. A group whose worst target is under ECO_FIX_HOLD_SERIES (ps) at either
 # corner would stay under the FF margin behind one, so it gets a second in series before the first, as it
 # got the ECO's buffer and then this round's when the top ran the ECO first; only where its setup slack
-# covers both (8 times the margin).
+# covers them (4 times the margin for each buffer). A register behind a new clock buffer gets more (below).
 series = float(env["ECO_FIX_HOLD_SERIES"])
 target_slack = {name: slack for name, (slack, corner) in misses}
 for index, group in enumerate(groups):
     inst, (x, y) = db_location(group[0])
     place_buffer(env["ECO_HOLD_BUFFER"], rows, group, x, y, f"eco_fix_hold_{index}", f"eco_fix_hold_net_{index}")
     worst = min(target_slack.get(name, margin) for name in group)
-    if worst < series:
+    count = max([clock_buffered.get(name, 1) for name in group] + [2 if worst < series else 1])
+    if count > 1:
         setup = min(float(tcl(f"get_property [sta::find_pin {{{name}}}] slack_max")) for name in group)
-        if setup >= 8 * margin:
-            first = driver_of(group[0]).rsplit("/", 1)[0] + "/A"
-            print(f"ECO fix: second hold buffer for {group[0]}: hold slack {worst:.1f} ps, setup slack {setup:.1f} ps")
-            place_buffer(env["ECO_HOLD_BUFFER"], rows, first, x, y, f"eco_fix_hold2_{index}",
-                         f"eco_fix_hold2_net_{index}")
+        if setup >= 4 * count * margin:
+            for step in range(1, count):
+                first = driver_of(group[0]).rsplit("/", 1)[0] + "/A"
+                print(f"ECO fix: hold buffer {step + 1} of {count} for {group[0]}: hold slack {worst:.1f} ps, "
+                      f"setup slack {setup:.1f} ps")
+                place_buffer(env["ECO_HOLD_BUFFER"], rows, first, x, y, f"eco_fix_hold{step + 1}_{index}",
+                             f"eco_fix_hold{step + 1}_net_{index}")
         else:
             print(f"ECO fix: one hold buffer for {group[0]}: hold slack {worst:.1f} ps, setup slack {setup:.1f} ps")
 buffers = [inst for inst in block.getInsts() if inst.getName() not in old_insts]

@@ -156,6 +156,9 @@ export ECO_FIX_SIBLING_HOLD := 20
 # and an endpoint under 0 ps would stay under the 8 ps FF margin behind one. The top of T6 was routed
 # with hold at -6.5 ps at SS and -8.4 ps at FF before any ECO.
 export ECO_FIX_HOLD_SERIES := 0
+# Data inputs of a register that gets a clock buffer, under this as read before the reroute, get one hold
+# buffer per 10 ps under it, two to four: in V1 such a scan input fell from +23.3 to -10.8 ps at FF
+export ECO_FIX_CLOCK_BUFFER_HOLD := 50
 export ECO_FIX_SLEW := 300
 export ECO_FIX_CLOCK_SLEW := 50
 export ECO_FIX_SLEW_BUFFER := BUFx4_ASAP7_75t_L

@@ -320,7 +320,7 @@ $(TOP_DIR)/5_route/5_3_route.odb: $(TOP_DIR)/5_route/5_2_guides.odb
 # fix round's hold margins are wider than the ECO's, so the one round does both. An endpoint that the
 # ECO's buffer and then the fix round's would each have taken gets two buffers in series here.
 ECO_FIX_SETTINGS = $(ECO_FIX_HOLD_SLOW) $(ECO_FIX_HOLD_FAST) $(ECO_FIX_PORT_HOLD_FAST) $(ECO_FIX_SIBLING_HOLD) \
-  $(ECO_FIX_HOLD_SERIES) $(ECO_FIX_SLEW) $(ECO_FIX_CLOCK_SLEW) $(ECO_FIX_SLEW_BUFFER) $(ECO_FIX_REPEATER_SPACING) \
+  $(ECO_FIX_HOLD_SERIES) $(ECO_FIX_CLOCK_BUFFER_HOLD) $(ECO_FIX_SLEW) $(ECO_FIX_CLOCK_SLEW) $(ECO_FIX_SLEW_BUFFER) $(ECO_FIX_REPEATER_SPACING) \
   $(ECO_FIX_CLOCK_BUFFER) $(ECO_HOLD_BUFFER) $(ROUTE_SETTINGS) $(DETAIL_ROUTE_SETTINGS)
 
 $(TOP_DIR)/5_route/fix.stamp: FORCE $(TOP_DIR)/5_route/guides.stamp $(TOP_MACRO_LIBS) $(TOP_FAST_MACRO_LIBS)

@@ -293,5 +293,6 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
        at 14 threads
      - the slice built and signed off under the release bars (SIGNOFF PASS, 29 checks, the record check
        passing; setup +52.9 ps, hold +8.8 ps at FF) 3 h 11 min after the start; the top
-       routed (0 violations) at 3 h 45 min, its fix round rerouting at the end of the session; no top sign-off
+       routed at 3 h 45 min; its one fix round left hold at -10.8 ps at FF behind its own clock buffer;
+       stopped in the top's sign-off at the end of the session
      - `V1 first attempt at the release run <v1_release_run.rst>`_

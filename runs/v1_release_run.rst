@@ -62,12 +62,15 @@ Times are those of each stage's log files (UTC, start to end).
      - 12,533, 1,506, 968, 14, 2, 2 and 0 violations; the router's own time 61 min, 11 h 00 min of CPU
        (10.8 of 14 threads busy; T6 at 8 threads: 80 min)
    * - top fix round (ECO and fix round in one)
-     - from 09:42
+     - 09:42 to 10:58
      - routed hold +1.5 ps at SS and -9.7 ps at FF, setup +114.6 ps at SS; 113 nets chained with 188
        repeaters (76 slice pins over 100 um from their drivers, 37 pins over 300 ps), 1 clock buffer, 348
        endpoints under the margins in 317 groups with 334 hold buffers, 17 of them second buffers in
        series; 523 cells and 914 changed nets (T6 and S11 together: 101 + 422 cells); then every net
-       rerouted; the reroute had not ended when the run was stopped at the end of the session.
+       rerouted, 12,756 to 0 violations. After it: setup +114.8 ps at SS and +331.3 ps at FF, hold +2.8 ps
+       at SS and **-10.8 ps at FF** on the scan input of ``u_report_merger.rp_credit[1]``, whose clock
+       pin had got the clock buffer; the next worst endpoint at FF was +1.9 ps, and no data pin was over
+       300 ps
 
 The slice against the README
 ----------------------------
@@ -132,3 +135,34 @@ the final slice, which is what the top's tree balances against (spread 59.6 agai
 reroute moved the slice's own clock arrivals by up to 1.8 ps). The change was checked by building the
 early views from V1's routed slice and by a dry run of ``make release`` for the order of the stages; it
 has not been run from an empty build folder.
+
+The top's fix round
+-------------------
+
+The one round did the work of the ECO and the old fix round with as many cells (523 against 101 and 422 in
+T6 and S11), and left one hold miss: ``u_report_merger.rp_credit[1]``, whose clock pin was over the 50 ps
+clock slew target (69.2 ps at SS) and got a BUFx4 beside it. Its scan input was above the round's margins
+when the targets were read, with the new buffer in place but not yet routed, and ended at -10.8 ps at FF once
+the buffer and its wire delayed the register's clock. In S11 the same register got the same buffer and its
+scan input ended at +5.8 ps. Read again on V1's routed top with the clock buffer in place, that scan input
+is at +23.3 ps, so the unrouted buffer hid about 34 ps. The round now takes every data input of a register
+that gets a clock buffer and is under 50 ps as read (``ECO_FIX_CLOCK_BUFFER_HOLD``) as a target, with one
+hold buffer in series for every 10 ps under it, two to four (flow/eco_fix.py): three for that scan input,
+about 30 ps at FF. That change was run on V1's routed top up to the insertion of its buffers, in a session
+of its own; it has not been through a reroute.
+
+The run went on into sign-off. Flat timing (``make flat-timing``, estimate) failed on that endpoint alone:
+
+::
+
+    report        setup WNS   setup TNS   hold WNS    hold TNS  (ps)
+    func_SS            52.9         0.0        5.3         0.0
+    func_TT           270.5         0.0        2.0         0.0
+    func_FF           330.4         0.0      -10.1       -10.1
+    shift_SS         5181.1         0.0        5.3         0.0
+    shift_TT         5320.8         0.0        2.0         0.0
+    shift_FF         5406.4         0.0      -10.1       -10.1
+
+The top's own registers spread over 79.4 ps at SS in flat timing (S11: 66.6 ps; aim 60 ps), each slice's over
+61.4 ps. The top's sign-off run reported its slack check failing on 2 of 36 items before V1 was stopped at the
+end of the session, during that run. V1 leaves no layout to hand over.

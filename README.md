@@ -96,11 +96,14 @@ Open:
   took about 8 h 40 min from synthesis to GDS (R4, T6, S11), longer with the sign-off runs than a working
   session on this machine. The first attempt, V1 at 6fb6449 (14 threads, the top's ECO folded into its fix
   round), had the slice signed off under the release bars 3 h 11 min after its start (SIGNOFF PASS, the
-  record check passing) and the top routed 3 h 45 min after the start, its fix round still rerouting when
-  the working session ended. The flow now runs the top's tree and routing on the views of the slice before
-  its ECO, beside that ECO (c268824); it has not been run from an empty build folder to the end. The figures
-  above are from the 8-thread flow. The SHA-256 in the hand-off notes are those of the builds of R4 and S11,
-  not of a release run.
+  record check passing) and the top routed at 3 h 45 min. Its one fix round (the ECO folded in) ended at 5 h
+  01 min with a single hold miss, -10.8 ps at FF on the scan input of `u_report_merger.rp_credit[1]`, behind
+  the clock buffer that the same round had put at that register; the round now gives every data input of
+  such a register under 50 ps two to four hold buffers in series, which has not been through a reroute. V1
+  was stopped during the top's sign-off at the end of the session. The flow now runs the top's tree and
+  routing on the views of the slice before its ECO, beside that ECO (c268824); it has not been run from an
+  empty build folder to the end. The figures above are from the 8-thread flow. The SHA-256 in the hand-off
+  notes are those of the builds of R4 and S11, not of a release run.
 
 ## Tools
 
