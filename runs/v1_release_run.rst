@@ -149,7 +149,8 @@ is at +23.3 ps, so the unrouted buffer hid about 34 ps. The round now takes ever
 that gets a clock buffer and is under 50 ps as read (``ECO_FIX_CLOCK_BUFFER_HOLD``) as a target, with one
 hold buffer in series for every 10 ps under it, two to four (flow/eco_fix.py): three for that scan input,
 about 30 ps at FF. That change was run on V1's routed top up to the insertion of its buffers, in a session
-of its own; it has not been through a reroute.
+of its own: three buffers went before that scan input, the register's D input (+114.8 ps) got none, and the
+round placed 526 cells in all; it has not been through a reroute.
 
 The run went on into sign-off. Flat timing (``make flat-timing``, estimate) failed on that endpoint alone:
 
