@@ -10,28 +10,25 @@ both levels. Ports, registers and resets are specified in the interface specific
 interface), and the structure, floorplan and budgets in the specification (Emuwren-CSB specification).
 
 Every file below is rebuilt from a checkout by the make target given. The files that are handed over come
-from the release run, ``make release`` (``make signoff`` with both sign-off runs under ``--release``, then
-``make handoff``) from a clean checkout of the commit that is handed over. That run has not been made. Both
-levels pass the sign-off command under its release bars on the current layouts (S11: the slice of R4 and
-the top of S11), and flat timing is met in every mode and corner (S11). The files and hashes below are
-those of the builds that S11 signed. Open items stand in the README's list of open items and in
-``signoff/pending``, whose three rows are the project's own (the incremental ECO and two closure aims),
-which the sign-off command does not judge.
+from the release run V2 (``runs/``): ``make -j4 release`` (``make signoff`` with both sign-off runs under
+``--release``, then ``make handoff``) in a clean clone of db01c0a with an empty build folder, which passed
+in one run of 4 h 14 min 54 s on this machine. Both levels pass the sign-off command under its release
+bars in that run, flat timing is met in every mode and corner, and the project's own checks pass. Open
+items stand in the README's list of open items and in ``signoff/pending``, whose three rows are the
+project's own (the incremental ECO and two closure aims), which the sign-off command does not judge.
 
-Those builds were made by the flow as it stood at 17fa15e (slice) and fe7916b (top), at 8 threads. The
-flow has changed since, so that a build from an empty folder fits a working session, and a rebuild from
-the present commit makes new files, not those listed: every stage has a fixed thread count (14, with 8 for
-the slice's ECO and 7 for the top's tree and routing, which run beside it); the top's tree and routing read
-the views of the routed slice before its ECO (``build/csb_slice/5_route/views/``), and only the fix round
-and later stages read the final views; and the top runs no hold ECO of its own, its fix round taking
-those hold misses with two buffers in series where one would not do. Run V1 (``runs/``) records the first
-attempt at the release run.
+The flow of that run fixes every stage's thread count (14, with 8 for the slice's ECO and 7 for the top's
+tree and routing, which run beside it); the top's tree and routing read the views of the routed slice
+before its ECO (``build/csb_slice/5_route/views/``), and only the fix round and later stages read the final
+views; the top runs no hold ECO of its own, its one fix round taking those hold misses with two buffers in
+series where one would not do. The slice it built equals that of R4 figure for figure, and its LEF,
+Liberty views, clock file and netlist are byte-equal to R4's.
 
 Slice views
 -----------
 
 Each table names the run and commit that made each file. The SHA-256 of every file are listed after the
-top's table; they are those of the builds of R4 and S11, and a release run will list its own.
+top's table; they are those of the release run V2.
 
 .. list-table:: Slice files
    :header-rows: 1
@@ -45,31 +42,31 @@ top's table; they are those of the builds of R4 and S11, and a release run will 
      - layout of the routed slice with the kit's cells, in which the six SRAMs stand as empty cells because
        the kit has no layout for them
      - ``make slice-final``
-     - R4 at 17fa15e; signed off in S7, and under the release bars in S11
+     - V2 at db01c0a, signed off under the release bars in the same run
    * - ``build/csb_slice/views/csb_slice.lef``
      - abstract of 115.344 x 150.660 um with 773 signal pins on the east edge on M4 and M6, supply pins on
        M6 and obstructions over the whole outline on M1 to M6. It is written from the placed slice, whose
        outline and pins are fixed at the floorplan.
      - ``make slice-views``
-     - R4 at 17fa15e
+     - V2 at db01c0a
    * - ``build/csb_slice/views/csb_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing model of the routed slice with its extracted parasitics and the functional constraints, one
        corner a file, written without a driver on ``clk_core``
      - ``make slice-views``
-     - R4 at 17fa15e
+     - V2 at db01c0a
    * - ``build/csb_slice/views/csb_slice_clock.txt``
      - mean clock arrival at the slice's registers and SRAMs (in the present flow the top's tree balances
        against the same file of the slice before its ECO, in ``build/csb_slice/5_route/views/``)
      - ``make slice-views``
-     - R4 at 17fa15e
+     - V2 at db01c0a
    * - ``build/flat/csb_slice.v``
      - gate-level netlist of the routed slice
      - ``make netlists``
-     - R4 at 17fa15e (``make netlists`` on its database)
+     - V2 at db01c0a
    * - ``build/flat/csb_slice.spef``
      - parasitics of the routed slice, extracted with the kit's rules
      - ``make netlists``
-     - R4 at 17fa15e (``make netlists`` on its database)
+     - V2 at db01c0a
    * - ``constraints/csb_slice.func.sdc``, ``constraints/csb_slice.shift.sdc``
      - the slice's constraints in the functional and scan shift modes
      - committed
@@ -201,7 +198,7 @@ to north in the order of the table's edge column, so the spine taps both copies 
      - 0
 
 Flat timing measures the margin across the boundary, over the four instances, in the functional mode
-(run S11, on the slice of S7 and the top of S11; ps):
+(release run V2; ps):
 
 .. list-table:: Worst slack of the paths through each group of slice ports
    :header-rows: 1
@@ -212,49 +209,50 @@ Flat timing measures the margin across the boundary, over the four instances, in
      - setup at FF
      - hold at FF
    * - data
-     - +553.3
+     - +554.1
      - +98.3
-     - +816.2
-     - +30.1
+     - +817.9
+     - +30.4
    * - report
-     - +458.1
-     - +52.9
-     - +729.4
-     - +35.2
+     - +463.0
+     - +50.8
+     - +737.1
+     - +35.3
    * - reset
-     - +751.7
-     - +164.9
-     - +925.1
-     - +80.3
+     - +754.3
+     - +167.7
+     - +927.8
+     - +82.7
    * - queue credit
-     - +531.6
-     - +228.7
-     - +759.7
-     - +129.6
+     - +531.1
+     - +240.3
+     - +759.4
+     - +137.7
    * - release count
-     - +628.8
-     - +174.6
-     - +835.0
-     - +91.2
+     - +629.8
+     - +173.0
+     - +838.5
+     - +90.1
    * - message
-     - +654.1
-     - +104.4
-     - +885.2
-     - +38.6
+     - +653.7
+     - +105.8
+     - +884.7
+     - +39.7
    * - register bus
-     - +301.9
-     - +92.7
-     - +595.1
-     - +46.5
+     - +301.6
+     - +92.4
+     - +594.9
+     - +46.2
    * - scan
-     - not timed in func (+5,184.7 in shift)
-     - +228.5
+     - not timed in func (+5,184.4 in shift)
+     - +228.1
      - not timed in func
-     - +140.2
+     - +138.6
 
-On the slice's side alone its sign-off (S7) has +73.7 ps of setup at SS and +3.2 ps of hold at FF over
-all its paths, port paths included. At the top, on the slice's views, the report group's hold is the
-tightest: +5.1 ps at FF on ``record[113]`` of entry 0 in S11, against +35.2 ps in flat timing.
+On the slice's side alone its sign-off (V2, as S7) has +73.7 ps of setup at SS and +3.2 ps of hold at FF
+over all its paths, port paths included. At the top, on the slice's views, the report group's hold is the
+tightest: +0.9 ps at FF on ``record[113]`` of ``u_report_merger.g_slice[2].g_entry[3]`` in V2, against
++35.3 ps for the group in flat timing.
 
 The top's own ports carry the budgets of the requirements, counted in the same way from the mean clock
 arrival at the top's registers, with the same driver and load.
@@ -333,24 +331,23 @@ Top level
    * - ``build/emuwren_csb/6_final/final.gds``
      - layout of the routed top with the slice's GDS and the kit's cells
      - ``make top-final``
-     - S11 at fe7916b (T6 at 17fa15e, 23c7652 and 313e28f up to the ECO)
+     - V2 at db01c0a, signed off under the release bars in the same run
    * - ``build/flat/emuwren_csb.v``
      - gate-level netlist of the routed top, with the four slices as instances of ``csb_slice``
      - ``make netlists``
-     - S11 at fe7916b
+     - V2 at db01c0a
    * - ``build/flat/emuwren_csb.spef``
      - parasitics of the routed top, the slices excluded
      - ``make netlists``
-     - S11 at fe7916b
+     - V2 at db01c0a
    * - ``constraints/emuwren_csb.func.sdc``, ``constraints/emuwren_csb.shift.sdc``
      - the top's constraints in the functional and scan shift modes
      - committed
-     - f1f31f7 (func), b899576 (shift)
+     - f6cb86e (func), b899576 (shift)
 
 The SHA-256 of every hand-off file, as ``make handoff`` lists them (``build/handoff/manifest.txt``),
 written with ``python3 scripts/handoff_manifest.py --out build/handoff/manifest.txt --rst
-doc/handoff_files.rst`` from the builds of R4 (slice) and S11 (top). The slice's GDS has the hash that both
-of its sign-off runs read (S7, S11); the top's GDS the one that S11's runs read.
+doc/handoff_files.rst`` from the build of the release run V2, whose sign-off runs read these files.
 
 .. include:: handoff_files.rst
 
@@ -471,12 +468,12 @@ M6.
 
 ``clk_core`` enters on the west edge in the channel between the west slices and is built as one tree from
 the spine's centre to the top's registers and the four slice clock pins, balanced against the slice's mean
-arrival in ``csb_slice_clock.txt``. In the tree stage of the current top (T6) the balance pass added 150
-buffers and the repair 2,404 hold buffers. In flat timing of the current layouts (S11) at SS, the top's
-registers are clocked 531.6 to 598.2 ps after the clock pin (mean 560.5 ps, spread 66.6 ps), and each
-slice's registers over 59.1 ps, from 530.6 ps (``u_slice3``) to 610.5 ps (``u_slice2``); the slice's own
-tree has 320.8 ps of insertion delay from its clock pin and 59.1 ps of skew (S7). The top's sign-off reads
-558.8 ps of insertion delay and 64.7 ps of skew at its registers (S11).
+arrival in ``csb_slice_clock.txt``. In the tree stage of the released top (V2, as T6) the repair added
+2,404 hold buffers. In flat timing of the released layouts (V2) at SS, the top's registers are clocked
+531.6 to 598.3 ps after the clock pin (mean 560.2 ps, spread 66.7 ps), and each slice's registers over
+59.1 ps, from 530.6 ps (``u_slice3``) to 608.2 ps (``u_slice2``); the slice's own tree has 59.1 ps of
+skew over its register and SRAM clock pins (V2, as R4). The top's sign-off reads 558.4 ps of insertion
+delay and 66.2 ps of skew at its registers (V2).
 
 South-edge pin order
 --------------------
@@ -511,7 +508,7 @@ to east.
 
 ``make check-top-floorplan`` runs ``scripts/check_top_floorplan.py`` on the placed top (or on
 ``CHECK_TOP_DB``), compares every south pin with the file position by position, and measures the plain
-channels between the slices. On the current top (S11) it passed: 680 south pins in the file's order, plain
+channels between the slices. On the released top (V2) it passed: 680 south pins in the file's order, plain
 channels of 11.964 um. The table below is written by
 ``python3 scripts/handoff_tables.py``, which reads the pins from the placed top database and stops when they
 differ from the file.
@@ -537,26 +534,27 @@ a tie cell drives are counted apart, since those nets never switch.
 ``scripts/flat_summary.py`` collects them in ``build/flat/summary.txt`` and fails on negative slack, a
 slew or capacitance violation, a missing figure, a session error or a register that sees no clock.
 
-The current layouts (S11, ``runs/s11_release_signoff.rst``) give, in ps:
+The released layouts (V2, ``runs/v2_release_run.rst``) give, in ps:
 
 ::
 
     report        setup WNS   setup TNS   hold WNS    hold TNS
-    func_SS            73.7         0.0       13.0         0.0
-    func_TT           260.4         0.0        8.2         0.0
-    func_FF           321.3         0.0        2.8         0.0
-    shift_SS         5184.7         0.0       13.0         0.0
-    shift_TT         5309.7         0.0        8.2         0.0
-    shift_FF         5384.9         0.0        2.8         0.0
+    func_SS            73.7         0.0       13.3         0.0
+    func_TT           258.8         0.0        8.6         0.0
+    func_FF           321.2         0.0        3.0         0.0
+    shift_SS         5184.4         0.0       13.3         0.0
+    shift_TT         5315.2         0.0        8.6         0.0
+    shift_FF         5391.6         0.0        3.0         0.0
 
 Setup, hold, slew and capacitance are met in every mode and corner, with no pin over a Liberty limit. The
-slices' worst input pin slew at SS is 159.3 ps (``u_slice3/cfg_wdata[23]``). The 33 tie-net pins are the
-top's loads of each slice's ``pt_release[1]``, which the slice ties low.
+33 tie-net pins are the top's loads of each slice's ``pt_release[1]``, which the slice ties low. The
+slices' worst input pin slew at SS was read in S11 (159.3 ps, ``u_slice3/cfg_wdata[23]``) and not read
+again in V2.
 
 The worst setup path at SS is the slice's own, ``u_state_pipe.i_message[22]`` to ``record[24]`` (+73.7 ps
 in each instance). The worst hold path at FF is inside ``u_slice2``, ``u_regs.init_address[2]`` to
-``u_state_pipe.x_message[21]`` (+2.8 ps); at SS it is between two report merger entries at the top (+13.0
-ps). The full reports are remade by ``make flat-timing`` into ``build/flat/``.
+``u_state_pipe.x_message[21]`` (+3.0 ps); at SS it is from ``scan_in[35]`` to
+``u_msg_ingress1.capture_address[5]`` at the top (+13.3 ps). The full reports are remade by ``make flat-timing`` into ``build/flat/``.
 
 Scan
 ----
@@ -625,7 +623,7 @@ The shift simulation is ``make check-scan-slice`` for the slice and ``make check
 (``mk/checks.mk``). It writes the netlist of the placed database, or of ``CHECK_SLICE_DB`` and
 ``CHECK_TOP_DB``, shifts a random pattern through every chain in Icarus at 100 MHz with ``scan_en`` and the
 resets held high, and checks each chain's length and data against the chain list. On the final databases
-(S11) it passed: 8 chains and 4,404 flops in the slice, 40 chains and 23,391 flops at the top, 941 cycles at
+(V2) it passed: 8 chains and 4,404 flops in the slice, 40 chains and 23,391 flops at the top, 941 cycles at
 100 MHz.
 
 Power and IR drop
@@ -634,9 +632,9 @@ Power and IR drop
 Power and the static IR drop come from the sign-off command's power and ir checks at each level
 (``make signoff-slice``, ``make signoff-top``), on the testbench's workload run (``+test=workload``) in the
 functional mode at the typical corner. The slice's power is that of ``u_slice0`` in the top's workload. Power per level, and
-the drop with its worst point: the slice 54.74 mW and 0.51% (S7); the top with its four slices 226.59 mW and
+the drop with its worst point: the slice 54.74 mW and 0.51% (V2, as S7); the top with its four slices 226.59 mW and
 1.24% (8.68 mV) on VSS at (213.2, 251.0) um in ``u_slice3`` and 1.15% (8.07 mV) on VDD at (57.9, 88.7) um in
-``u_slice0``, near each slice's centre (S11, the sign-off command's ``ir/VSS.voltage.csv`` and
+``u_slice0``, near each slice's centre (V2, as S11, the sign-off command's ``ir/VSS.voltage.csv`` and
 ``ir/VDD.voltage.csv``); the drop maps in ``runs/`` are of S8's layout, whose figures were the same.
 The drop may reach 1.0% of the supply in the slice, fed at its M6 pins, and 2.0% at the top, fed at its M9
 pins, because the two drops add within the 3% of each rail.
@@ -699,7 +697,7 @@ The slice's Liberty views carry no slew limit on the slice's input pins, so neit
 sign-off limits the slew of a top wire into a slice. The slice was signed off with a BUFx2 driving each
 input. The top's fix round puts a chain of repeaters, one every 100 um, on every slice data pin more than
 100 um from its driver and on any data pin over 300 ps at SS, and flat timing checks the slice's cells
-behind the pins: in S11 none is over its limit, and the worst slice input pin is at 159.3 ps. A design-wide
+behind the pins: in V2 none is over its limit (in S11 the worst slice input pin was at 159.3 ps). A design-wide
 ``set_max_transition`` in the top's constraints, or a limit on the view's input pins, would let the top's
 repair and sign-off see these wires too; neither is in the current layouts.
 

@@ -296,3 +296,12 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
        routed at 3 h 45 min; its one fix round left hold at -10.8 ps at FF behind its own clock buffer;
        stopped in the top's sign-off at the end of the session
      - `V1 first attempt at the release run <v1_release_run.rst>`_
+   * - V2
+     - db01c0a
+     - the release run: ``make -j4 release`` in a clean clone with an empty build folder, 12:04:06 to
+       16:19:00 UTC (4 h 14 min 54 s), exit status 0
+     - **SIGNOFF PASS** at both levels under the release bars (slice 29 checks, top 30, the record check
+       passing at both); the slice equal to R4's; top setup +117.8 ps, hold +7.6 ps (SS), +0.9 ps (FF);
+       flat timing met in every mode and corner (setup +73.7 ps, hold +3.0 ps at FF); credit loops and
+       ``make checks`` pass; hand-off manifest of 16 files
+     - `V2 release run <v2_release_run.rst>`_

@@ -7,24 +7,23 @@ line, and reports mismatches as 128-bit records. The top level `emuwren_csb` hol
 the report merger and a register port, and four copies of the hardened slice `csb_slice`, each with two
 128x64 state SRAMs and four 256x128 data SRAMs.
 
-![emuwren_csb routed (S11)](runs/emuwren_csb_routed.png)
+![emuwren_csb routed (V2)](runs/emuwren_csb_routed.png)
 
-**Release 1.0 is not made.** Both levels pass the sign-off command under its release bars (`signoff run
---release`, run S11): the slice `csb_slice` on the layout of R4 and the top `emuwren_csb`, with its four
-slice instances, on the layout of S11 (fe7916b). Flat timing across both levels meets setup, hold, slew and
-capacitance in every mode and corner (S11), and the project's own checks pass. What is missing for 1.0 is
-the release run itself, `make release` from a clean checkout with an empty build folder, in one run. A first
-attempt (V1, at 14 threads) built the slice and signed it off under the release bars with the record check
-passing, and had not finished the top when the working session ended; the flow has been reordered since
-(c268824) so that the whole run fits a session. The figures below are from the stage-by-stage builds
-named beside them, at the commits named (sign-off record at 13f5034). Release notes are in
-[doc/release_notes.rst](doc/release_notes.rst), the hand-off in [doc/handoff.rst](doc/handoff.rst).
+**Release 1.0 is made at db01c0a.** `make -j4 release` in a clean clone of db01c0a with an empty build
+folder ran in one run of 4 h 14 min 54 s on this machine (run V2, [runs/v2_release_run.rst](runs/v2_release_run.rst)):
+both levels were built from RTL to GDS and pass the sign-off command under its release bars (`signoff run
+--release`: SIGNOFF PASS, the slice `csb_slice` 29 checks and the top `emuwren_csb` 30, the record check
+among them), flat timing across both levels meets setup, hold, slew and capacitance in every mode and
+corner, the credit loop check and the project's own checks pass, and `make handoff` listed every hand-off
+file. The figures below are those of V2 at db01c0a unless another run is named. CI passed 13 of 13 in a
+clean clone of db01c0a. Release notes are in [doc/release_notes.rst](doc/release_notes.rst), the hand-off
+in [doc/handoff.rst](doc/handoff.rst). Three closure aims of the project's own stay open (below).
 
 The RTL is frozen (F1), with one later change, a guard on three slice assertions until a reset has been
-seen. The slice was rebuilt from synthesis with clock trees balanced across their gates (T5, R4); the top
-was rebuilt from its floorplan on that slice with a denser M8 and M9 mesh (T6), then went through its hold
-ECO and a fix round with repeater chains on every long wire into a slice and sibling-aware hold buffers
-(S11). The table says what each figure rests on.
+seen. The slice is built from synthesis with clock trees balanced across their gates, global routing with
+hold repair and one hold ECO; the top is built on the slice's views with a denser M8 and M9 mesh, its tree
+and routing beside the slice's ECO, and one fix round with repeater chains on every long wire into a slice
+and sibling-aware hold buffers. The table says what each figure rests on.
 
 ## Targets and measured results
 
@@ -33,56 +32,58 @@ typical-only timing view, so they are estimates; sign-off figures are the comman
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns setup met | slice +73.7 ps, top +118.7 ps, TNS 0 (sign-off); flat +73.7 ps | S7 at 17fa15e; S11 at fe7916b (sign-off at 13f5034) |
-| hold, every corner | met | slice +14.1 ps SS, +10.5 ps TT, +3.2 ps FF, in func and shift (sign-off); top +6.9 ps SS, +8.4 ps TT, +5.1 ps FF; flat +13.0 ps SS, +8.2 ps TT, +2.8 ps FF | S7; S11 |
-| register port clock | 200 MHz, asynchronous | constrained; crossings bounded by set_max_delay; slice crossings pass | S7 |
-| scan shift | 100 MHz | shift mode: slice setup +3.665 ns, top +5.219 ns (sign-off); the final slice's 8 chains (4,404 flops) and the final top's 40 chains (23,391 flops) shift (`make checks`) | S7; S11 |
-| uncertainty | 35 ps setup, 8 ps hold | in both levels' constraints; sign-off `sdc` passes | S7 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns setup met | slice +73.7 ps, top +117.8 ps, TNS 0 (sign-off); flat +73.7 ps | V2 |
+| hold, every corner | met | slice +14.1 ps SS, +10.5 ps TT, +3.2 ps FF, in func and shift (sign-off); top +7.6 ps SS, +6.8 ps TT, **+0.9 ps FF**; flat +13.3 ps SS, +8.6 ps TT, +3.0 ps FF | V2 |
+| register port clock | 200 MHz, asynchronous | constrained; crossings bounded by set_max_delay; crossings pass at both levels | V2 |
+| scan shift | 100 MHz | shift mode: slice setup +3.665 ns, top +5.223 ns (sign-off); the final slice's 8 chains (4,404 flops) and the final top's 40 chains (23,391 flops) shift (`make checks`) | V2 |
+| uncertainty | 35 ps setup, 8 ps hold | in both levels' constraints; sign-off `sdc` passes | V2 |
 | trace input delay | 470 ps | in the constraints; top early `sdc` passes | CI at 17fa15e |
 | credit and report output delay | 470 ps, 590 ps | in the constraints; top early `sdc` passes | CI at 17fa15e |
 | register port budget | 2.5 ns each way | in the constraints; top early `sdc` passes | CI at 17fa15e |
-| modes | func and shift, full scan, clock gating | both modes signed at the slice; 8 chains per slice and 8 at the top | S7 |
+| modes | func and shift, full scan, clock gating | both modes signed at both levels; 8 chains per slice and 8 at the top | V2 |
 | slice utilization | 52%, fixing the outline at RTL freeze | 52.1% (cells and SRAMs over the frozen core 114.912 x 149.580 um) | F1 |
-| plain channel between slices | at most 12 um | 11.964 um (`make check-top-floorplan`) | CI at 17fa15e |
+| plain channel between slices | at most 12 um | 11.964 um (`make check-top-floorplan`) | V2 |
 | SLVT share | at most 35% of cells | 0% (LVT only; `make ci-floorplan-check`) | CI |
-| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.51%, top 1.24% VSS and 1.15% VDD (sign-off), worst near the slices' centres (drop maps of S8's layout, with the same figures, in `runs/`); SRAMs at 6 mW and 3 mW (estimate: SRAM power is the stated figure) | S7; S11, S8 |
-| slice port budgets | at every slice port | 705.6 ps to the top, 470.4 ps to the slice; port skew 17.6 ps at the slice, 25.2 ps at the top (limit 58.8); flat timing's worst slack across each group of slice ports in `runs/` | S7; S11 |
-| clock arrival spread | 60 ps within a level (closure aim) | slice 59.1 ps at SS over all 4,412 register and SRAM clock pins; top's registers **66.6 ps**; the slices' registers 29.9 ps before to 50.0 ps after the top's mean (flat timing) | R4; S11 |
-| flat timing across both levels | every mode and corner | setup, hold, slew and capacitance met: setup +73.7 ps (SS), hold +2.8 ps (FF); the slices' worst input pin slew 159.3 ps at SS (`make flat-timing`, estimate) | S11 |
-| credit loops | at most 5 cycles | 4 cycles at full rate; every longer loop has a cause from the bench (`make check-credit-loops`) | L1 at 3b0db43; S11 |
-| throughput | at least 1990 messages per 1000 cycles | 1998 | S7 |
-| cells per slice | about 24,000 (limit 48,000) | 17,435 at synthesis; 26,189 routed, of them 1,742 hold buffers from the tree and global route and 14 from the ECO | S7, R4 |
-| cells of the top's own logic | about 14,000 (limit 28,000) | 18,081 at synthesis; 30,910 routed, of them 2,404 hold buffers from the tree, 101 from the ECO and 231 from the fix round, and 190 repeaters | S11, T6 |
-| bench | every run passes | every run passes at both levels; gate-level 24 of 24 at both levels | S7, S11 |
-| mutants | 26 of 30, 14 of 20 | slice 30 of 30, 19 of 20; top 30 of 30, 18 of 20; the three survivors proved to change no port behaviour (`make check-mutant-proofs`) | S7, S11, M3 |
-| coverage | 90% of lines and branches | slice 100% of lines, 98.2% of branches; top 99.7% and 98.8%; in CI at the top | S7, S11, CI |
-| slice GDS, DRC, LVS | clean | 0 DRC markers judged, LVS clean, 0 router violations | S7, R4 |
-| top GDS, DRC, LVS | clean | 0 DRC markers judged, LVS clean, 0 router violations; data slew met; clock slew 36.4 ps at TT | S11 |
-| power | reported | slice 54.74 mW; top with its slices 226.59 mW, on the workload at TT (estimate: SRAM power is the stated figure) | S7, S11 |
-| release bars | `signoff run --release` passes at both levels | slice SIGNOFF PASS (at e93717f), top SIGNOFF PASS (at 13f5034) | S11 |
+| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.51%, top 1.24% VSS and 1.15% VDD (sign-off), worst near the slices' centres (drop maps of S8's layout, with the same figures, in `runs/`); SRAMs at 6 mW and 3 mW (estimate: SRAM power is the stated figure) | V2; S8 |
+| slice port budgets | at every slice port | 705.6 ps to the top, 470.4 ps to the slice; port skew 17.6 ps at the slice, 24.9 ps at the top (limit 58.8); flat timing's worst slack across each group of slice ports in the hand-off notes | V2 |
+| clock arrival spread | 60 ps within a level (closure aim) | slice 59.1 ps at SS over all 4,412 register and SRAM clock pins; top's registers **66.7 ps**; the slices' registers 29.6 ps before to 48.0 ps after the top's mean (flat timing) | V2 |
+| flat timing across both levels | every mode and corner | setup, hold, slew and capacitance met: setup +73.7 ps (SS), hold +3.0 ps (FF) (`make flat-timing`, estimate); the slices' worst input pin slew 159.3 ps at SS, read in S11 only | V2; S11 |
+| credit loops | at most 5 cycles | 4 cycles at full rate; every longer loop has a cause from the bench (`make check-credit-loops`) | L1 at 3b0db43; V2 |
+| throughput | at least 1990 messages per 1000 cycles | 1998 | V2 |
+| cells per slice | about 24,000 (limit 48,000) | 17,435 at synthesis; 26,189 routed, of them 1,742 hold buffers from the tree and global route and 14 from the ECO | V2 |
+| cells of the top's own logic | about 14,000 (limit 28,000) | 18,081 at synthesis; 30,892 routed, of them 2,404 hold buffers from the tree and 314 from the fix round, 190 repeaters and 1 clock buffer from the fix round | V2 |
+| bench | every run passes | every run passes at both levels; gate-level 24 of 24 at both levels | V2 |
+| mutants | 26 of 30, 14 of 20 | slice 30 of 30, 19 of 20; top 30 of 30, 18 of 20; the three survivors proved to change no port behaviour (`make check-mutant-proofs`) | V2, M3 |
+| coverage | 90% of lines and branches | slice 100% of lines, 98.2% of branches; top 99.7% and 98.8%; in CI at the top | V2, CI |
+| slice GDS, DRC, LVS | clean | 0 DRC markers judged, LVS clean, 0 router violations; clock slew 37.5 ps at TT | V2 |
+| top GDS, DRC, LVS | clean | 0 DRC markers judged, LVS clean, 0 router violations; data slew met; clock slew 36.6 ps at TT | V2 |
+| power | reported | slice 54.74 mW; top with its slices 226.59 mW, on the workload at TT (estimate: SRAM power is the stated figure) | V2 |
+| release bars | `signoff run --release` passes at both levels | slice SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks; in one `make -j4 release` from a clean clone, 4 h 14 min 54 s | V2 at db01c0a |
 
-Runs are recorded in [runs/](runs/README.rst); sign-off figures are in `runs/signoff.csv`, and open
-items in `signoff/pending`. Its three rows are the project's own (the incremental ECO and the two missed
-closure aims below), which the sign-off command does not judge: a `--release` run with such a row passes
-(S11).
+Runs are recorded in [runs/](runs/README.rst). The sign-off record, `runs/signoff.csv`, holds the figures
+of S7 (slice) and S11 (top), which V2's record check compared with and passed (setup within 23.5 ps, the
+rest within 2%). Open items are in `signoff/pending`: its three rows are the project's own (the incremental
+ECO and the two missed closure aims below, with the figures of R4 and S11), which the sign-off command does
+not judge; a `--release` run with such a row passes (V2).
 
 ## Closed and open
 
-Closed: the specification and interface, the review table, the reference model and both Murphi models,
-the full-size RTL of both levels and its freeze (F1), the testbench with all twelve runs passing, coverage
-and mutants (in CI), proofs that the three surviving mutants change no port behaviour (M3), constraints for
-both modes at both levels, the slice rebuilt from synthesis to GDS with balanced trees and its hold ECO,
-signed off (R4, S7), the top rebuilt on it to GDS (T6) with its hold ECO and fix round, signed off (S11),
-both levels under the release bars (S11), flat setup, hold, slew and capacitance in every mode and corner
-(S11), the hand-off notes and the manifest of the hand-off files, scan shift through every chain of both
-final layouts, the four-state reset simulation, the channel width, south pin order and credit loop checks,
-floorplan, pin placement and the ECO stages in Python on OpenDB.
+Closed: release 1.0 (V2 at db01c0a: `make -j4 release` from a clean clone with an empty build folder, in
+one run, both levels SIGNOFF PASS under the release bars, flat timing met, the own checks passing, the
+hand-off manifest written), the specification and interface, the review table, the reference model and
+both Murphi models, the full-size RTL of both levels and its freeze (F1), the testbench with all twelve
+runs passing, coverage and mutants (in CI and in sign-off), proofs that the three surviving mutants change
+no port behaviour (M3), constraints for both modes at both levels, both levels from synthesis to GDS in
+one flow, flat setup, hold, slew and capacitance in every mode and corner, the hand-off notes with the
+release run's files and hashes, scan shift through every chain of both final layouts, the four-state reset
+simulation, the channel width, south pin order and credit loop checks, floorplan, pin placement and the
+ECO stages in Python on OpenDB.
 
 Open:
-- the top's own registers spread over 66.6 ps at SS, against the aim of 60 ps (S11); in S8, 90% of them lay
-  within 48.7 ps, with the report merger's log entries 4 and 5 at the late end.
-- hold buffers: 1,756 in the slice against the aim of under 1,000, and 2,736 at the top against 2,000. The
-  port inputs' minimum delay of 0 and the SRAM view's 50 ps hold time need most of the slice's (T5).
+- the top's own registers spread over 66.7 ps at SS, against the aim of 60 ps (V2; S11: 66.6 ps); in S8,
+  90% of them lay within 48.7 ps, with the report merger's log entries 4 and 5 at the late end.
+- hold buffers: 1,756 in the slice against the aim of under 1,000, and 2,718 at the top against 2,000 (V2).
+  The port inputs' minimum delay of 0 and the SRAM view's 50 ps hold time need most of the slice's (T5).
 - the ECO keeps no wires: each round reroutes every signal net in its guides. Four attempts at the slice
   to route only the changed nets left 370,158 to 818,313 violations part-way through the router's first
   pass, and the fourth, with the kept wires' patches intact, 507 after two passes (R4). A fifth, at the top
@@ -91,19 +92,12 @@ Open:
   so OpenSTA passes no rising clock through a gate with scan_en at 1, and shift-mode timing on the kit's
   libraries leaves about 78% of the registers untimed. Flat timing reads a copy without that condition;
   the flow repairs only in func, and its own shift figures would miss the same registers.
-- release 1.0: the release run, `make release` (the whole `make signoff` under `--release`, then `make
-  handoff`) from a clean checkout with an empty build folder, has not been completed. At 8 threads the flow
-  took about 8 h 40 min from synthesis to GDS (R4, T6, S11), longer with the sign-off runs than a working
-  session on this machine. The first attempt, V1 at 6fb6449 (14 threads, the top's ECO folded into its fix
-  round), had the slice signed off under the release bars 3 h 11 min after its start (SIGNOFF PASS, the
-  record check passing) and the top routed at 3 h 45 min. Its one fix round (the ECO folded in) ended at 5 h
-  01 min with a single hold miss, -10.8 ps at FF on the scan input of `u_report_merger.rp_credit[1]`, behind
-  the clock buffer that the same round had put at that register; the round now gives every data input of
-  such a register under 50 ps two to four hold buffers in series, which has not been through a reroute. V1
-  was stopped during the top's sign-off at the end of the session. The flow now runs the top's tree and
-  routing on the views of the slice before its ECO, beside that ECO (c268824); it has not been run from an
-  empty build folder to the end. The figures above are from the 8-thread flow. The SHA-256 in the hand-off
-  notes are those of the builds of R4 and S11, not of a release run.
+- thin hold at the top: the released top has +0.9 ps of hold at FF in its sign-off, on `record[113]` of
+  `u_report_merger.g_slice[2].g_entry[3]` from `u_slice2/rp_data[113]`, read through the slice's
+  Liberty view (flat timing, through the slice's own cells, gives that port group +35.3 ps). The fix round
+  left nine endpoints under its 8 ps margin at FF after its reroute, all met.
+- the slices' worst input pin slew was read in S11 (159.3 ps at SS) and not read again on V2's layout;
+  flat timing of V2 has no pin over its Liberty limit.
 
 ## Tools
 
@@ -124,7 +118,7 @@ which it installs.
   it), since routing results may depend on it; CI runs at 8. A stage restarts when the content of its inputs changes.
 - `make signoff` rebuilds both levels, runs the sign-off command at each level, flat timing
   (`make flat-timing`), the credit loop check (`make check-credit-loops`) and `make checks` on both final
-  databases. It takes hours, and runs under `make -j4`.
+  databases. It takes hours (4 h 15 min under `make -j4 release` in V2), and runs under `make -j4`.
 - `make release` runs `make signoff` with both sign-off runs under `--release`, where an open item fails,
   and then `make handoff`.
 - `make netlists` writes the gate-level netlist and SPEF of each routed level to `build/flat/`, and
