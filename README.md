@@ -17,7 +17,8 @@ among them), flat timing across both levels meets setup, hold, slew and capacita
 corner, the credit loop check and the project's own checks pass, and `make handoff` listed every hand-off
 file. The figures below are those of V2 at db01c0a unless another run is named. CI passed 13 of 13 in a
 clean clone of db01c0a. Release notes are in [doc/release_notes.rst](doc/release_notes.rst), the hand-off
-in [doc/handoff.rst](doc/handoff.rst). Three closure aims of the project's own stay open (below).
+in [doc/handoff.rst](doc/handoff.rst). The project's own open items, the incremental ECO and two closure
+aims, stay open (below).
 
 The RTL is frozen (F1), with one later change, a guard on three slice assertions until a reset has been
 seen. The slice is built from synthesis with clock trees balanced across their gates, global routing with
