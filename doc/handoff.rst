@@ -528,8 +528,9 @@ the kit's libraries of that corner, with the SRAMs' typical view at every corner
 total negative slack, and the spread of clock arrival over the register and SRAM clock pins of the top and
 of each slice instance.
 Each session also reports every pin over the Liberty slew and capacitance limits, across both levels. Each
-level's sign-off reads the other through its views, and the slice's views carry no slew limit on its pins,
-so a long top wire into a slice pin shows only here, at the slice's cells behind the pin. Pins on nets that
+level's sign-off reads the other through its views, and the slice's views of this release carry no slew
+limit on its pins, so a long top wire into a slice pin shows only here, at the slice's cells behind the
+pin (views written by ``flow/abstract.tcl`` after this release give each input pin its limit, E2). Pins on nets that
 a tie cell drives are counted apart, since those nets never switch.
 ``scripts/flat_summary.py`` collects them in ``build/flat/summary.txt`` and fails on negative slack, a
 slew or capacitance violation, a missing figure, a session error or a register that sees no clock.
@@ -548,8 +549,8 @@ The released layouts (V2, ``runs/v2_release_run.rst``) give, in ps:
 
 Setup, hold, slew and capacitance are met in every mode and corner, with no pin over a Liberty limit. The
 33 tie-net pins are the top's loads of each slice's ``pt_release[1]``, which the slice ties low. The
-slices' worst input pin slew at SS was read in S11 (159.3 ps, ``u_slice3/cfg_wdata[23]``) and not read
-again in V2.
+slices' worst input pin slew on V2's layout, read after the release with both corners loaded (E2), is
+163.8 ps on ``u_slice3/scan_in[7]`` (S11 read 159.3 ps on ``u_slice3/cfg_wdata[23]``).
 
 The worst setup path at SS is the slice's own, ``u_state_pipe.i_message[22]`` to ``record[24]`` (+73.7 ps
 in each instance). The worst hold path at FF is inside ``u_slice2``, ``u_regs.init_address[2]`` to
@@ -693,13 +694,15 @@ without that condition, as the sign-off command does in its own sessions. The fl
 functional mode only, and the slice's Liberty views are written from the functional constraints, so shift
 timing across the slice boundary is judged by flat timing.
 
-The slice's Liberty views carry no slew limit on the slice's input pins, so neither the top's repair nor its
-sign-off limits the slew of a top wire into a slice. The slice was signed off with a BUFx2 driving each
+The slice's Liberty views of this release carry no slew limit on the slice's input pins, so neither the
+top's repair nor its sign-off limits the slew of a top wire into a slice. (``flow/abstract.tcl`` after the
+release gives each input pin the limit under which the slice was signed off, 320 ps, and the top's
+sign-off reads it: E2.) The slice was signed off with a BUFx2 driving each
 input. The top's fix round puts a chain of repeaters, one every 100 um, on every slice data pin more than
 100 um from its driver and on any data pin over 300 ps at SS, and flat timing checks the slice's cells
-behind the pins: in V2 none is over its limit (in S11 the worst slice input pin was at 159.3 ps). A design-wide
+behind the pins: in V2 none is over its limit (the worst slice input pin is at 163.8 ps, E2). A design-wide
 ``set_max_transition`` in the top's constraints, or a limit on the view's input pins, would let the top's
-repair and sign-off see these wires too; neither is in the current layouts.
+repair and sign-off see these wires too; neither is in the released layouts.
 
 The kit has no layout for its SRAMs, so both GDS files hold them as empty cells. Neither ``make slice-final``
 nor ``make top-final`` writes a netlist; ``make netlists`` writes them from the final databases.

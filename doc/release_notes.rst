@@ -19,6 +19,22 @@ the slice's ECO, one fix round) and differs from S11's by under 1 ps of setup an
 in the top's sign-off (V2's record compares them). V1, the first attempt at the release run, ended in a
 hold miss that the fix round now prevents.
 
+Since 1.0 (not released)
+------------------------
+
+The flow at the head differs from 1.0's in three places, none of them yet run end to end; release 1.1 is
+to be built with them, and 1.0 stays buildable from db01c0a.
+
+- The slice's Liberty views give each input pin the slew limit under which the slice was signed off (the
+  smallest limit of the slice's pins on that input's net, 320 ps at every corner), and the top's sign-off
+  reads it (E2). The top's repair, which reads the same views, sees it too.
+- Each level's final stage reports the worst slew at its macros' data input pins. On V2's layouts: the
+  slices' 163.8 ps on ``u_slice3/scan_in[7]``, the SRAMs' 83.2 and 78.8 ps (E2).
+- The ECO stages can route only the nets that they change, holding every other wire (``ECO_REROUTE =
+  changed``, ``flow/eco_route.py``), record how far untouched endpoints move, and write the router's
+  violations after every pass. The setting stays at 1.0's reroute of every net: held routes left corner
+  spacing misses against held wires at the slice and shorts at new buffers' pins at the top (E1).
+
 What 1.0 contains
 -----------------
 

@@ -71,4 +71,70 @@ if {$::env(VIEW) eq "lef"} {
     estimate_parasitics -placement
   }
   write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) $::env(OUTPUT)
+
+  # write_timing_model gives the input pins no slew limit, so a slow wire into the slice would pass the
+  # top's repair and sign-off. Each input pin gets the limit under which the slice was signed off: the
+  # smallest Liberty limit, at this corner, of the slice's pins that the input's net drives. An input
+  # that drives nothing gets the smallest limit of the others.
+  set limits {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    set limit ""
+    if {$net ne "NULL" && [llength [$net getITerms]] > 0} {
+      with_output_to_variable text [list report_check_types -max_slew -net [get_nets [$net getName]] -verbose]
+      if {![regexp {max slew\s+([0-9.]+)} $text -> limit]} {
+        error "no slew limit read for the input $name: $text"
+      }
+    }
+    dict set limits $name $limit
+  }
+  set known [lsort -real [lsearch -all -inline -not [dict values $limits] ""]]
+  if {[llength $known] == 0} {
+    error "no input pin of $::env(DESIGN) has a slew limit"
+  }
+  set default [lindex $known 0]
+  set file [open $::env(OUTPUT)]
+  set lines [split [read $file] "\n"]
+  close $file
+  set output {}
+  set pin ""
+  set written 0
+  foreach line $lines {
+    lappend output $line
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      continue
+    }
+    if {![regexp {^(\s*)direction : (\S+);} $line -> indent direction]} {
+      continue
+    }
+    if {$pin ne "" && $direction eq "input"} {
+      set bterm [$block findBTerm $pin]
+      if {$bterm ne "NULL" && [$bterm getSigType] in {POWER GROUND}} {
+        set pin ""
+        continue
+      }
+      if {![dict exists $limits $pin]} {
+        error "the view's input pin $pin is not a port of $::env(DESIGN)"
+      }
+      set limit [dict get $limits $pin]
+      if {$limit eq ""} {
+        set limit $default
+      }
+      lappend output "${indent}max_transition : [format %.2f $limit];"
+      incr written
+    }
+    set pin ""
+  }
+  if {$written != [dict size $limits]} {
+    error "slew limits written on $written input pins of [dict size $limits]"
+  }
+  set file [open $::env(OUTPUT) w]
+  puts -nonewline $file [join $output "\n"]
+  close $file
+  puts "input pin slew limits: $written pins, [lindex $known 0] to [lindex $known end] ps,\
+    [expr {[dict size $limits] - [llength $known]}] pins with no load at $default ps"
 }

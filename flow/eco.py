@@ -1,20 +1,34 @@
 # Hold ECO on the routed database, in rounds, each followed by extraction and timing
 import os
 import subprocess
+import sys
 
 import odb
 from openroad import Design, Tech, thread_count
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import eco_route  # noqa: E402
 
 env = os.environ
 stage_dir = env["STAGE_DIR"]
 margin = float(env["ECO_HOLD_MARGIN"])
 rounds = int(env.get("ECO_ROUNDS", "3"))
-# What a round reroutes: "all" signal nets in their guides, or only the "changed" nets, around the wires
-# of the others. In "changed" the parasitics come from a session of their own on the written database,
-# because extraction in this session drops the router's patches from the wires that are kept.
+# What a round reroutes (flow/eco_route.py): "all" signal nets in their guides, or only the "changed" nets,
+# with every other net's wires held exactly. In "changed" the parasitics come from a session of their own
+# on the written database, because extraction in this session drops the router's patches from the wires
+# that are kept.
 reroute = env.get("ECO_REROUTE", "all")
 if reroute not in ("all", "changed"):
     raise SystemExit(f"ECO_REROUTE is {reroute}, not all or changed")
+drc_step = int(env.get("ECO_DRC_REPORT_STEP", "0"))
+hold_method = env.get("ECO_HOLD_METHOD", "special")
+near_distance = float(env.get("ECO_NEAR_DISTANCE", "0"))
+near_around = env.get("ECO_NEAR_AROUND", "guides")
+check_rounds = int(env.get("ECO_CHECK_ROUNDS", "0"))
+held_iterations = int(env.get("ECO_HELD_ITERATIONS", "0")) or None
+# The database as the round leaves it for its detailed route, with the changed nets' names, for a later
+# run of the routing alone (scripts/eco_route_probe.py)
+save_pre_route = env.get("ECO_SAVE_PRE_ROUTE", "0") == "1"
 
 tech = Tech()
 design = Design(tech)
@@ -161,6 +175,21 @@ def destroy_wires(nets):
             odb.dbWire.destroy(net.getWire())
 
 
+# Hold slack of every endpoint within a bound at either corner, for how far untouched ones move
+def endpoint_slacks(bound):
+    found = {}
+    for corner in ("slow", "fast"):
+        ends = tcl(
+            f"join [lmap path [find_timing_paths -path_delay min -corner {corner} -slack_max {bound} "
+            "-group_path_count 100000 -endpoint_path_count 1] "
+            "{format {%s %.3f} [get_full_name [$path pin]] [expr {1e12 * [$path slack]}]}] \\n"
+        )
+        for line in ends.splitlines():
+            name, slack = line.rsplit(" ", 1)
+            found[name, corner] = float(slack)
+    return found
+
+
 def figures(slacks):
     return " ".join(f"{slacks[corner, side]:.1f}" for corner in ("slow", "fast") for side in ("max", "min"))
 
@@ -179,6 +208,10 @@ summary.write(
 extract("eco_0", env["INPUT_DB"] if reroute == "changed" else None)
 before = worst_slacks("routed, before the ECO")
 misses = hold_misses()
+# Endpoints within this bound of hold are followed through the rounds
+track_bound = float(env.get("ECO_TRACK_BOUND", "30"))
+tracked = endpoint_slacks(track_bound)
+targeted = set()
 
 for round_number in range(1, rounds + 1):
     targets = []
@@ -216,12 +249,14 @@ for round_number in range(1, rounds + 1):
         )
     buffers = [inst for inst in block.getInsts() if inst.getName() not in old_insts]
 
+    targeted.update(targets)
+
     # Only the new buffers move
-    held = [inst for inst in block.getInsts() if inst.getName() in old_insts and inst.getPlacementStatus() == "PLACED"]
-    for inst in held:
+    locked = [inst for inst in block.getInsts() if inst.getName() in old_insts and inst.getPlacementStatus() == "PLACED"]
+    for inst in locked:
         inst.setPlacementStatus("LOCKED")
     tcl("detailed_placement")
-    for inst in held:
+    for inst in locked:
         inst.setPlacementStatus("PLACED")
     tcl("check_placement -verbose")
 
@@ -234,29 +269,61 @@ for round_number in range(1, rounds + 1):
     tcl(f"global_route -end_incremental -congestion_report_file {stage_dir}/congestion_eco_{round_number}.rpt")
 
     # In "all", every signal net loses its wires and is routed again in its guides, as after global
-    # routing. This router's first pass sweeps the whole die and reroutes every net that has guides, over
-    # any wires that it keeps: with the unchanged nets' wires kept on a database extracted in the same
-    # session, 370,158 violations stood after 30% of that pass on the slice, and 592,109 with the
-    # unchanged nets' guides set aside.
-    if reroute == "all":
-        destroy_wires([net for net in block.getNets() if not net.isSpecial()])
-    tcl(f"detailed_route -droute_end_iter {env['DETAIL_ROUTE_ITERATIONS']} "
-        f"-output_drc {stage_dir}/5_4_eco_{round_number}_drc.rpt -verbose 1")
-    tcl(f"check_antennas -report_file {stage_dir}/antenna_eco_{round_number}.rpt")
-
-    # Refill with filler alone, which has no shapes beside the rails, because decap in a routed gap
-    # can break spacing to the new wires
-    tcl(f"filler_placement -prefix ECO{round_number}_FILL_ {{{env['FILL_CELLS']}}}")
-    tcl("global_connect")
-    tcl("check_placement -verbose")
-    odb.write_db(db, partial)
+    # routing; in "changed" only the changed nets are routed (flow/eco_route.py). Kept wires handed to
+    # the router as regular nets are rerouted by its first pass whatever is done before it: with them
+    # on a database extracted in the same session, 370,158 violations stood after 30% of that pass on
+    # the slice, 592,109 with the unchanged nets' guides set aside, and 533 after the pass with the
+    # extraction in a session of its own (R4).
+    if save_pre_route:
+        eco_route.save(db, [net.getName() for net in changed], f"{stage_dir}/5_4_eco_{round_number}_pre_route")
+    route_time, rerouted, routed_db = eco_route.route(
+        tcl, block, reroute, {net.getName() for net in changed}, env["DETAIL_ROUTE_ITERATIONS"],
+        f"{stage_dir}/5_4_eco_{round_number}_drc.rpt", drc_step, near_distance, hold_method, near_around,
+        check_rounds, held_iterations, f"ECO{round_number}_FILL_")
+    if routed_db is None:
+        tcl(f"check_antennas -report_file {stage_dir}/antenna_eco_{round_number}.rpt")
+        # Refill with filler alone, which has no shapes beside the rails, because decap in a routed gap
+        # can break spacing to the new wires
+        tcl(f"filler_placement -prefix ECO{round_number}_FILL_ {{{env['FILL_CELLS']}}}")
+        tcl("global_connect")
+        tcl("check_placement -verbose")
+        odb.write_db(db, partial)
+    else:
+        # Routed in sessions of their own, which filled and connected it; this session keeps the same
+        # netlist, and reads the routed database's parasitics below. A further round would need it read
+        # here, so the rounds stop.
+        os.replace(routed_db, partial)
 
     extract(f"eco_{round_number}", partial if reroute == "changed" else None)
     after = worst_slacks(f"round {round_number}, after the ECO")
     misses = hold_misses()
     summary.write(f"{round_number} {len(targets)} {len(buffers)} {len(changed)} | {figures(before)} | {figures(after)}\n")
+    summary.write(f"{round_number} detailed route {route_time:.0f} s, other nets with changed wires {len(rerouted)}\n")
     summary.flush()
     before = after
+    if routed_db is not None:
+        break
+
+# How far the endpoints that no round buffered moved, of those within the bound before
+now = endpoint_slacks(track_bound + 50)
+moves = {"slow": [], "fast": []}
+for (name, corner), slack in tracked.items():
+    if name in targeted:
+        continue
+    moved = now.get((name, corner))
+    if moved is None:
+        print(f"ECO: untouched endpoint {name} at {corner} went from {slack:.1f} ps to above {track_bound + 50} ps")
+        continue
+    moves[corner].append((moved - slack, name, slack, moved))
+for corner, items in moves.items():
+    if not items:
+        continue
+    items.sort()
+    worst = min(items)
+    under = [item for item in items if item[3] < margin]
+    summary.write(f"untouched endpoints within {track_bound} ps at {corner}: {len(items)}, moved "
+                  f"{items[0][0]:+.1f} to {items[-1][0]:+.1f} ps, {len(under)} under the margin of {margin} ps after\n")
+    print(f"ECO: untouched at {corner}: worst move {worst[0]:+.1f} ps on {worst[1]} ({worst[2]:.1f} to {worst[3]:.1f})")
 
 for name, (slack, corner) in misses:
     print(f"ECO: left below the margin: {name} hold slack {slack:.1f} ps at {corner}")

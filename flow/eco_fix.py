@@ -2,33 +2,54 @@
 # slice views, in one round with its own margins (the top runs no hold ECO before it)
 #
 # It starts as flow/eco.py does (that file is hashed into the slice's stamps, so its code is repeated
-# here rather than changed). Three kinds of repair go in before one reroute of every signal net:
+# here rather than changed). Three kinds of repair go in before one detailed route (flow/eco_route.py):
 # - a data pin whose slew at SS is over ECO_FIX_SLEW (ps) gets a chain of repeaters from its driver,
 #   one every ECO_FIX_REPEATER_SPACING (um) or one halfway on a shorter net, along the L-shaped path that
-#   keeps them nearer the rows. A slice's data pin counts too: its view carries no slew limit, but the
-#   slice's own cells behind it have one, and the slice was signed off with a BUFx2 driving each input.
-#   A slice's data pin more than one repeater spacing from its driver gets a chain whatever its slew:
-#   the reroute below changes such a wire's slew by more than any margin on it, since the slew read
-#   before it is that of the old route. In S10 no cell on the register bus's write data bit 6 changed,
-#   and its slew at the north slices went from 172.9 to 316.3 ps; the scan input chains, with a repeater
-#   every 100 um, stayed under 220 ps;
+#   keeps them nearer the rows. A slice's data pin counts too: the slice's views give each input pin the
+#   limit of the slice's cells behind it, under which the slice was signed off.
+#   Where every net is rerouted (ECO_REROUTE = all), a slice's data pin more than one repeater spacing
+#   from its driver gets a chain whatever its slew: the reroute changes such a wire's slew by more than
+#   any margin on it, since the slew read before it is that of the old route. In S10 no cell on the
+#   register bus's write data bit 6 changed, and its slew at the north slices went from 172.9 to 316.3
+#   ps; the scan input chains, with a repeater every 100 um, stayed under 220 ps. Where only the changed
+#   nets are routed, every other wire and its slew stay as read;
 # - a register clock pin (not a block's) whose slew at SS is over ECO_FIX_CLOCK_SLEW (ps) gets a clock buffer next to
 #   it, so that the long leaf wire ends at a buffer input, which has no clock slew limit;
 # - an endpoint under ECO_FIX_HOLD_SLOW (ps) at SS or ECO_FIX_HOLD_FAST at FF gets a hold buffer. The
 #   margins are wider than the ECO's, because the reroute of every net moved hold on untouched
-#   endpoints by up to 9 ps (T6). An endpoint of a path from an input port takes ECO_FIX_PORT_HOLD_FAST at
+#   endpoints by up to 9 ps (T6), and a buffer moves its siblings on the same net. An endpoint of a path from an input port takes ECO_FIX_PORT_HOLD_FAST at
 #   FF: port budgets count from a reference register at the mean clock arrival, which the sign-off
 #   command picks with one corner loaded and this two-corner session picks otherwise; at FF sign-off's
 #   reference was 12.4 ps earlier (315.9 against 328.3 ps), which takes 12.4 ps from the hold slack of
 #   every clk_core input (S8).
+#
+# How the round routes is ECO_REROUTE's (flow/eco_route.py): "changed" routes only the nets whose pins
+# changed and holds every other wire; its parasitics come from sessions of their own on the written
+# databases, because extraction in this session drops the router's patches from the kept wires.
 import math
 import os
 import subprocess
+import sys
 
 import odb
 from openroad import Design, Tech, thread_count
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import eco_route  # noqa: E402
+
 env = os.environ
+reroute = env.get("ECO_REROUTE", "all")
+if reroute not in ("all", "changed"):
+    raise SystemExit(f"ECO_REROUTE is {reroute}, not all or changed")
+drc_step = int(env.get("ECO_DRC_REPORT_STEP", "0"))
+hold_method = env.get("ECO_HOLD_METHOD", "special")
+near_distance = float(env.get("ECO_NEAR_DISTANCE", "0"))
+near_around = env.get("ECO_NEAR_AROUND", "guides")
+check_rounds = int(env.get("ECO_CHECK_ROUNDS", "0"))
+held_iterations = int(env.get("ECO_HELD_ITERATIONS", "0")) or None
+# The database as the round leaves it for its detailed route, with the changed nets' names, for a later
+# run of the routing alone (scripts/eco_route_probe.py)
+save_pre_route = env.get("ECO_SAVE_PRE_ROUTE", "0") == "1"
 stage_dir = env["STAGE_DIR"]
 margin = max(float(env["ECO_FIX_HOLD_SLOW"]), float(env["ECO_FIX_HOLD_FAST"]))
 corner_margin = {"slow": float(env["ECO_FIX_HOLD_SLOW"]), "fast": float(env["ECO_FIX_HOLD_FAST"])}
@@ -109,6 +130,21 @@ def hold_misses():
             if name not in found or float(slack) < found[name][0]:
                 found[name] = (float(slack), corner)
     return sorted(found.items(), key=lambda item: item[1][0])
+
+
+# Hold slack of every endpoint within a bound at either corner, for how far untouched ones move
+def endpoint_slacks(bound):
+    found = {}
+    for corner in ("slow", "fast"):
+        ends = tcl(
+            f"join [lmap path [find_timing_paths -path_delay min -corner {corner} -slack_max {bound} "
+            "-group_path_count 100000 -endpoint_path_count 1] "
+            "{format {%s %.3f} [get_full_name [$path pin]] [expr {1e12 * [$path slack]}]}] \\n"
+        )
+        for line in ends.splitlines():
+            name, slack = line.rsplit(" ", 1)
+            found[name, corner] = float(slack)
+    return found
 
 
 # Pins of every signal net
@@ -301,13 +337,17 @@ partial = env["OUTPUT_DB"] + ".part"
 odb.write_db(db, partial)
 summary = open(f"{stage_dir}/eco_fix.txt", "w")
 
-extract("fix_0")
+extract("fix_0", env["INPUT_DB"] if reroute == "changed" else None)
 before = worst_slacks("routed, before the fix")
+track_bound = float(env.get("ECO_TRACK_BOUND", "30"))
+tracked = endpoint_slacks(track_bound)
 data_pins = slews_over("get_pins -hierarchical -filter {direction == input}", data_slew)
 clock_pins = register_clock_pins(slews_over("all_registers -clock_pins", clock_slew))
 for name, slew in data_pins:
     print(f"ECO fix: data slew {slew:.1f} ps at {name}, over {data_slew} ps")
-long_pins = block_pins_beyond(float(env["ECO_FIX_REPEATER_SPACING"]) * dbu)
+# Chains on long slice pins whatever their slew are for a reroute of every net only: with the other
+# wires held, a net that no repair touches keeps its wire and its slew.
+long_pins = block_pins_beyond(float(env["ECO_FIX_REPEATER_SPACING"]) * dbu) if reroute == "all" else []
 chained = {name for name, _ in data_pins}
 for name, span in long_pins:
     if name not in chained:
@@ -440,6 +480,7 @@ for index, group in enumerate(groups):
         else:
             print(f"ECO fix: one hold buffer for {group[0]}: hold slack {worst:.1f} ps, setup slack {setup:.1f} ps")
 buffers = [inst for inst in block.getInsts() if inst.getName() not in old_insts]
+buffered = set(covered) | set(clock_buffered)
 
 # Only the new buffers move
 held = [inst for inst in block.getInsts() if inst.getName() in old_insts and inst.getPlacementStatus() == "PLACED"]
@@ -453,19 +494,27 @@ tcl("check_placement -verbose")
 pins_after = net_pins()
 changed = [name for name, pins in pins_after.items() if pins_before.get(name) != pins]
 print(f"ECO fix: {len(buffers)} buffers, {len(changed)} nets changed")
+if reroute == "changed":
+    destroy_wires([block.findNet(name) for name in changed])
 tcl(f"global_route -end_incremental -congestion_report_file {stage_dir}/congestion_fix.rpt")
 
-# Every signal net is routed again in its guides, as in the ECO
-destroy_wires([net for net in block.getNets() if not net.isSpecial()])
-tcl(f"detailed_route -droute_end_iter {env['DETAIL_ROUTE_ITERATIONS']} "
-    f"-output_drc {stage_dir}/5_5_fix_drc.rpt -verbose 1")
-tcl(f"check_antennas -report_file {stage_dir}/antenna_fix.rpt")
-tcl(f"filler_placement -prefix FIX_FILL_ {{{env['FILL_CELLS']}}}")
-tcl("global_connect")
-tcl("check_placement -verbose")
-odb.write_db(db, partial)
+if save_pre_route:
+    eco_route.save(db, changed, f"{stage_dir}/5_5_fix_pre_route")
+route_time, rerouted, routed_db = eco_route.route(
+    tcl, block, reroute, set(changed), env["DETAIL_ROUTE_ITERATIONS"], f"{stage_dir}/5_5_fix_drc.rpt", drc_step,
+    near_distance, hold_method, near_around, check_rounds, held_iterations, "FIX_FILL_")
+if routed_db is None:
+    tcl(f"check_antennas -report_file {stage_dir}/antenna_fix.rpt")
+    tcl(f"filler_placement -prefix FIX_FILL_ {{{env['FILL_CELLS']}}}")
+    tcl("global_connect")
+    tcl("check_placement -verbose")
+    odb.write_db(db, partial)
+else:
+    # Routed in sessions of their own, which filled and connected it; this session keeps the same netlist
+    # and reads the routed database's parasitics below
+    os.replace(routed_db, partial)
 
-extract("fix_1")
+extract("fix_1", partial if reroute == "changed" else None)
 after = worst_slacks("after the fix")
 left = [(name, slack, corner) for name, (slack, corner) in hold_misses()]
 data_left = slews_over("get_pins -hierarchical -filter {direction == input}", data_slew)
@@ -478,5 +527,27 @@ summary.write("data_slews clock_slews hold_targets buffers changed_nets | before
               "hold_fast | after: setup_slow hold_slow setup_fast hold_fast (ps) | left: hold slews\n")
 summary.write(f"{len(data_pins)} {len(clock_pins)} {len(targets)} {len(buffers)} {len(changed)} | {figures(before)} "
               f"| {figures(after)} | {len(left)} {len(data_left) + len(clock_left)}\n")
+summary.write(f"detailed route {route_time:.0f} s ({reroute}), other nets with changed wires {len(rerouted)}\n")
+
+# How far the endpoints that got no hold buffer moved, of those within the bound before the round
+now = endpoint_slacks(track_bound + 50)
+for corner in ("slow", "fast"):
+    items = []
+    for (name, side), slack in tracked.items():
+        if side != corner or name in buffered:
+            continue
+        moved = now.get((name, corner))
+        if moved is None:
+            print(f"ECO fix: untouched endpoint {name} at {corner} went from {slack:.1f} ps to above {track_bound + 50} ps")
+            continue
+        items.append((moved - slack, name, slack, moved))
+    if not items:
+        continue
+    items.sort()
+    under = [item for item in items if item[3] < corner_margin[corner]]
+    summary.write(f"untouched endpoints within {track_bound} ps at {corner}: {len(items)}, moved {items[0][0]:+.1f} "
+                  f"to {items[-1][0]:+.1f} ps, {len(under)} under the margin of {corner_margin[corner]} ps after\n")
+    for move, name, slack, moved in items[:3] + items[-3:]:
+        print(f"ECO fix: untouched at {corner}: {name} {slack:.1f} to {moved:.1f} ps ({move:+.1f})")
 summary.close()
 os.replace(partial, env["OUTPUT_DB"])

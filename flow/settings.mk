@@ -133,12 +133,28 @@ export DETAIL_ROUTE_ITERATIONS := 64
 export ECO_HOLD_MARGIN := 5
 # One buffer before each pin: about 10 ps at FF, and none of the endpoints is near its setup limit
 export ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_L
-# Each round reroutes every signal net, about an hour at the slice and at the top. On the rebuilt slice
-# (T5) the first round took hold at FF from +1.0 to +3.2 ps and the second to +3.8 ps, so one is run.
-# The top runs no ECO of this kind; its fix round below takes the hold misses.
+# On the rebuilt slice (T5) the first round took hold at FF from +1.0 to +3.2 ps and the second to
+# +3.8 ps, so one is run. The top runs no ECO of this kind; its fix round below takes the hold misses.
 export ECO_ROUNDS := 1
-# A round reroutes every signal net (all) or only the nets that it changed (changed)
+# A round of the ECO and the top's fix round route every signal net again (all), which took 1 h 26 min at
+# the slice and 57 min at the top in release 1.0, or only the nets that they changed, holding the other
+# wires (changed; flow/eco_route.py). Held as special wires (ECO_HOLD_METHOD = special), the slice's 27
+# changed nets routed in under 5 minutes with no other wire changed, but sign-off found two corner
+# spacing misses against held wires, and at the top held wires over the new buffers' pins left 37 shorts
+# (runs/e1_kept_wire_eco.rst), so the stages route every net.
 export ECO_REROUTE := all
+export ECO_HOLD_METHOD := special
+# Nets with a wire within this distance (um, 0 for none) of the changed nets' guides (or of the cells on
+# them: ECO_NEAR_AROUND = cells) are routed with the changed nets rather than held
+export ECO_NEAR_DISTANCE := 0
+export ECO_NEAR_AROUND := guides
+# 1 writes each round's database before its detailed route, for scripts/eco_route_probe.py
+export ECO_SAVE_PRE_ROUTE := 0
+# The router's violations are written after every pass of an ECO's detailed route
+export ECO_DRC_REPORT_STEP := 1
+# Endpoints within this hold slack (ps) before a round are followed through it, to show how far the
+# ones that get no buffer move
+export ECO_TRACK_BOUND := 30
 # The top's sign-off fix round (flow/eco_fix.py). T6's sign-off run (S8) missed hold by
 # 3.4 ps at SS on a slice output into the report merger, data slew by 6.5 ps (326.5 against 320 ps) on a
 # 198 um scan output wire, and clock slew at TT by 1.5 ps (61.5 against 60 ps) on one flop 60 um from

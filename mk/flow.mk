@@ -52,7 +52,10 @@ CTS_SETTINGS = $(CTS_WIRE_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CLOCK_BALAN
 ROUTE_SETTINGS = $(MIN_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(SLICE_MAX_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) \
   $(ROUTING_ADJUSTMENT) $(NUM_THREADS)
 DETAIL_ROUTE_SETTINGS = $(DECAP_CELLS) $(FILL_CELLS) $(DETAIL_ROUTE_ITERATIONS)
-ECO_SETTINGS = $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_ROUNDS) $(ECO_REROUTE) $(ROUTE_SETTINGS) $(DETAIL_ROUTE_SETTINGS)
+ECO_ROUTE_SETTINGS = $(ECO_REROUTE) $(ECO_HOLD_METHOD) $(ECO_NEAR_DISTANCE) $(ECO_NEAR_AROUND) $(ECO_SAVE_PRE_ROUTE) \
+  $(ECO_DRC_REPORT_STEP) $(ECO_TRACK_BOUND)
+ECO_SETTINGS = $(ECO_HOLD_MARGIN) $(ECO_HOLD_BUFFER) $(ECO_ROUNDS) $(ECO_ROUTE_SETTINGS) $(ROUTE_SETTINGS) \
+  $(DETAIL_ROUTE_SETTINGS)
 FINAL_SETTINGS = $(GDS_ALLOW_EMPTY) $(CELL_GDS)
 
 # Views of the slice for the top. The LEF holds the outline, the pins and obstructions over the whole
@@ -136,7 +139,7 @@ $(SLICE_DIR)/5_route/5_3_route.odb: $(SLICE_DIR)/5_route/5_2_guides.odb
 # Hold ECO on the routed database; it changes nothing where hold is met. It runs beside the top's tree and
 # routing (below), each with part of the cores.
 $(SLICE_DIR)/5_route/eco.stamp: FORCE $(SLICE_DIR)/5_route/guides.stamp
-	$(call stamp,$(SLICE_DIR)/5_route/guides.stamp flow/eco.py,$(ECO_SETTINGS) $(SLICE_ECO_THREADS))
+	$(call stamp,$(SLICE_DIR)/5_route/guides.stamp flow/eco.py flow/eco_route.py,$(ECO_SETTINGS) $(SLICE_ECO_THREADS))
 
 $(SLICE_DIR)/5_route/5_4_eco.odb: $(SLICE_DIR)/5_route/eco.stamp $(SLICE_DIR)/5_route/5_3_route.odb
 	$(call level_env,$(SLICE),$(@D)) NUM_THREADS=$(SLICE_ECO_THREADS) \
@@ -180,8 +183,9 @@ $(SLICE_PLACE_VIEW_DIR)/$(SLICE)_%.lib: $(SLICE_PLACE_VIEW_DB) flow/abstract.tcl
 	$(liberty_view)
 
 # Views of the routed slice before its ECO. The top's tree and routing read them, so that they run beside
-# the slice's ECO, whose reroute of every net took 1 h 54 min at 8 threads (R4); the ECO adds hold buffers
-# on data paths and changes no clock cell. The top's fix round and every later stage read the final views.
+# the slice's ECO, whose reroute of every net took 1 h 54 min at 8 threads (R4) before it routed only the
+# nets that it changed; the ECO adds hold buffers on data paths and changes no clock cell. The top's fix
+# round and every later stage read the final views.
 SLICE_ROUTE_VIEW_DB := $(SLICE_DIR)/5_route/5_3_route.odb
 SLICE_ROUTE_VIEW_DIR := $(SLICE_DIR)/5_route/views
 SLICE_ROUTE_SPEF := $(SLICE_ROUTE_VIEW_DIR)/$(SLICE).spef
@@ -315,16 +319,17 @@ $(TOP_DIR)/5_route/5_3_route.odb: $(TOP_DIR)/5_route/5_2_guides.odb
 	  $(TOP_ROUTE_OPENROAD) -log $(@D)/5_3_route.log flow/detail_route.tcl
 
 # Sign-off fix round on the routed top: slew, clock slew and hold misses with their own margins, then
-# one reroute. The top has no hold ECO (flow/eco.py, which the slice keeps) before it: at 8 threads that
-# stage's reroute of every net took 1 h 30 min at the top (T6) and the fix round 1 h 54 min (S11), and the
-# fix round's hold margins are wider than the ECO's, so the one round does both. An endpoint that the
+# one detailed route of the changed nets (flow/eco_route.py). The top has no hold ECO (flow/eco.py, which
+# the slice keeps) before it: at 8 threads that stage's reroute of every net took 1 h 30 min at the top
+# (T6) and the fix round's 1 h 54 min (S11), and the fix round's hold margins are wider than the ECO's,
+# so the one round does both. An endpoint that the
 # ECO's buffer and then the fix round's would each have taken gets two buffers in series here.
 ECO_FIX_SETTINGS = $(ECO_FIX_HOLD_SLOW) $(ECO_FIX_HOLD_FAST) $(ECO_FIX_PORT_HOLD_FAST) $(ECO_FIX_SIBLING_HOLD) \
   $(ECO_FIX_HOLD_SERIES) $(ECO_FIX_CLOCK_BUFFER_HOLD) $(ECO_FIX_SLEW) $(ECO_FIX_CLOCK_SLEW) $(ECO_FIX_SLEW_BUFFER) $(ECO_FIX_REPEATER_SPACING) \
-  $(ECO_FIX_CLOCK_BUFFER) $(ECO_HOLD_BUFFER) $(ROUTE_SETTINGS) $(DETAIL_ROUTE_SETTINGS)
+  $(ECO_FIX_CLOCK_BUFFER) $(ECO_HOLD_BUFFER) $(ECO_ROUTE_SETTINGS) $(ROUTE_SETTINGS) $(DETAIL_ROUTE_SETTINGS)
 
 $(TOP_DIR)/5_route/fix.stamp: FORCE $(TOP_DIR)/5_route/guides.stamp $(TOP_MACRO_LIBS) $(TOP_FAST_MACRO_LIBS)
-	$(call stamp,$(TOP_DIR)/5_route/guides.stamp flow/eco_fix.py $(TOP_MACRO_LIBS) $(TOP_FAST_MACRO_LIBS),$(ECO_FIX_SETTINGS))
+	$(call stamp,$(TOP_DIR)/5_route/guides.stamp flow/eco_fix.py flow/eco_route.py $(TOP_MACRO_LIBS) $(TOP_FAST_MACRO_LIBS),$(ECO_FIX_SETTINGS))
 
 $(TOP_DIR)/5_route/5_5_fix.odb: $(TOP_DIR)/5_route/fix.stamp $(TOP_DIR)/5_route/5_3_route.odb
 	$(call level_env,$(TOP),$(@D),$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(TOP_FAST_MACRO_LIBS)) \

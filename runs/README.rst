@@ -305,3 +305,12 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
        flat timing met in every mode and corner (setup +73.7 ps, hold +3.0 ps at FF); credit loops and
        ``make checks`` pass; hand-off manifest of 16 files
      - `V2 release run <v2_release_run.rst>`_
+   * - E2
+     - db01c0a (layouts), this commit (views, final-stage report, configuration)
+     - slice views with input pin slew limits, written from V2's final slice; ``signoff run
+       signoff/emuwren_csb.toml --only electrical`` on V2's top with them and with a copy lowered to 100 ps;
+       the final stage's macro input pin slew lines on V2's final databases
+     - 599 pins at 320 ps in each view, otherwise equal to V2's; electrical passes with them and fails on 32
+       slice pins at SS with the lowered copy, so sign-off reads the limit; the slices' worst input pin on
+       V2's layout 163.8 ps (``u_slice3/scan_in[7]``), the SRAMs' 83.2 and 78.8 ps (limit 227 ps)
+     - `E2 slew limits on the slice's input pins <e2_view_slew_limits.rst>`_

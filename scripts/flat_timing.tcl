@@ -33,8 +33,8 @@ puts "FLAT setup_tns [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1
 puts "FLAT hold_tns [format %.1f [expr {[sta::total_negative_slack_cmd min] * 1e12}]]"
 
 # Slew and capacitance against the Liberty limits across both levels. Each level's sign-off reads the
-# other through its views, which carry no limit on the slice's pins, so a long top wire into a slice pin
-# shows only here, at the slice's cells behind the pin. A net driven by a tie cell never switches, and
+# other through its views; here a long top wire into a slice pin shows at the slice's cells behind the
+# pin, whose limits the slice's views give its input pins. A net driven by a tie cell never switches, and
 # the slew that the session gives it from the tie's missing drive is counted apart.
 proc tie_driven {pin} {
   set tie 0

@@ -20,6 +20,14 @@ clean clone of db01c0a. Release notes are in [doc/release_notes.rst](doc/release
 in [doc/handoff.rst](doc/handoff.rst). The project's own open items, the incremental ECO and two closure
 aims, stay open (below).
 
+Since db01c0a the flow has changed in three places that 1.0's figures do not rest on, and the head has not
+been run end to end: the slice's Liberty views give each input pin the slew limit under which the slice was
+signed off, which the top's sign-off reads (E2, [runs/e2_view_slew_limits.rst](runs/e2_view_slew_limits.rst));
+each level's final stage reports the worst slew at its macros' input pins; and the ECO stages can route only
+the nets that they change, around the other wires (`ECO_REROUTE`, E1,
+[runs/e1_kept_wire_eco.rst](runs/e1_kept_wire_eco.rst)), a setting that stays at 1.0's reroute of every net
+until such a route passes sign-off at both levels. Release 1.1 is to be built with these.
+
 The RTL is frozen (F1), with one later change, a guard on three slice assertions until a reset has been
 seen. The slice is built from synthesis with clock trees balanced across their gates, global routing with
 hold repair and one hold ECO; the top is built on the slice's views with a denser M8 and M9 mesh, its tree
@@ -48,7 +56,7 @@ typical-only timing view, so they are estimates; sign-off figures are the comman
 | static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.51%, top 1.24% VSS and 1.15% VDD (sign-off), worst near the slices' centres (drop maps of S8's layout, with the same figures, in `runs/`); SRAMs at 6 mW and 3 mW (estimate: SRAM power is the stated figure) | V2; S8 |
 | slice port budgets | at every slice port | 705.6 ps to the top, 470.4 ps to the slice; port skew 17.6 ps at the slice, 24.9 ps at the top (limit 58.8); flat timing's worst slack across each group of slice ports in the hand-off notes | V2 |
 | clock arrival spread | 60 ps within a level (closure aim) | slice 59.1 ps at SS over all 4,412 register and SRAM clock pins; top's registers **66.7 ps**; the slices' registers 29.6 ps before to 48.0 ps after the top's mean (flat timing) | V2 |
-| flat timing across both levels | every mode and corner | setup, hold, slew and capacitance met: setup +73.7 ps (SS), hold +3.0 ps (FF) (`make flat-timing`, estimate); the slices' worst input pin slew 159.3 ps at SS, read in S11 only | V2; S11 |
+| flat timing across both levels | every mode and corner | setup, hold, slew and capacitance met: setup +73.7 ps (SS), hold +3.0 ps (FF) (`make flat-timing`, estimate); the slices' worst input pin slew 163.8 ps on `u_slice3/scan_in[7]` (limit 320 ps), read on V2's layout | V2; E2 |
 | credit loops | at most 5 cycles | 4 cycles at full rate; every longer loop has a cause from the bench (`make check-credit-loops`) | L1 at 3b0db43; V2 |
 | throughput | at least 1990 messages per 1000 cycles | 1998 | V2 |
 | cells per slice | about 24,000 (limit 48,000) | 17,435 at synthesis; 26,189 routed, of them 1,742 hold buffers from the tree and global route and 14 from the ECO | V2 |
@@ -85,10 +93,17 @@ Open:
   90% of them lay within 48.7 ps, with the report merger's log entries 4 and 5 at the late end.
 - hold buffers: 1,756 in the slice against the aim of under 1,000, and 2,718 at the top against 2,000 (V2).
   The port inputs' minimum delay of 0 and the SRAM view's 50 ps hold time need most of the slice's (T5).
-- the ECO keeps no wires: each round reroutes every signal net in its guides. Four attempts at the slice
-  to route only the changed nets left 370,158 to 818,313 violations part-way through the router's first
-  pass, and the fourth, with the kept wires' patches intact, 507 after two passes (R4). A fifth, at the top
-  with 25 changed nets, had 590 violations at 70% of the first pass after 35 minutes and was stopped (S10).
+- the ECO stages keep no wires: the released flow reroutes every signal net (V2: 1 h 26 min for the
+  slice's 14 buffers, 57 min for the top's whole fix round). E1 ran three methods to their ends on 1.0's
+  routed databases. Handing the router every wire with its guides (R4's fourth attempt) ends clean at the
+  slice's sign-off (routing, drc, LVS) after 55 min at 6 threads, with 295 other nets rerouted; the router
+  reroutes every net that it gets, and its own violations at the gated clocks need four passes. Holding
+  every other wire as a special wire routes the slice's 27 changed nets in under 5 minutes with no other
+  wire changed, but its patches break corner spacing against held wires twice (sign-off routing and drc),
+  and at the top held wires over 37 new buffers' pins cannot move. With the router's own checker after
+  each route, in sessions of their own, the slice's misses move to the edge of the routed nets (2, 2 and 1
+  after three routes, 21 min). `ECO_REROUTE` stays `all`; the top's counterpart of R4's fourth attempt and
+  more checker rounds at the slice are listed in E1 with how far they came.
 - the kit's clock gate has its one rising clock arc without a condition beside conditioned falling arcs,
   so OpenSTA passes no rising clock through a gate with scan_en at 1, and shift-mode timing on the kit's
   libraries leaves about 78% of the registers untimed. Flat timing reads a copy without that condition;
@@ -97,8 +112,6 @@ Open:
   `u_report_merger.g_slice[2].g_entry[3]` from `u_slice2/rp_data[113]`, read through the slice's
   Liberty view (flat timing, through the slice's own cells, gives that port group +35.3 ps). The fix round
   left nine endpoints under its 8 ps margin at FF after its reroute, all met.
-- the slices' worst input pin slew was read in S11 (159.3 ps at SS) and not read again on V2's layout;
-  flat timing of V2 has no pin over its Liberty limit.
 
 ## Tools
 
