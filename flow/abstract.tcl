@@ -75,7 +75,14 @@ if {$::env(VIEW) eq "lef"} {
   # write_timing_model gives the input pins no slew limit, so a slow wire into the slice would pass the
   # top's repair and sign-off. Each input pin gets the limit under which the slice was signed off: the
   # smallest Liberty limit, at this corner, of the slice's pins that the input's net drives. An input
-  # that drives nothing gets the smallest limit of the others.
+  # that drives nothing, and a clock input while the clocks are ideal (the placed slice's views, whose
+  # clock nets have no slew check), get the smallest limit of the others.
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
   set limits {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
@@ -87,7 +94,10 @@ if {$::env(VIEW) eq "lef"} {
     if {$net ne "NULL" && [llength [$net getITerms]] > 0} {
       with_output_to_variable text [list report_check_types -max_slew -net [get_nets [$net getName]] -verbose]
       if {![regexp {max slew\s+([0-9.]+)} $text -> limit]} {
-        error "no slew limit read for the input $name: $text"
+        if {$routed || $name ni $clock_ports} {
+          error "no slew limit read for the input $name: $text"
+        }
+        puts "input pin slew limit: $name is an ideal clock here and takes the smallest limit of the others"
       }
     }
     dict set limits $name $limit
@@ -136,5 +146,5 @@ if {$::env(VIEW) eq "lef"} {
   puts -nonewline $file [join $output "\n"]
   close $file
   puts "input pin slew limits: $written pins, [lindex $known 0] to [lindex $known end] ps,\
-    [expr {[dict size $limits] - [llength $known]}] pins with no load at $default ps"
+    [expr {[dict size $limits] - [llength $known]}] pins with no load or an ideal clock at $default ps"
 }

@@ -102,8 +102,11 @@ comparison), so each held wire is detached from its net and attached again after
   ``net3640`` and the held ``net4127``. Each is a 5 nm patch that the router added to a new via's
   enclosure within 20 nm of a held shape's corner: the router does not hold its patches to the corner
   spacing rule against special shapes.
-- Top, the fix round (8 threads): 417 buffers, 740 changed nets, 31,262 held nets. 908, 141, 70, 43 and
-  40 violations after the passes (13 min 54 s). The 40 were 37 shorts between a new net and a held one at
+- Top, the fix round (8 threads), on the routed top read with setup +116.6 ps at SS and hold -6.5 ps at
+  SS and -8.4 ps at FF, with the slice views of E2: repeater chains on the 39 data pins over 300 ps (the
+  chains on every slice pin over 100 um from its driver are left out here, since they answer a reroute of
+  every net), the one clock buffer and the hold buffers, 417 cells and 740 changed nets (V2: 505 and 869),
+  31,262 held nets. 908, 141, 70, 43 and 40 violations after the passes (13 min 54 s). The 40 were 37 shorts between a new net and a held one at
   a new buffer's pins, and 3 end-of-line keep-outs: a held wire over a new cell's pins cannot move away.
   The router's next pass ("stubborn tiles") grew from 15.8 to 41 GB in 3 min 25 s and the machine stopped
   it for want of memory.

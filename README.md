@@ -86,7 +86,8 @@ no port behaviour (M3), constraints for both modes at both levels, both levels f
 one flow, flat setup, hold, slew and capacitance in every mode and corner, the hand-off notes with the
 release run's files and hashes, scan shift through every chain of both final layouts, the four-state reset
 simulation, the channel width, south pin order and credit loop checks, floorplan, pin placement and the
-ECO stages in Python on OpenDB.
+ECO stages in Python on OpenDB; after 1.0, slew limits on the slice views' input pins that the top's
+sign-off reads, and the slices' input pin slew read on V2's layout (E2).
 
 Open:
 - the top's own registers spread over 66.7 ps at SS, against the aim of 60 ps (V2; S11: 66.6 ps); in S8,
