@@ -22,7 +22,7 @@ hold miss that the fix round now prevents.
 Since 1.0 (not released)
 ------------------------
 
-The flow at the head differs from 1.0's in three places, none of them yet run end to end; release 1.1 is
+The flow at the head differs from 1.0's in three places, not yet run end to end from RTL; release 1.1 is
 to be built with them, and 1.0 stays buildable from db01c0a.
 
 - The slice's Liberty views give each input pin the slew limit under which the slice was signed off (the
@@ -30,10 +30,14 @@ to be built with them, and 1.0 stays buildable from db01c0a.
   reads it (E2). The top's repair, which reads the same views, sees it too.
 - Each level's final stage reports the worst slew at its macros' data input pins. On V2's layouts: the
   slices' 163.8 ps on ``u_slice3/scan_in[7]``, the SRAMs' 83.2 and 78.8 ps (E2).
-- The ECO stages can route only the nets that they change, holding every other wire (``ECO_REROUTE =
-  changed``, ``flow/eco_route.py``), record how far untouched endpoints move, and write the router's
-  violations after every pass. The setting stays at 1.0's reroute of every net: held routes left corner
-  spacing misses against held wires at the slice and shorts at new buffers' pins at the top (E1).
+- The slice's hold ECO routes only the nets that it changes, holding every other wire as a special wire,
+  with the router's own checker after each route in sessions of their own (``ECO_REROUTE = changed``,
+  ``flow/eco_route.py``); on 1.0's slice, through the flow, it took four routes and 27 minutes at 8
+  threads (1.0: 1 h 26 min), changed two other nets' wires, and the slice passes sign-off's placement,
+  routing, drc, LVS, parasitics, slack, clocks and electrical checks (E1). Where violations naming a routed net
+  are left, it routes every net again. The top's fix round still reroutes every net (``ECO_FIX_REROUTE =
+  all``): held wires over its new buffers' pins left shorts. Both stages record how far untouched
+  endpoints move and write the router's violations after every pass.
 
 What 1.0 contains
 -----------------

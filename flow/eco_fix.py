@@ -7,7 +7,7 @@
 #   one every ECO_FIX_REPEATER_SPACING (um) or one halfway on a shorter net, along the L-shaped path that
 #   keeps them nearer the rows. A slice's data pin counts too: the slice's views give each input pin the
 #   limit of the slice's cells behind it, under which the slice was signed off.
-#   Where every net is rerouted (ECO_REROUTE = all), a slice's data pin more than one repeater spacing
+#   Where every net is rerouted (ECO_FIX_REROUTE = all), a slice's data pin more than one repeater spacing
 #   from its driver gets a chain whatever its slew: the reroute changes such a wire's slew by more than
 #   any margin on it, since the slew read before it is that of the old route. In S10 no cell on the
 #   register bus's write data bit 6 changed, and its slew at the north slices went from 172.9 to 316.3
@@ -23,7 +23,7 @@
 #   reference was 12.4 ps earlier (315.9 against 328.3 ps), which takes 12.4 ps from the hold slack of
 #   every clk_core input (S8).
 #
-# How the round routes is ECO_REROUTE's (flow/eco_route.py): "changed" routes only the nets whose pins
+# How the round routes is ECO_FIX_REROUTE's (flow/eco_route.py): "changed" routes only the nets whose pins
 # changed and holds every other wire; its parasitics come from sessions of their own on the written
 # databases, because extraction in this session drops the router's patches from the kept wires.
 import math
@@ -38,15 +38,15 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import eco_route  # noqa: E402
 
 env = os.environ
-reroute = env.get("ECO_REROUTE", "all")
+reroute = env.get("ECO_FIX_REROUTE", "all")
 if reroute not in ("all", "changed"):
-    raise SystemExit(f"ECO_REROUTE is {reroute}, not all or changed")
+    raise SystemExit(f"ECO_FIX_REROUTE is {reroute}, not all or changed")
 drc_step = int(env.get("ECO_DRC_REPORT_STEP", "0"))
 hold_method = env.get("ECO_HOLD_METHOD", "special")
 near_distance = float(env.get("ECO_NEAR_DISTANCE", "0"))
 near_around = env.get("ECO_NEAR_AROUND", "guides")
-check_rounds = int(env.get("ECO_CHECK_ROUNDS", "0"))
-held_iterations = int(env.get("ECO_HELD_ITERATIONS", "0")) or None
+check_rounds = int(env.get("ECO_FIX_CHECK_ROUNDS", "0"))
+held_iterations = int(env.get("ECO_FIX_HELD_ITERATIONS", "0")) or None
 # The database as the round leaves it for its detailed route, with the changed nets' names, for a later
 # run of the routing alone (scripts/eco_route_probe.py)
 save_pre_route = env.get("ECO_SAVE_PRE_ROUTE", "0") == "1"

@@ -204,18 +204,55 @@ def violation_nets(path):
     return [{source[4:] for source in sources.split() if source.startswith("net:")} for _, sources in found]
 
 
-def check(database, path):
-    """The router's own checker (drt::check_drc) on a written database, in a session of its own: in a
-    session that has routed, it reads the router's design from that route and reports nothing"""
+CHECK_TILE_UM = 20  # the checker reads the routed nets' tiles of this size, each with 1 um around it
+
+
+def routed_tiles(block, names):
+    """Tiles (CHECK_TILE_UM on a side) that a segment or via of the named nets touches"""
+    size = CHECK_TILE_UM * block.getDbUnitsPerMicron()
+    tiles = set()
+    for name in names:
+        wire = block.findNet(name).getWire()
+        if wire is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        while paths.getNextPath(path):
+            item = odb.dbWirePathShape()
+            while paths.getNextShape(item):
+                shape = item.shape
+                for x in range(shape.xMin() // size, shape.xMax() // size + 1):
+                    for y in range(shape.yMin() // size, shape.yMax() // size + 1):
+                        tiles.add((x, y))
+    return sorted(tiles)
+
+
+def check(database, path, tiles, dbu):
+    """The router's own checker (drt::check_drc) on a written database, in a session of its own (in a
+    session that has routed, it reads the router's design from that route and reports nothing), on the
+    given tiles only: over the whole slice it took 2 min and 26 GB, a tile takes seconds"""
     env = os.environ
+    size = CHECK_TILE_UM * dbu
     script = f"{path}.tcl"
     with open(script, "w") as file:
         file.write(f"read_db {database}\n"
                    f"set_routing_layers -signal {env['MIN_ROUTING_LAYER']}-{env['MAX_ROUTING_LAYER']} "
-                   f"-clock {env['MIN_CLOCK_ROUTING_LAYER']}-{env['MAX_ROUTING_LAYER']}\n"
-                   f"drt::check_drc -output_file {path}\n")
+                   f"-clock {env['MIN_CLOCK_ROUTING_LAYER']}-{env['MAX_ROUTING_LAYER']}\n")
+        for index, (x, y) in enumerate(tiles):
+            box = f"{x * size - dbu} {y * size - dbu} {(x + 1) * size + dbu} {(y + 1) * size + dbu}"
+            file.write(f"drt::check_drc -box {{{box}}} -output_file {path}.{index}\n")
     subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(thread_count()), "-log",
                     f"{path}.log", script], check=True, stdout=subprocess.DEVNULL)
+    found = {}
+    for index in range(len(tiles)):
+        with open(f"{path}.{index}") as file:
+            text = file.read()
+        os.remove(f"{path}.{index}")
+        for entry in text.split("violation type:")[1:]:
+            found.setdefault(entry.strip(), None)
+    with open(path, "w") as file:
+        file.write("".join(f"violation type: {entry}\n" for entry in found))
     return violation_nets(path)
 
 
@@ -234,11 +271,11 @@ def route_session(database, routed, changed_names, output, report, iterations, d
                         os.path.abspath(__file__)], check=True, stdout=log, stderr=subprocess.STDOUT, env=session)
     with open(f"{output}.result.json") as file:
         result = json.load(file)
-    return result["seconds"], result["rerouted"]
+    return result["seconds"], result["rerouted"], [tuple(tile) for tile in result["tiles"]]
 
 
 def route(tcl, block, mode, changed_names, iterations, drc_report, drc_step=0, near_distance=0.0, method="special",
-          around="guides", check_rounds=0, held_iterations=None, fill_prefix="ECO_FILL_"):
+          around="guides", check_rounds=0, held_iterations=None, fill_prefix="ECO_FILL_", fallback=True):
     """Detailed route of a round. Returns the router's time (s), the names of the nets, other than the
     changed ones, whose wires differ afterwards, and the routed database's path where the routing ran in
     sessions of its own (None where it ran in this session, whose block then holds it).
@@ -252,7 +289,9 @@ def route(tcl, block, mode, changed_names, iterations, drc_report, drc_step=0, n
     against special wires, and cannot move a held wire off a new cell's pins; with both nets regular it
     does both. The checker also reports violations between untouched wires that the sign-off command
     passes (258 on 1.0's routed slice), which name no routed net and are left alone. The last routed
-    database is the round's, filled and with its supplies connected."""
+    database is the round's, filled and with its supplies connected. Where violations that name a routed
+    net are left after the last route, or a route session fails, every net is routed again in this
+    session instead (fallback), or the stage stops."""
     signal_nets = [net for net in block.getNets() if not net.isSpecial()]
     started = time.time()
     step = f"-drc_report_iter_step {drc_step} " if drc_step else ""
@@ -262,27 +301,37 @@ def route(tcl, block, mode, changed_names, iterations, drc_report, drc_step=0, n
         database = f"{drc_report}.pre_route.odb"
         odb.write_db(block.getDb(), database)
         routed = set(changed_names) | near
-        for attempt in range(check_rounds):
-            output = f"{drc_report}.{attempt + 1}.odb"
-            report = drc_report if attempt == 0 else f"{drc_report}.{attempt + 1}"
-            passes = held_iterations if held_iterations and attempt < check_rounds - 1 else iterations
-            seconds, rerouted = route_session(database, routed, changed_names, output, report, passes, drc_step,
-                                              method, fill_prefix)
-            marked = violation_nets(report) + check(output, f"{report}.check")
-            touching = [nets for nets in marked if nets & routed]
-            victims = set().union(*touching) - routed - supplies if touching else set()
-            print(f"ECO: route {attempt + 1} ({seconds:.0f} s, {len(routed)} nets routed): {len(touching)} "
-                  f"violations name a routed net ({len(marked)} in all), {len(victims)} held nets in them")
-            if not touching:
-                break
-            if not victims or attempt == check_rounds - 1:
-                print(f"ECO: {len(touching)} violations that name a routed net are left after route {attempt + 1}")
-                break
-            routed |= victims
-        seconds = time.time() - started
-        print(f"ECO: detailed route {seconds:.0f} s in {attempt + 1} sessions, {len(changed_names)} changed nets, "
-              f"{len(rerouted)} other nets with changed wires")
-        return seconds, rerouted, output
+        touching = ["no route ran"]
+        try:
+            for attempt in range(check_rounds):
+                output = f"{drc_report}.{attempt + 1}.odb"
+                report = drc_report if attempt == 0 else f"{drc_report}.{attempt + 1}"
+                passes = held_iterations if held_iterations and attempt < check_rounds - 1 else iterations
+                seconds, rerouted, tiles = route_session(database, routed, changed_names, output, report, passes,
+                                                         drc_step, method, fill_prefix)
+                marked = violation_nets(report) + check(output, f"{report}.check", tiles,
+                                                        block.getDbUnitsPerMicron())
+                touching = [nets for nets in marked if nets & routed]
+                victims = set().union(*touching) - routed - supplies if touching else set()
+                print(f"ECO: route {attempt + 1} ({seconds:.0f} s, {len(routed)} nets routed, {len(tiles)} tiles "
+                      f"checked): {len(touching)} violations name a routed net ({len(marked)} in all), "
+                      f"{len(victims)} held nets in them")
+                if not touching or not victims:
+                    break
+                routed |= victims
+        except (subprocess.CalledProcessError, OSError, RuntimeError) as error:
+            print(f"ECO: a route or check session failed: {error}")
+            touching = ["a route or check session failed"]
+        if not touching:
+            seconds = time.time() - started
+            print(f"ECO: detailed route {seconds:.0f} s in {attempt + 1} sessions, {len(changed_names)} changed "
+                  f"nets, {len(rerouted)} other nets with changed wires")
+            return seconds, rerouted, output
+        print(f"ECO: {len(touching)} violations that name a routed net are left after the held routes")
+        if not fallback:
+            raise RuntimeError("the held routes left violations on the routed nets")
+        print("ECO: every net is routed again in this session")
+        mode = "all"
     before = {net.getName(): wire_content(net) for net in signal_nets}
     held = []
     if mode == "all":
@@ -348,5 +397,5 @@ if __name__ == "__main__":
                 if name not in changed and wire_content(block.findNet(name)) != content]
     odb.write_db(block.getDb(), output)
     with open(f"{output}.result.json", "w") as file:
-        json.dump({"seconds": seconds, "rerouted": rerouted}, file)
+        json.dump({"seconds": seconds, "rerouted": rerouted, "tiles": routed_tiles(block, routed)}, file)
     print(f"ECO: route session {seconds:.0f} s, {len(routed)} nets routed, {len(rerouted)} other nets with changed wires")

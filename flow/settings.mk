@@ -136,13 +136,22 @@ export ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_L
 # On the rebuilt slice (T5) the first round took hold at FF from +1.0 to +3.2 ps and the second to
 # +3.8 ps, so one is run. The top runs no ECO of this kind; its fix round below takes the hold misses.
 export ECO_ROUNDS := 1
-# A round of the ECO and the top's fix round route every signal net again (all), which took 1 h 26 min at
-# the slice and 57 min at the top in release 1.0, or only the nets that they changed, holding the other
-# wires (changed; flow/eco_route.py). Held as special wires (ECO_HOLD_METHOD = special), the slice's 27
-# changed nets routed in under 5 minutes with no other wire changed, but sign-off found two corner
-# spacing misses against held wires, and at the top held wires over the new buffers' pins left 37 shorts
-# (runs/e1_kept_wire_eco.rst), so the stages route every net.
-export ECO_REROUTE := all
+# How the slice's hold ECO (ECO_) and the top's fix round (ECO_FIX_) route (flow/eco_route.py,
+# runs/e1_kept_wire_eco.rst): every signal net again (all), which took 1 h 26 min at the slice and 57 min
+# for the top's whole fix round in release 1.0, or only the nets that they changed (changed), holding
+# every other wire as a special wire (ECO_HOLD_METHOD = special). Held routes alone left corner spacing
+# misses against held wires; with check rounds, each route and the router's own checker run in sessions
+# of their own and the held nets that a violation names are routed in the next route: on 1.0's slice
+# four routes ended with no such violation, clean at sign-off, and two other nets rerouted (E1). Where
+# violations are left after the last round, every net is routed again. At the top, held wires over the
+# new buffers' pins left 37 shorts, and the fix round routes every net.
+export ECO_REROUTE := changed
+export ECO_CHECK_ROUNDS := 6
+# Passes of each held route but the last (0: DETAIL_ROUTE_ITERATIONS)
+export ECO_HELD_ITERATIONS := 0
+export ECO_FIX_REROUTE := all
+export ECO_FIX_CHECK_ROUNDS := 0
+export ECO_FIX_HELD_ITERATIONS := 0
 export ECO_HOLD_METHOD := special
 # Nets with a wire within this distance (um, 0 for none) of the changed nets' guides (or of the cells on
 # them: ECO_NEAR_AROUND = cells) are routed with the changed nets rather than held

@@ -305,6 +305,19 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
        flat timing met in every mode and corner (setup +73.7 ps, hold +3.0 ps at FF); credit loops and
        ``make checks`` pass; hand-off manifest of 16 files
      - `V2 release run <v2_release_run.rst>`_
+   * - E1
+     - db01c0a (databases), this commit (scripts)
+     - ECO stages that keep their routed wires, on V2's routed slice and top before their ECO stages:
+       R4's fourth attempt run to its end; held nets as special wires; held nets without guides; nets near
+       the change routed with it; held nets with the router's checker and each route in a session of its
+       own; the last through ``make slice-final slice-views`` on V2's build
+     - R4's fourth attempt ends clean at the slice's sign-off after 55 min at 6 threads, 295 other nets
+       rerouted, and stops at the top with DRT-1231; held special wires route the slice's 27 nets in under
+       5 min but leave two corner spacing misses, and at the top 37 shorts; with the router's checker, four
+       routes and no miss: the flow's slice ECO took 26 min 57 s (V2: 1 h 25 min 42 s), 2 other nets
+       rerouted, and passes placement, routing, drc, LVS, parasitics, slack, clocks and electrical (setup
+       +70.7 ps, hold +5.0 ps); the top's fix round keeps rerouting every net
+     - `E1 ECO stages that keep their routed wires <e1_kept_wire_eco.rst>`_
    * - E2
      - db01c0a (layouts), this commit (views, final-stage report, configuration)
      - slice views with input pin slew limits, written from V2's final slice; ``signoff run

@@ -3,9 +3,12 @@ E1 ECO stages that keep their routed wires
 
 Experiments on the routed databases of release 1.0 (V2 at db01c0a), before its ECO stages: the slice's
 ``5_3_route.odb`` with the hold ECO's own 14 buffers and 27 changed nets, and the top's ``5_3_route.odb``
-with the fix round's repairs. Scripts: ``flow/eco.py``, ``flow/eco_fix.py`` and ``flow/eco_route.py`` of
-this commit's working tree, run on V2's build with the settings named below; the router's violations were
-written after every pass (``ECO_DRC_REPORT_STEP = 1``). Thread counts are given with each run; the full
+with the fix round's repairs. Scripts: ``flow/eco.py``, ``flow/eco_fix.py`` and ``flow/eco_route.py`` as
+committed here, run on V2's build with the settings named below (A0 ran with the ECO of ce320ea in its
+``changed`` mode and per-pass reports added, which ``ECO_HOLD_METHOD = none`` now gives); runs of the
+routing alone started from the database that the ECO wrote before its detailed route
+(``ECO_SAVE_PRE_ROUTE``, ``scripts/eco_route_probe.py``). The router's violations were written after
+every pass (``ECO_DRC_REPORT_STEP = 1``) and sorted by ``scripts/eco_violations.py``. Thread counts are given with each run; the full
 reroute that these would replace took 1 h 25 min 42 s at 8 threads at the slice and 57 min for the whole
 fix round at the top, in V2.
 
@@ -29,7 +32,7 @@ was chance. Run to its end:
      - time
      - violations after it
      - on a changed net
-     - on a kept net within 1 um of a changed net's guides or a new cell
+     - on a kept net within 1 um of a changed net's guides or of a cell on a changed net
      - on a kept net further away
    * - 0
      - 16 min 39 s
@@ -95,13 +98,14 @@ comparison), so each held wire is detached from its net and attached again after
 - Slice, the whole ECO stage (2 threads): the router 10 min 28 s; after it setup +70.6 ps at SS, hold
   +3.9 ps at SS and +5.0 ps at FF. Of the endpoints within 30 ps of hold before the round and not buffered
   (89 at SS, 3,701 at FF), none moved by more than 4.0 ps: the worst, ``u_data_path.d0_tag[21]`` at SS,
-  went from 7.9 to 3.9 ps, because a buffer took a sibling load off its net.
+  went from 7.9 to 3.9 ps (no held wire changed, so the move comes from the buffers' loads and drives on
+  shared nets; not traced further).
 - Slice, sign-off of that database after the final stage (``--only routing,drc,lvs``): LVS passes, and
   **two corner-to-corner spacing misses** fail routing and drc, on M2 at (61.48, 100.77) um between the
   new ``eco_hold_net_1_11`` and the held ``net8992``, and on M3 at (61.26, 100.81) um between the rerouted
   ``net3640`` and the held ``net4127``. Each is a 5 nm patch that the router added to a new via's
-  enclosure within 20 nm of a held shape's corner: the router does not hold its patches to the corner
-  spacing rule against special shapes.
+  enclosure within 20 nm of a held shape's corner. The router reported no violation there against the
+  special wires; its own checker, with both nets regular, reports both (A4).
 - Top, the fix round (8 threads), on the routed top read with setup +116.6 ps at SS and hold -6.5 ps at
   SS and -8.4 ps at FF, with the slice views of E2: repeater chains on the 39 data pins over 300 ps (the
   chains on every slice pin over 100 um from its driver are left out here, since they answer a reroute of
@@ -110,6 +114,11 @@ comparison), so each held wire is detached from its net and attached again after
   a new buffer's pins, and 3 end-of-line keep-outs: a held wire over a new cell's pins cannot move away.
   The router's next pass ("stubborn tiles") grew from 15.8 to 41 GB in 3 min 25 s and the machine stopped
   it for want of memory.
+
+**A0 at the top** (8 threads, the fix round's repairs as in A1): 3,544 violations after the first pass
+(17 min 18 s) and 404 after the second (16 min 28 s); in the third pass the router stopped with DRT-1231,
+no access point on the scan input of ``u_report_merger.g_slice[3].g_entry[3].record[8]``, an untouched
+net's pin, 43 minutes after the start.
 
 **A2, held nets without guides** (``ECO_HOLD_METHOD = unguided``; slice, routing alone, 5 threads): every
 net other than the changed ones kept its wires, its pins and its regular status, and only lost its guides.
@@ -138,15 +147,82 @@ round's database before routing. Two things of the router's own shaped this:
   end-of-line keep-out and others) that the sign-off command passes in V2; they name no routed net and
   are left alone.
 
-On the slice, in the whole ECO stage (6 threads, three routes at most): the routes took 3 min 52 s,
-4 min 40 s and 4 min 41 s, with 2, 2 and 1 violations naming a routed net after them (the two corner
-spacing misses of A1 after the first); 21 min 23 s in all with the checks; 2 nets other than the changed
-ones came out with new wires. After it setup +70.7 ps at SS, hold +3.9 ps at SS and +5.0 ps at FF; the
-untouched endpoints moved as in A1 (at most 4.0 ps). Each route moves the miss to the new edge of the
-routed nets: routed with the two held nets that A1's misses named (3 min 41 s), the slice's sign-off
-routing check found two other corner spacing misses, between ``net3640`` and the held ``net4126`` and
-between the rerouted ``net4127`` and the held ``net8931``.
+On the slice, in the whole ECO stage (6 threads). Each route moves a miss to the new edge of the routed
+nets: routed with the two held nets that A1's misses named (3 min 41 s), the slice's sign-off routing check
+found two other corner spacing misses, between ``net3640`` and the held ``net4126`` and between the
+rerouted ``net4127`` and the held ``net8931``. With three routes at most, the routes took 3 min 52 s,
+4 min 40 s and 4 min 41 s, with 2, 2 and 1 violations naming a routed net after them, and one was left.
+With six at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route
+     - nets routed
+     - time
+     - checker's violations in all
+     - naming a routed net
+   * - 1
+     - 27 (the changed nets)
+     - 3 min 28 s
+     - 258
+     - 2 (A1's two corner spacing misses)
+   * - 2
+     - 29
+     - 4 min 47 s
+     - 258
+     - 2
+   * - 3
+     - 31
+     - 4 min 54 s
+     - 257
+     - 1
+   * - 4
+     - 32
+     - 4 min 47 s
+     - 256
+     - 0
+
+28 min 56 s in all with the four checks (2 min to 2 min 30 s each, each over the whole block and up to
+26 GB of memory); 2 nets other than the changed ones
+came out with new wires. After it setup +70.7 ps at SS, hold +3.9 ps at SS and +5.0 ps at FF (before:
++70.7, +1.9 and +1.0 ps), and the untouched endpoints within 30 ps of hold (89 at SS, 3,701 at FF) moved
+by -4.0 to +1.0 ps, as in A1. Taken through the final stage, it **passes sign-off's routing (5 of 5
+items), drc (3 of 3) and LVS (7 of 7)**.
+
+A check over the whole block takes 26 GB, beside the top's detailed route (17.5 GB at its peak in V2)
+that runs at the same time in the release flow, and would not fit at the top; so the flow's checker reads
+only the 20 um tiles that a routed net's wires touch, each with 1 um around it (18 tiles for the slice's
+27 changed nets: the same two misses in 3 min 28 s on a loaded machine, 1.4 GB for two tiles).
+
+At the top, the same method with a route of five passes (5 threads, from the fix round's database before
+routing, with whole-block checks) had 908, 141, 70, 43 and 40 violations after the passes, as in A1; the
+router then ran one more pass of its own ("stubborn tiles"), which grew past 30 GB and was stopped by the
+machine for want of memory, so no check ran.
 
 Where this leaves the ECO stages
 --------------------------------
 
+- The slice's hold ECO uses A4 (``ECO_REROUTE = changed``, ``ECO_CHECK_ROUNDS = 6``), and routes every
+  net again where violations naming a routed net are left after the sixth route or a route session fails.
+  Through the flow itself (``make slice-final slice-views`` on a copy of V2's build with this commit's
+  files; only the ECO stage and those after it ran, at the stage's 8 threads): the same four routes
+  (2 min 45 s, 3 min 39 s, 4 min 12 s and 4 min 01 s, each followed by about 2 min of tile checks, 18
+  tiles, 155 violations in them, 2, 2, 1 and 0 naming a routed net), **26 min 57 s for the whole stage**
+  against V2's 1 h 25 min 42 s of routing alone; 2 other nets rerouted; after it setup +70.7 ps at SS,
+  hold +3.9 ps at SS and +5.0 ps at FF, the untouched endpoints moved by -4.0 to +1.0 ps (at SS
+  ``u_data_path.d0_tag[21]`` from 7.9 to 3.9 ps, under the ECO's 5 ps margin, met). The final stage,
+  GDS and the three views followed (each view 599 input pin limits of 320 ps). ``signoff run
+  signoff/csb_slice.toml --only placement,routing,drc,lvs,parasitics,slack,clocks,electrical`` on it:
+  **all eight pass**, setup +70.7 ps and hold +5.0 ps (V2: +73.7 and +3.2 ps).
+- Its time is over the aim of 15 minutes: each route sweeps the whole die once for 27 to 32 nets (the
+  first pass alone about 1.5 min at 6 threads), each tile check takes about 2 min, and the misses moved
+  by one or two nets a route, so four routes were needed.
+- The top's fix round keeps rerouting every net (``ECO_FIX_REROUTE = all``), so V2's nine endpoints under
+  its FF margin after the reroute stand: held wires block the new buffers' pins (A1), and handing the
+  router every wire stops on an untouched pin (A0 at the top); the checker's rounds were not reached
+  there (A4). No route of the top's changed nets alone came to an end, so there are no figures after
+  it for the top (V2's full reroute: setup +117.8 ps at SS, hold +7.6 ps at SS and +0.9 ps at FF in its
+  sign-off, nine endpoints under the 8 ps FF margin after it). Not yet tried at the top: routes bounded
+  below the router's "stubborn tiles" pass, and the held nets that cover a new buffer's pins routed with
+  the changed nets from the first route.

@@ -21,12 +21,11 @@ in [doc/handoff.rst](doc/handoff.rst). The project's own open items, the increme
 aims, stay open (below).
 
 Since db01c0a the flow has changed in three places that 1.0's figures do not rest on, and the head has not
-been run end to end: the slice's Liberty views give each input pin the slew limit under which the slice was
+been run end to end from RTL: the slice's Liberty views give each input pin the slew limit under which the slice was
 signed off, which the top's sign-off reads (E2, [runs/e2_view_slew_limits.rst](runs/e2_view_slew_limits.rst));
-each level's final stage reports the worst slew at its macros' input pins; and the ECO stages can route only
-the nets that they change, around the other wires (`ECO_REROUTE`, E1,
-[runs/e1_kept_wire_eco.rst](runs/e1_kept_wire_eco.rst)), a setting that stays at 1.0's reroute of every net
-until such a route passes sign-off at both levels. Release 1.1 is to be built with these.
+each level's final stage reports the worst slew at its macros' input pins; and the slice's hold ECO routes only the nets that
+it changes, holding every other wire, while the top's fix round still reroutes every net (E1,
+[runs/e1_kept_wire_eco.rst](runs/e1_kept_wire_eco.rst)). Release 1.1 is to be built with these.
 
 The RTL is frozen (F1), with one later change, a guard on three slice assertions until a reset has been
 seen. The slice is built from synthesis with clock trees balanced across their gates, global routing with
@@ -94,17 +93,19 @@ Open:
   90% of them lay within 48.7 ps, with the report merger's log entries 4 and 5 at the late end.
 - hold buffers: 1,756 in the slice against the aim of under 1,000, and 2,718 at the top against 2,000 (V2).
   The port inputs' minimum delay of 0 and the SRAM view's 50 ps hold time need most of the slice's (T5).
-- the ECO stages keep no wires: the released flow reroutes every signal net (V2: 1 h 26 min for the
-  slice's 14 buffers, 57 min for the top's whole fix round). E1 ran three methods to their ends on 1.0's
-  routed databases. Handing the router every wire with its guides (R4's fourth attempt) ends clean at the
-  slice's sign-off (routing, drc, LVS) after 55 min at 6 threads, with 295 other nets rerouted; the router
-  reroutes every net that it gets, and its own violations at the gated clocks need four passes. Holding
-  every other wire as a special wire routes the slice's 27 changed nets in under 5 minutes with no other
-  wire changed, but its patches break corner spacing against held wires twice (sign-off routing and drc),
-  and at the top held wires over 37 new buffers' pins cannot move. With the router's own checker after
-  each route, in sessions of their own, the slice's misses move to the edge of the routed nets (2, 2 and 1
-  after three routes, 21 min). `ECO_REROUTE` stays `all`; the top's counterpart of R4's fourth attempt and
-  more checker rounds at the slice are listed in E1 with how far they came.
+- the ECO stages: the released flow reroutes every signal net (V2: 1 h 26 min for the slice's 14 hold
+  buffers, 57 min for the top's whole fix round). E1 ran the methods to their ends on 1.0's routed
+  databases. At the slice, holding every other wire as a special wire and routing the 27 changed nets,
+  with the router's own checker after each route and the held nets that a violation names routed in the
+  next, took four routes, changed two other nets' wires, moved no untouched endpoint by more than 4.0 ps,
+  and passes sign-off's routing, drc and LVS. The flow's slice ECO now does this (`ECO_REROUTE =
+  changed`, falling back to a full reroute): run through `make slice-final slice-views` on V2's build
+  the stage took 26 min 57 s at 8 threads (V2: 1 h 25 min 42 s of routing), against the aim of 15
+  minutes, and that slice passes placement, routing, drc, LVS, parasitics, slack, clocks and electrical
+  in sign-off (setup +70.7 ps, hold +5.0 ps). At the
+  top, held wires over 37 of the fix round's new buffers' pins could not move, and handing the router
+  every wire stopped with DRT-1231 on an untouched pin, so the fix round still reroutes every net
+  (`ECO_FIX_REROUTE = all`), and V2's nine endpoints under its FF margin after that reroute stand.
 - the kit's clock gate has its one rising clock arc without a condition beside conditioned falling arcs,
   so OpenSTA passes no rising clock through a gate with scan_en at 1, and shift-mode timing on the kit's
   libraries leaves about 78% of the registers untimed. Flat timing reads a copy without that condition;
