@@ -89,6 +89,8 @@ ECO stages in Python on OpenDB; after 1.0, slew limits on the slice views' input
 sign-off reads, and the slices' input pin slew read on V2's layout (E2).
 
 Open:
+- release 1.1 is not made: the head's flow (E1, E2) has not been run from RTL in a clean clone, and the
+  sign-off record `runs/signoff.csv` still holds S7's and S11's figures, not those of a build of the head.
 - the top's own registers spread over 66.7 ps at SS, against the aim of 60 ps (V2; S11: 66.6 ps); in S8,
   90% of them lay within 48.7 ps, with the report merger's log entries 4 and 5 at the late end.
 - hold buffers: 1,756 in the slice against the aim of under 1,000, and 2,718 at the top against 2,000 (V2).
