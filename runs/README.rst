@@ -306,7 +306,7 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
        ``make checks`` pass; hand-off manifest of 16 files
      - `V2 release run <v2_release_run.rst>`_
    * - E1
-     - db01c0a (databases), this commit (scripts)
+     - db01c0a (databases), e9f1338 and d886cd2 (scripts)
      - ECO stages that keep their routed wires, on V2's routed slice and top before their ECO stages:
        R4's fourth attempt run to its end; held nets as special wires; held nets without guides; nets near
        the change routed with it; held nets with the router's checker and each route in a session of its
@@ -319,7 +319,7 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
        +70.7 ps, hold +5.0 ps); the top's fix round keeps rerouting every net
      - `E1 ECO stages that keep their routed wires <e1_kept_wire_eco.rst>`_
    * - E2
-     - db01c0a (layouts), this commit (views, final-stage report, configuration)
+     - db01c0a (layouts), e9f1338 and 89b596c (views, final-stage report, configuration)
      - slice views with input pin slew limits, written from V2's final slice; ``signoff run
        signoff/emuwren_csb.toml --only electrical`` on V2's top with them and with a copy lowered to 100 ps;
        the final stage's macro input pin slew lines on V2's final databases
@@ -327,3 +327,13 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
        slice pins at SS with the lowered copy, so sign-off reads the limit; the slices' worst input pin on
        V2's layout 163.8 ps (``u_slice3/scan_in[7]``), the SRAMs' 83.2 and 78.8 ps (limit 227 ps)
      - `E2 slew limits on the slice's input pins <e2_view_slew_limits.rst>`_
+   * - E3
+     - db01c0a (databases), the commit of this record (``scripts/eco_route_probe.py`` with ``CROSS_OLD_DB``)
+     - the top's fix round routed with its changed nets and the 974 held nets that cross its 417 new or
+       changed cells on M1 or M2, the other 30,288 held as special wires, the router's checker after the
+       route (6 threads, beside V3)
+     - the route ends, with no DRT-1231 and no shorts on new pins, at 15.6 GB: 2,018 violations after the
+       first pass, 4 after the last, 1 h 01 min; the checker finds 124 violations naming a routed net
+       (corner spacing and end-of-line against held wires); stopped in the second route; the fix round
+       keeps rerouting every net
+     - `E3 the top's fix round with the nets that cross its new cells routed <e3_top_crossing_route.rst>`_
