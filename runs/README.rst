@@ -328,12 +328,13 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
        V2's layout 163.8 ps (``u_slice3/scan_in[7]``), the SRAMs' 83.2 and 78.8 ps (limit 227 ps)
      - `E2 slew limits on the slice's input pins <e2_view_slew_limits.rst>`_
    * - E3
-     - db01c0a (databases), the commit of this record (``scripts/eco_route_probe.py`` with ``CROSS_OLD_DB``)
+     - db01c0a (databases), 9241ca0 (``scripts/eco_route_probe.py`` with ``CROSS_OLD_DB``)
      - the top's fix round routed with its changed nets and the 974 held nets that cross its 417 new or
        changed cells on M1 or M2, the other 30,288 held as special wires, the router's checker after the
        route (6 threads, beside V3)
      - the route ends, with no DRT-1231 and no shorts on new pins, at 15.6 GB: 2,018 violations after the
        first pass, 4 after the last, 1 h 01 min; the checker finds 124 violations naming a routed net
-       (corner spacing and end-of-line against held wires); stopped in the second route; the fix round
-       keeps rerouting every net
+       (corner spacing and end-of-line against held wires); stopped in the second route. Bounded to passes
+       0 to 4: the route takes 21 min 41 s and the checker finds 123; stopped in the second route for
+       memory beside the release run. The fix round keeps rerouting every net
      - `E3 the top's fix round with the nets that cross its new cells routed <e3_top_crossing_route.rst>`_

@@ -52,6 +52,26 @@ the start: the first route alone had taken longer than V2's whole fix round (57 
 repairs and the reroute of every net), and its checker found twelve times the misses of the slice's
 first route with as many held nets again to route.
 
+Routes bounded to five passes
+-----------------------------
+
+The first route spent 57 of its 64 passes on four to nine violations. A second run bounded every route
+but the last to passes 0 to 4 (``ECO_HELD_ITERATIONS = 4``, otherwise as above, 6 threads at the lowest
+priority beside the release run's top route and fix round):
+
+- the first route gave the same five passes (2018, 788, 759, 17 and 7 violations), in 21 min 41 s for
+  the router's session, peak 15.7 GB; 195 crossing nets came out with other wires, and no held wire
+  changed;
+- the checker (6 min 45 s on the same 63 tiles): 408 violations, 116 of them naming a routed net, which
+  with the router's last 7 make **123**, and 74 held nets in them. By type: corner spacing 74,
+  end-of-line keep-out 31, metal spacing 5, end-of-line spacing 3, minimum width 3; 26 name a changed net;
+- the second route starts again from the database before routing, so its 1,788 nets are routed from
+  nothing: 2,025 violations after its first pass. It was stopped there, 45 minutes after the start,
+  since the machine had under 10 GB free beside the release run's fix round.
+
+Bounding the passes cut the route by two thirds and left the checker's count the same (123 against 124):
+the misses against held wires do not depend on how long the router runs.
+
 Where this leaves the top's fix round
 -------------------------------------
 
@@ -59,7 +79,8 @@ Routing the nets that cover the new cells removes what stopped A1 (shorts on new
 the stubborn-tiles pass), so the held-wire route at the top now ends. It does not end clean: against
 held wires the router leaves corner spacing and end-of-line misses that only its checker sees, 124 after
 the first route, and each route of the top takes about an hour here. The fix round therefore keeps
-``ECO_FIX_REROUTE = all`` in release 1.1. Not tried: routes bounded to a few passes before each check
-(``ECO_FIX_HELD_ITERATIONS``), which would cut the 57 passes spent on four violations; and a cut of the
-held wires' shapes out of a halo around the routed nets, so that the router sees them as regular wires
-there.
+``ECO_FIX_REROUTE = all`` in release 1.1. Bounding the passes (above) shortens a route but not the
+list of misses, and each later route repeats the first pass on every routed net, since it starts from the
+database before routing. Not tried: a later route that starts from the previous one's wires, with only
+the newly named held nets and their neighbours unrouted; and a cut of the held wires' shapes out of a halo
+around the routed nets, so that the router sees them as regular wires there.
