@@ -17,6 +17,13 @@ bars in that run, flat timing is met in every mode and corner, and the project's
 items stand in the README's list of open items and in ``signoff/pending``, whose three rows are the
 project's own (the incremental ECO and two closure aims), which the sign-off command does not judge.
 
+These notes give release 1.0's files. The flow after it (release 1.1: a slice ECO that keeps its wires,
+slew limits on the slice views' input pins, the macros' input pin slew in each final stage) built both
+levels in V3, a clean-clone ``make -j4 release`` of f63e914, whose top sign-off failed only on the record
+check against a 1.0-era record (``runs/v3_release_run.rst``); 1.1's files replace these once a clean-clone
+release run of the commit holding V3's record passes. The files of V3's build, with their SHA-256, are
+listed in its record.
+
 The flow of that run fixes every stage's thread count (14, with 8 for the slice's ECO and 7 for the top's
 tree and routing, which run beside it); the top's tree and routing read the views of the routed slice
 before its ECO (``build/csb_slice/5_route/views/``), and only the fix round and later stages read the final

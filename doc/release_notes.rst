@@ -1,10 +1,63 @@
-Emuwren-CSB release 1.0 notes
-=============================
+Emuwren-CSB release notes
+==========================
+
+Release 1.1 (built, not yet released)
+-------------------------------------
+
+Release 1.1 is the flow of f63e914 on the frozen RTL of 1.0. Its build, V3 (``runs/``), is ``make -j4
+release`` in a clean clone of f63e914 with an empty build folder, 4 h 00 min 38 s on this machine. Both
+levels were built from RTL to GDS; the slice passed the sign-off command under its release bars (SIGNOFF
+PASS, 29 checks); flat timing met setup, hold, slew and capacitance in every mode and corner; the credit
+loop check and the project's own checks passed. The top's sign-off under the release bars failed on one
+item, the record check: its setup slack, +72.1 ps at SS, lay 46.6 ps from the record of S11, a 1.0-era
+build, against a bar of 23.5 ps. Every other check of the top passed. V3's figures were then written to
+the record (``signoff run --record`` at both levels). 1.1 is released when ``make -j4 release`` in a clean
+clone of the commit that holds that record passes in one run; until then the released hand-off is 1.0's.
+
+What changes from 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+- The slice's hold ECO routes only the nets that it changes, with every other wire held as a special wire
+  and the router's own checker after each route, each route in a session of its own (``ECO_REROUTE =
+  changed``, ``flow/eco_route.py``; E1). In V3: 14 buffers and 27 changed nets, as in 1.0; four routes;
+  2 other nets got new wires (1.0: every net rerouted); 28 minutes for the stage (1.0: 1 h 31 min); the
+  untouched endpoints moved by -4.0 to +1.0 ps. Where violations naming a routed net are left, it routes
+  every net again.
+- The slice's Liberty views give each input pin the slew limit under which the slice was signed off
+  (320 ps at every corner), and the top's repair and sign-off read it (E2).
+- Each level's final stage reports the worst slew at its macros' input pins: in V3 the slices' 92.4 ps at
+  SS on ``u_slice0/rst_n``, the SRAMs' 83.4 and 78.7 ps.
+- The top's fix round still reroutes every net: with the other wires held, the router leaves shorts on new
+  buffers' pins (E1) or, with the nets over the new cells routed too, corner spacing and end-of-line misses
+  against held wires that its checker finds (E3).
+
+Because the top's placement repair reads the views' new limits, the top differs from 1.0's from its
+first repair on: setup at SS +72.1 ps (1.0: +117.8 ps), hold at FF +5.7 ps (1.0: +0.9 ps), 31,375 cells
+(1.0: 30,892), 3,127 hold buffers (1.0: 2,718), its registers' arrival spread 74.6 ps (1.0: 66.2 ps).
+The slice's figures move only by its ECO: setup +70.7 ps (1.0: +73.7 ps), hold at FF +5.0 ps (1.0: +3.2
+ps). ``runs/v3_release_run.rst`` has the table against 1.0.
+
+What stays open for 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The release run itself: a clean-clone ``make -j4 release`` of the commit that holds V3's record, in one
+  run, with both levels at SIGNOFF PASS under the release bars.
+- The ECO aims: the slice's ECO takes 28 minutes (aim 15); the top's fix round reroutes every net, and
+  its reroute left 22 untouched endpoints under the round's margins (aim none), all met.
+- The top's registers' arrival spread, 74.2 ps at SS in flat timing (aim 60 ps); the top's tree drives
+  ``u_slice2``'s clock pin at 127.3 ps of slew, and its registers are clocked 45 ps after the other
+  slices'.
+- Hold buffers: 1,756 in the slice (aim under 1,000), 3,127 at the top (aim under 2,000).
+- Flat hold at FF is +0.4 ps, met, on a path inside ``u_slice2`` that reads +5.0 ps in the slice alone.
+
+Release 1.0
+-----------
 
 Status
-------
+~~~~~~
 
-Release 1.0 is made at commit db01c0a. ``make -j4 release`` ran in a clean clone of db01c0a with an
+Release 1.0 is made at commit db01c0a, and is rebuilt from it: a clean clone checked out at db01c0a, then
+``make -j4 release``, with the lock beside the clone. ``make -j4 release`` ran in a clean clone of db01c0a with an
 empty build folder in one run of 4 h 14 min 54 s on this machine (15 cores, 48 GB), from 12:04:06 to
 16:19:00 UTC, and ended with status 0 (run V2, recorded in ``runs/``): both levels from RTL to GDS, the
 sign-off command at each level under its release bars (SIGNOFF PASS, the slice ``csb_slice`` 29 checks and
@@ -19,28 +72,8 @@ the slice's ECO, one fix round) and differs from S11's by under 1 ps of setup an
 in the top's sign-off (V2's record compares them). V1, the first attempt at the release run, ended in a
 hold miss that the fix round now prevents.
 
-Since 1.0 (not released)
-------------------------
-
-The flow at the head differs from 1.0's in three places, not yet run end to end from RTL; release 1.1 is
-to be built with them, and 1.0 stays buildable from db01c0a.
-
-- The slice's Liberty views give each input pin the slew limit under which the slice was signed off (the
-  smallest limit of the slice's pins on that input's net, 320 ps at every corner), and the top's sign-off
-  reads it (E2). The top's repair, which reads the same views, sees it too.
-- Each level's final stage reports the worst slew at its macros' data input pins. On V2's layouts: the
-  slices' 163.8 ps on ``u_slice3/scan_in[7]``, the SRAMs' 83.2 and 78.8 ps (E2).
-- The slice's hold ECO routes only the nets that it changes, holding every other wire as a special wire,
-  with the router's own checker after each route in sessions of their own (``ECO_REROUTE = changed``,
-  ``flow/eco_route.py``); on 1.0's slice, through the flow, it took four routes and 27 minutes at 8
-  threads (1.0: 1 h 26 min), changed two other nets' wires, and the slice passes sign-off's placement,
-  routing, drc, LVS, parasitics, slack, clocks and electrical checks (E1). Where violations naming a routed net
-  are left, it routes every net again. The top's fix round still reroutes every net (``ECO_FIX_REROUTE =
-  all``): held wires over its new buffers' pins left shorts. Both stages record how far untouched
-  endpoints move and write the router's violations after every pass.
-
 What 1.0 contains
------------------
+~~~~~~~~~~~~~~~~~
 
 - The specification (Emuwren-CSB specification) and the interface specification (Emuwren-CSB
   interface), with the review of the plan against the requirements (Emuwren-CSB design review).
@@ -63,8 +96,8 @@ What 1.0 contains
   and Liberty views for SS, TT and FF, the gate-level netlists and SPEF of both levels, and the flat timing
   reports.
 
-Figures
--------
+Figures of 1.0
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -133,8 +166,8 @@ Timing figures on paths through an SRAM rest on the SRAMs' typical-only view wit
 timing on the flow's own extraction, so both are estimates in that sense; the hand-off notes give the
 details.
 
-What stays open
----------------
+What stays open in 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 - Aims of the closure plan that are not met, with their best figures: the top's register arrival spread
   66.7 ps at SS (aim 60 ps); hold buffers 1,756 in the slice (aim under 1,000) and 2,718 at the top (aim

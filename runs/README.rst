@@ -338,3 +338,14 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
        0 to 4: the route takes 21 min 41 s and the checker finds 123; stopped in the second route for
        memory beside the release run. The fix round keeps rerouting every net
      - `E3 the top's fix round with the nets that cross its new cells routed <e3_top_crossing_route.rst>`_
+   * - V3
+     - f63e914
+     - release run of 1.1: ``make -j4 release`` in a clean clone with an empty build folder, 01:32:42 to
+       05:33:20 UTC (4 h 00 min 38 s), exit status 2; then ``signoff run --record`` at both levels on its
+       build, and the release bars again with that record
+     - slice **SIGNOFF PASS** under the release bars (29 checks), its ECO keeping its wires (2 other nets,
+       28 min); top SIGNOFF FAIL on the record check alone (setup +72.1 ps against S11's +118.7 ps, bar
+       23.5 ps), hold +11.4 ps (SS), +5.7 ps (FF); flat timing met in every mode and corner (setup +70.7 ps,
+       hold +0.4 ps at FF); credit loops and ``make checks`` pass; with V3's record (1d45ba5), ``--release``
+       on V3's build: SIGNOFF PASS at both levels (29 and 30 checks)
+     - `V3 release run (release 1.1) <v3_release_run.rst>`_
