@@ -18,10 +18,10 @@ VARIANTS = {
         "source": "rtl/top/csb_reg_port.sv",
         "module": "csb_reg_port",
         "variants": {
-            "ready_seen_in_request": ("(state == REQUEST && (!ready_seen || !core_up))",
-                                      "(state == REQUEST && (!1'b1 || !core_up))"),
-            "ready_seen_in_drain": ("(state == DRAIN && !ack_seen && !ready_seen)",
-                                    "(state == DRAIN && !ack_seen && !1'b1)"),
+            "ready_seen_in_request": ("(state == REQUEST && (!ready_seen || !core_up_seen))",
+                                      "(state == REQUEST && (!1'b1 || !core_up_seen))"),
+            "ready_seen_in_drain": ("(state == DRAIN && !ack_seen && (!ready_seen || !core_up_seen))",
+                                    "(state == DRAIN && !ack_seen && (!1'b1 || !core_up_seen))"),
         },
     },
     "state_pipe": {

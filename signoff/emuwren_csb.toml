@@ -59,7 +59,7 @@ reason = "held stable while the request or the acknowledge is up, and captured o
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
-reason = "asynchronous reset pins; each reaches only its reset synchronizers, and rst_core_n also a synchronizer in the clk_reg domain"
+reason = "asynchronous reset pins; each reaches only the reset inputs of its reset synchronizers, rst_core_n those of u_core_reset_sync (clk_core) and u_core_up_sync (clk_reg), rst_reg_n those of u_reg_reset_sync; u_core_up_sync falls with rst_core_n and is read only by the one clk_reg flop u_reg_port.core_up_seen, whose output every decision of the register port reads"
 
 [[crossing]]
 scheme = "other"

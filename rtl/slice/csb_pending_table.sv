@@ -1,8 +1,9 @@
 // Pending-transaction table. Each entry holds one open request: its line, agent, transaction,
 // opcode, the agents with a snoop outstanding and an age. Stage I looks entries up by line index
 // and agent, stage R reads the one it matched, and stage X writes at most one update a cycle.
-// An entry becomes due when it is the age limit times 256 cycles old. It is retired only in a cycle
-// without a message in X, and never while a message in I or R matches it.
+// An entry becomes due once its age in units of 256 cycles reaches the age limit in force, so a
+// limit written while entries are open applies to them. It is retired only in a cycle without a
+// message in X, and never while a message in I or R matches it.
 module csb_pending_table #(
   parameter int PENDING_DEPTH = 16
 ) (
@@ -118,7 +119,7 @@ module csb_pending_table #(
     logic [2:0] stored_opcode;
     logic [7:0] stored_snoops;
     logic [7:0] stored_phase;
-    logic [7:0] stored_remaining;
+    logic [7:0] stored_age;
 
     // The entry's age passes a multiple of 256 cycles when the prescaler comes back to this phase
     always_ff @(posedge content_clk) begin
@@ -140,15 +141,21 @@ module csb_pending_table #(
     assign snoops[k] = stored_snoops;
     assign phase[k] = stored_phase;
 
-    // Remaining age in units of 256 cycles; a limit of 0 never makes the entry due
-    always_ff @(posedge clk) begin
+    // Age in units of 256 cycles, held at 255; a limit of 0 never makes the entry due
+    logic [7:0] next_age;
+
+    always_comb begin
+      next_age = stored_age;
       if (alloc_select[k]) begin
-        stored_remaining <= age_limit;
-        due[k] <= 1'b0;
-      end else if (valid[k] && (prescaler == phase[k]) && (stored_remaining != 8'd0)) begin
-        stored_remaining <= stored_remaining - 8'd1;
-        due[k] <= (stored_remaining == 8'd1);
+        next_age = 8'd0;
+      end else if (valid[k] && (prescaler == phase[k]) && (stored_age != 8'hff)) begin
+        next_age = stored_age + 8'd1;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      stored_age <= next_age;
+      due[k] <= (age_limit != 8'd0) && (next_age >= age_limit);
     end
   end
 

@@ -375,7 +375,7 @@ module csb_state_pipe #(
     if (x_op[7]) begin
       if (target_owner) begin
         next_state = (x_result == 2'd1) ? {x_target_onehot, 3'd0, STATE_S} : state_invalid;
-      end else if (in_s) begin
+      end else if (in_s && (x_result != 2'd1)) begin
         next_state = state_less_target;
       end
     end

@@ -20,6 +20,7 @@ module csb_core_regs (
   // Checker control
   output logic [31:0]         window_base,
   output logic                active,
+  output logic                enabled,
   input  logic                buffers_empty,
   input  logic                queues_full,
   input  logic                tables_empty,
@@ -163,6 +164,7 @@ module csb_core_regs (
 
   assign init_busy = !all_ready || |init_phase_busy;
   assign status = {28'd0, tables_empty, active, init_busy, core_ready};
+  assign enabled = enable;
 
   always_comb begin
     read_data = 32'd0;
@@ -226,11 +228,13 @@ module csb_core_regs (
   end
 
   // Access sequence
+  // The error flag resets high. An acknowledge raised before a core reset can still be taken by the
+  // register port on its first edge after the reset, and must not read as a good answer then.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       core_ack <= 1'b0;
-      core_error <= 1'b0;
+      core_error <= 1'b1;
       enable <= 1'b0;
       enable_on_done <= 1'b0;
       window_base <= 32'd0;

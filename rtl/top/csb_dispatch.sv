@@ -2,7 +2,8 @@
 // A head goes when its slice's queue has room and no older message for that slice waits in the other
 // buffer; both heads can go to one slice together, the older in slot m0. Age between the buffers is
 // kept in a 5x5 matrix. The unit also keeps the per-slice queue and pending-entry counts, and returns
-// trace credits, holding channel 0 credits back while any slice could run out of pending entries.
+// trace credits, holding channel 0 credits back while the checker is enabled and any slice could run
+// out of pending entries.
 module csb_dispatch (
   input  logic                clk,
   input  logic                rst_n,
@@ -39,6 +40,7 @@ module csb_dispatch (
   input  logic [3:0]          q_credit,
   input  logic [3:0][1:0]     pt_release,
   input  logic [3:0]          init_ack,
+  input  logic                enabled,
 
   output logic                queues_full,
   output logic                tables_empty
@@ -217,6 +219,9 @@ module csb_dispatch (
   // Channel 0 credit bank
   // The test uses the counts at the start of the cycle. Entries reserved by this cycle's dispatch are
   // then covered by the credits owed for them, so a returned credit can never overfill a table.
+  // While the checker is disabled every new message is discarded at decode and the counts cannot fall,
+  // so the throttle stays open. It stays closed through a SLICE_CONTROL init, since the other slices
+  // keep their entries.
   logic [2:0] owed0;
   logic [4:0] pending_limit;
   logic       throttle_open;
@@ -227,7 +232,7 @@ module csb_dispatch (
   always_comb begin
     throttle_open = 1'b1;
     for (int s = 0; s < 4; s++) begin
-      if (pending_count[s] >= pending_limit) begin
+      if (enabled && pending_count[s] >= pending_limit) begin
         throttle_open = 1'b0;
       end
     end

@@ -60,6 +60,19 @@ module csb_reg_port (
     .sync_out(ready_seen)
   );
 
+  // Core reset seen in this domain
+  // core_up falls asynchronously with rst_core_n. Every decision below reads this one flop, so that
+  // all of the port's flops act on the same value of it.
+  logic core_up_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_up_seen <= 1'b0;
+    end else begin
+      core_up_seen <= core_up;
+    end
+  end
+
   // Access capture
   logic capture;
 
@@ -79,10 +92,12 @@ module csb_reg_port (
 
   // Both synchronizers restart together after a reset, so once the acknowledge is seen low the
   // ready flag is current too. An access in the first cycle after a reset is then decided correctly.
-  // core_up falls with rst_core_n itself, because the ready flag takes two cycles to follow it and
-  // an acknowledge already in its synchronizer would otherwise complete an access during the reset.
-  assign refuse = (state == DRAIN && !ack_seen && !ready_seen) || (state == REQUEST && (!ready_seen || !core_up));
-  assign respond = state == REQUEST && ready_seen && core_up && ack_seen;
+  // The core reset is seen one edge after it is asserted, where the ready flag takes two. An
+  // acknowledge taken on that first edge was raised before the reset, and the core's error flag
+  // resets high, so such an access ends with the core's answer or with reg_error.
+  assign refuse = (state == DRAIN && !ack_seen && (!ready_seen || !core_up_seen))
+               || (state == REQUEST && (!ready_seen || !core_up_seen));
+  assign respond = state == REQUEST && ready_seen && core_up_seen && ack_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

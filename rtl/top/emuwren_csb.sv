@@ -81,6 +81,7 @@ module emuwren_csb (
   // Core control
   logic [31:0]      window_base;
   logic             active;
+  logic             enabled;
   logic             core_ready;
   logic             buffers_empty;
   logic             queues_full;
@@ -215,6 +216,7 @@ module emuwren_csb (
     .q_credit     (q_credit),
     .pt_release   (pt_release),
     .init_ack     (init_ack),
+    .enabled      (enabled),
     .queues_full  (queues_full),
     .tables_empty (tables_empty)
   );
@@ -291,6 +293,7 @@ module emuwren_csb (
     .core_ready       (core_ready),
     .window_base      (window_base),
     .active           (active),
+    .enabled          (enabled),
     .buffers_empty    (buffers_empty),
     .queues_full      (queues_full),
     .tables_empty     (tables_empty),

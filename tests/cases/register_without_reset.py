@@ -13,11 +13,15 @@ parser.add_argument("--register", default="reg_error")
 args = parser.parse_args()
 
 text = Path(args.source).read_text()
-branch = re.search(r"if \(!rst_n\) begin\n(.*?)\n\s*end else begin", text, re.DOTALL)
-if branch is None:
+branches = list(re.finditer(r"if \(!rst_n\) begin\n(.*?)\n\s*end else begin", text, re.DOTALL))
+if not branches:
     sys.exit(f"no reset branch in {args.source}")
 assignment = re.compile(rf"^\s*{re.escape(args.register)} <= [^;]*;\n", re.MULTILINE)
-match = assignment.search(text, branch.start(1), branch.end())
+match = None
+for branch in branches:
+    match = assignment.search(text, branch.start(1), branch.end())
+    if match is not None:
+        break
 if match is None:
     sys.exit(f"{args.register} is not reset in {args.source}")
 Path(args.output).parent.mkdir(parents=True, exist_ok=True)
