@@ -1,4 +1,4 @@
-# The project's own checks beside the sign-off command: scan shift, reset, top floorplan
+# The project's own checks beside the sign-off command: scan shift, reset, top floorplan, SLVT share
 #
 # The databases are not prerequisites, so that a check never starts a flow run. Build them first
 # (make top-place), or point CHECK_SLICE_DB and CHECK_TOP_DB at the final databases.
@@ -9,7 +9,7 @@ CHECK_TOP_DB ?= build/emuwren_csb/3_place/3_place.odb
 CHECK_OPENROAD := openroad -python -no_splash -exit
 
 .PHONY: check-mutant-proofs checks check-scan check-scan-slice check-scan-top check-reset check-top-floorplan \
-  checks-bad-inputs check-scan-bad check-top-floorplan-bad
+  checks-bad-inputs check-scan-bad check-top-floorplan-bad check-vt-synth check-vt-final
 
 checks: check-scan check-reset check-top-floorplan
 
@@ -29,6 +29,17 @@ check-reset:
 # Plain channels between the slices and the south-edge pin order
 check-top-floorplan:
 	$(CHECK_OPENROAD) scripts/check_top_floorplan.py $(CHECK_TOP_DB) --south-pins $(TOP_SOUTH_PINS)
+
+# SLVT share of each level, with the SRAMs and the slice instances counted apart as macros. The final
+# stage writes no Verilog netlist, so the final cells are read from the DEF written beside its database.
+VT_MACROS = $(SLICE) $(SRAM_DATA_MASTER) $(SRAM_STATE_MASTER)
+CHECK_VT = python3 scripts/check_vt_mix.py $(addprefix --macro ,$(VT_MACROS))
+
+check-vt-synth:
+	$(CHECK_VT) $(SLICE_DIR)/1_synth/synth.v $(TOP_DIR)/1_synth/synth.v
+
+check-vt-final:
+	$(CHECK_VT) $(SLICE_DIR)/6_final/final.def $(TOP_DIR)/6_final/final.def
 
 # Proofs that the surviving mutants change no port behaviour (formal/README.rst); their variants that
 # must fail are in tests/run_bad_inputs.sh

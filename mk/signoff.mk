@@ -28,6 +28,7 @@ signoff-top: top-final signoff-slice
 # The own checks on both final databases. 'make checks' alone takes no database as a prerequisite, so
 # under 'make -j' it would start before the flow had placed anything.
 signoff-checks: slice-final top-final
+	$(MAKE) check-vt-final
 	$(MAKE) checks CHECK_SLICE_DB=$(SLICE_DIR)/6_final/final.odb CHECK_TOP_DB=$(TOP_DIR)/6_final/final.odb
 
 # Release: the whole sign-off under the release bars, then the hand-off manifest
