@@ -1386,7 +1386,8 @@ module emuwren_csb_tb;
           home_state[line] = STATE_I;
           home_sharers[line] = 0;
         end
-      end else begin
+      end else if (home_state[line] == STATE_S && result == STATE_I) begin
+        // A sharer that keeps S stays, and an agent without the line changes nothing
         home_sharers[line][target] = 1'b0;
         if (home_sharers[line] == 0) home_state[line] = STATE_I;
       end
@@ -2233,6 +2234,74 @@ module emuwren_csb_tb;
       if (records_seen != 0) fail("random crossings made records");
       check_tables("crossed");
       check_counts("crossed");
+
+      // Owner snooped for two shared reads, so its second response comes from a sharer that keeps S
+      clear_counters();
+      lines.delete();
+      lines.push_back(slice_line(1, 90));
+      lines.push_back(slice_line(3, 90));
+      shared_response_kept(lines[0], 1'b0, 1'b1);
+      shared_response_kept(lines[1], 1'b0, 1'b0);
+      settle("sharer kept S, then evicted");
+      if (records_seen != 0) fail("a sharer that kept S in its snoop response lost the line");
+      lines.push_back(slice_line(2, 90));
+      shared_response_kept(lines[2], 1'b1, 1'b1);
+      fault_done("read by a sharer that kept S", 1);
+      random_traffic(lines, 80, 20000);
+      settle("traffic after the kept responses");
+      if (records_seen != 0) fail("traffic after the kept responses made records");
+      check_tables("sharer kept S");
+      check_counts("sharer kept S");
+    endtask
+
+    // One message of a directed trace, sent about four cycles after the one before when spaced
+    task automatic trace_message(input bit channel, input int opcode, input int agent, input int target, input int txn,
+                                 input int result, input int data_flag, input int line, input int cause, input bit spaced,
+                                 output int seq);
+      int waited;
+      void'(inject(channel, opcode, agent, target, txn, result, data_flag, line, cause));
+      seq = last_injected_seq;
+      if (!spaced) return;
+      waited = 0;
+      while (observed_sent[seq] < 0 && waited < 2000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (observed_sent[seq] < 0) fail("bench: trace message not sent");
+      while (cycle < observed_sent[seq] + 4) @(posedge clk_core);
+    endtask
+
+    // Agents 1 and 2 read a line that agent 0 owns, and the home snoops agent 0 for each. The first
+    // response leaves agent 0 the only sharer, and the second, with S kept and no data, keeps it there.
+    // The line ends with an evict by agent 0, or with a read by agent 0 that must be refused.
+    task automatic shared_response_kept(int line, bit read_again, bit spaced);
+      int unique_seq;
+      int first_seq;
+      int second_seq;
+      int evict_seq;
+      int seq;
+      logic [127:0] m;
+      trace_message(1'b0, RD_UNIQUE, 0, 0, 1, 0, 0, line, -1, spaced, unique_seq);
+      trace_message(1'b1, COMP, 0, 0, 1, GRANT_M, 1, line, unique_seq, spaced, seq);
+      trace_message(1'b0, RD_SHARED, 1, 0, 2, 0, 0, line, -1, spaced, first_seq);
+      trace_message(1'b0, RD_SHARED, 2, 0, 3, 0, 0, line, -1, spaced, second_seq);
+      trace_message(1'b1, SNP_SHARED, 1, 0, 2, 0, 0, line, first_seq, spaced, seq);
+      trace_message(1'b1, SNP_SHARED, 2, 0, 3, 0, 0, line, second_seq, spaced, seq);
+      trace_message(1'b1, SNP_RESP, 1, 0, 2, STATE_S, 1, line, first_seq, spaced, seq);
+      trace_message(1'b1, SNP_RESP, 2, 0, 3, STATE_S, 0, line, second_seq, spaced, seq);
+      trace_message(1'b1, COMP, 1, 0, 2, GRANT_S, 1, line, first_seq, spaced, seq);
+      trace_message(1'b1, COMP, 2, 0, 3, GRANT_S, 1, line, second_seq, spaced, seq);
+      home_state[line] = STATE_S;
+      home_owner[line] = 0;
+      home_sharers[line] = 8'b0000_0111;
+      if (read_again) begin
+        m = inject(1'b0, RD_SHARED, 0, 0, 5, 0, 0, line, -1);
+        expect_message_record(ILLEGAL_REQUEST, m, line, 0, 1'b1);
+      end else begin
+        trace_message(1'b0, EVICT, 0, 0, 4, 0, 0, line, -1, spaced, evict_seq);
+        trace_message(1'b1, COMP, 0, 0, 4, GRANT_NONE, 0, line, evict_seq, spaced, seq);
+        home_sharers[line] = 8'b0000_0110;
+      end
     endtask
 
     // A request and all that the home does for it, queued at once, so that the messages of one
@@ -2315,6 +2384,104 @@ module emuwren_csb_tb;
       if (records_seen != 0) fail("table fill made records");
       check_tables("table fill");
       check_counts("table fill");
+
+      disable_with_full_table();
+    endtask
+
+    // With ageing off, a full table in slice 0 holds every channel 0 credit for as long as the checker
+    // is enabled, through an init of another slice too. Clearing enable must hand the credits back.
+    task automatic disable_with_full_table();
+      int lines0[$];
+      int lines2[$];
+      int credits_before;
+      int sent_before;
+      int polls;
+      int waited;
+      longint disable_start;
+      longint disabled_cycle;
+      logic [31:0] value;
+      disable_checker();
+      reg_write_ok(AGE_LIMIT, 0);
+      enable_checker(window_base);
+      clear_counters();
+      for (int n = 0; n < 2; n++) begin
+        lines2.push_back(slice_line(2, 80 + n));
+        void'(issue_request(lines2[n], n, RD_SHARED));
+      end
+      drain(2000);
+
+      // Slice 0 full
+      for (int n = 0; n < 3; n++) lines0.push_back(slice_line(0, 80 + n));
+      sent_before = pins_sent[0];
+      credits_before = pins_credits[0];
+      fill_slice0(lines0);
+      core_cycles(200);
+      if (pins_sent[0] - sent_before != PENDING_DEPTH || credits[0] != 0)
+        fail($sformatf("full table: %0d requests sent, %0d channel 0 credits left, expected %0d and 0", pins_sent[0] - sent_before,
+                       credits[0], PENDING_DEPTH));
+      if (pins_credits[0] - credits_before != PENDING_DEPTH - CREDITS)
+        fail($sformatf("full table: %0d channel 0 credits returned, expected %0d", pins_credits[0] - credits_before,
+                       PENDING_DEPTH - CREDITS));
+      check_tables("slice 0 full");
+
+      // Init of slice 1 while enabled
+      credits_before = pins_credits[0];
+      reg_write_ok(SLICE_BASE + 12'h100 + SLICE_CONTROL, 32'h1);
+      polls = 0;
+      do begin
+        reg_read(SLICE_BASE + 12'h100 + SLICE_STATUS, value);
+        polls++;
+      end while (!value[0] && polls < 40);
+      if (!value[0]) fail("slice 1 did not come back from init");
+      messages_checked[1] = 0;
+      beats_handled[1] = 0;
+      wait_status(2, 1'b1, 40);
+      core_cycles(100);
+      if (pins_credits[0] != credits_before)
+        fail($sformatf("%0d channel 0 credits returned through an init of slice 1 with slice 0 full", pins_credits[0] - credits_before));
+      check_tables("slice 1 init with slice 0 full");
+
+      // Disable
+      credits_before = pins_credits[0];
+      disable_start = cycle;
+      disable_checker();
+      disabled_cycle = cycle;
+      waited = 0;
+      while (credits[0] < CREDITS && waited < 3000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (credits[0] < CREDITS) begin
+        fail($sformatf("disabled with slice 0 full: %0d of %0d held channel 0 credits returned in 3000 cycles", pins_credits[0] - credits_before,
+                       CREDITS));
+      end else begin
+        $display("disabled with slice 0 full: the last held channel 0 credit came %0d cycles after the write began, which took %0d cycles",
+                 last_credit_cycle[0] - disable_start, disabled_cycle - disable_start);
+        if (last_credit_cycle[0] > disabled_cycle + 20)
+          fail($sformatf("disabled with slice 0 full: the last held channel 0 credit came %0d cycles after the write was acknowledged",
+                         last_credit_cycle[0] - disabled_cycle));
+      end
+
+      // Messages while disabled are discarded, each with its credit in cycle 3
+      if (credits[0] == CREDITS) begin
+        strict_loop = 1'b1;
+        for (int i = 0; i < 32; i++) begin
+          void'(inject(1'b0, RD_SHARED, i % 8, 0, i, 0, 0, slice_line(i % 4, 100 + i), -1));
+          if (i % 2 == 0) void'(inject(1'b1, COMP, i % 8, 0, i, GRANT_S, 1, slice_line(i % 4, 140 + i), -1));
+        end
+        drain(2000);
+        strict_loop = 1'b0;
+      end
+      if (records_seen != 0) fail("messages while disabled made records");
+
+      // Enable clears every table
+      enable_checker(window_base);
+      check_tables("enabled after slice 0 was full");
+      random_traffic(lines0, 60, 20000);
+      settle("traffic after slice 0 was full");
+      if (records_seen != 0) fail("traffic after slice 0 was full made records");
+      check_tables("disabled with slice 0 full");
+      check_counts("disabled with slice 0 full");
     endtask
 
     task automatic test_ch0_throttle();
@@ -2769,6 +2936,106 @@ module emuwren_csb_tb;
       settle("resets");
       if (records_seen != 0) fail("traffic after the resets made records");
       check_tables("resets");
+
+      core_reset_seen_by_port();
+    endtask
+
+    // The port sees rst_core_n through one clk_reg flop, so a reset asserted before edge 0 refuses
+    // the access on edge 1, one between edges 0 and 1 on edge 2, and one while the port waits for the
+    // core on the second edge after it. Each initialization keeps the core busy past edge 3.
+    task automatic core_reset_seen_by_port();
+      real lead;
+      disable_checker();
+      for (int i = 0; i < 2; i++) begin
+        lead = (i == 0) ? 0.1 : 2.5;
+        access_cut_at(1'b0, ID, 0, -2, lead, 1);
+        access_cut_at(1'b1, WINDOW_BASE, 32'h1357_0000 + i, 0, lead, 1);
+        access_cut_at(1'b0, ID, 0, 0, lead, 1);
+        access_cut_at(1'b1, WINDOW_BASE, 32'h2468_0000 + i, 1, lead, 2);
+        access_cut_at(1'b0, ID, 0, 1, lead, 2);
+        access_cut_at(1'b1, CONTROL, 32'h1, 2, lead, 3);
+        access_cut_at(1'b1, CONTROL, 32'h1, 3, lead, 4);
+        access_cut_at(1'b1, SLICE_BASE + 12'h300 + SLICE_CONTROL, 32'h1, 3, lead, 4);
+      end
+    endtask
+
+    // One access with rst_core_n asserted lead ns before clk_reg edge assert_edge, counting from edge 0,
+    // the first edge that samples reg_req high. The access must end with reg_error on edge ack_edge.
+    task automatic access_cut_at(input bit write, input logic [11:0] address, input logic [31:0] wdata, input int assert_edge,
+                                 input real lead, input int ack_edge);
+      string where;
+      int acked_on;
+      int waited;
+      bit error;
+      logic [31:0] rdata;
+      where = $sformatf("%s of %h with rst_core_n %.1f ns before clk_reg edge %0d", write ? "write" : "read", address, lead, assert_edge);
+      reg_answer_expected = 0;
+      acked_on = -1;
+      error = 1'b0;
+      rdata = '0;
+
+      // clk_reg period 5 ns
+      @(posedge clk_reg);
+      if (assert_edge < 0) begin
+        #(5.0 - lead);
+        core_reset_begin();
+        repeat (-assert_edge) @(posedge clk_reg);
+      end
+
+      // Edge -1
+      reg_req_set = 1'b1;
+      -> drive_pins;
+      reg_write_set = write;
+      -> drive_pins;
+      reg_addr_set = address[11:2];
+      -> drive_pins;
+      reg_wdata_set = wdata;
+      -> drive_pins;
+      fork
+        begin
+          if (assert_edge >= 0) begin
+            repeat (assert_edge) @(posedge clk_reg);
+            #(5.0 - lead);
+            core_reset_begin();
+          end
+          #(10 * period_ns);
+          core_reset_end();
+        end
+        begin
+          for (int e = 0; e < 10 && acked_on < 0; e++) begin
+            @(posedge clk_reg);
+            #0.2;
+            if (reg_ack) begin
+              acked_on = e;
+              error = reg_error;
+              rdata = reg_rdata;
+            end else if (reg_error) begin
+              fail($sformatf("%s: reg_error without reg_ack on edge %0d", where, e));
+            end
+          end
+        end
+      join
+
+      reg_req_set = 1'b0;
+      -> drive_pins;
+      waited = 0;
+      do begin
+        @(posedge clk_reg);
+        #0.2;
+        waited++;
+      end while (reg_ack && waited < 20);
+      if (reg_ack) fail($sformatf("%s: reg_ack stays high", where));
+      $display("%s: reg_ack on edge %0d, reg_error %0d, reg_rdata %h", where, acked_on, error, rdata);
+      if (acked_on != ack_edge) fail($sformatf("%s: reg_ack on edge %0d, expected edge %0d", where, acked_on, ack_edge));
+      if (acked_on >= 0 && !error) fail($sformatf("%s: ended without reg_error", where));
+      if (acked_on >= 0 && rdata != 0) fail($sformatf("%s: reg_rdata %h with reg_error", where, rdata));
+      reg_write_set = $urandom;
+      -> drive_pins;
+      reg_addr_set = $urandom;
+      -> drive_pins;
+      reg_wdata_set = $urandom;
+      -> drive_pins;
+      after_core_reset(where);
     endtask
 
     task automatic test_leaks();
@@ -2915,6 +3182,177 @@ module emuwren_csb_tb;
       clear_counters();
       age_under_traffic(limit);
       age_under_full_load(limit);
+      age_limit_in_force();
+    endtask
+
+    // Entries left open for the age limit, one record group each
+    int aged_lines[$];
+    int aged_agents[$];
+    int aged_requests[$];
+
+    function automatic void open_aged_entry(int line, int agent, int group);
+      group_seen[group] = 0;
+      group_cycle[group] = -1;
+      expect_age_record(line, agent, agent_txn_next[agent], group);
+      expected_records[expected_records.size() - 1].droppable = 1'b0;
+      aged_lines.push_back(line);
+      aged_agents.push_back(agent);
+      aged_requests.push_back(issue_request(line, agent, RD_SHARED));
+    endfunction
+
+    task automatic wait_aged(int count, int limit);
+      int waited;
+      bit all_seen;
+      waited = 0;
+      do begin
+        core_cycles(8);
+        waited += 8;
+        all_seen = 1'b1;
+        for (int k = 0; k < count; k++) if (group_seen[k] == 0) all_seen = 1'b0;
+      end while (!all_seen && waited < limit);
+    endtask
+
+    function automatic longint last_aged_request();
+      longint sent;
+      sent = -1;
+      foreach (aged_requests[k]) if (observed_sent[aged_requests[k]] > sent) sent = observed_sent[aged_requests[k]];
+      return sent;
+    endfunction
+
+    // Ends a case: closes the entries in the model and drops the records that did not come
+    function automatic void close_aged_entries();
+      foreach (aged_lines[k]) close_transaction(aged_lines[k], aged_agents[k]);
+      aged_lines.delete();
+      aged_agents.delete();
+      aged_requests.delete();
+      expected_records.delete();
+    endfunction
+
+    // The age limit in force applies to entries that are already open, so a limit written later
+    // retires the entries that are older than it and holds back the younger ones
+    task automatic age_limit_in_force();
+      longint opened;
+      longint write_start [4];
+      longint write_end [4];
+      longint sent;
+      longint earliest;
+      longint latest;
+      int limits [4];
+      int missing;
+      int outside;
+      int slice;
+      int age;
+
+      // Ageing off or at 3 when the entries open, then SLICE_AGE_LIMIT 1 in every slice
+      for (int round = 0; round < 2; round++) begin
+        disable_checker();
+        reg_write_ok(AGE_LIMIT, round == 0 ? 0 : 3);
+        enable_checker(window_base);
+        clear_counters();
+        for (int k = 0; k < 8; k++) open_aged_entry(slice_line(k % 4, 130 + k), k, k);
+        drain(2000);
+        opened = last_aged_request();
+        while (cycle < opened + $urandom_range(300, round == 0 ? 500 : 400)) @(posedge clk_core);
+        for (int s = 0; s < 4; s++) begin
+          write_start[s] = cycle;
+          reg_write_ok(SLICE_BASE + 12'h100 * s + SLICE_AGE_LIMIT, 1);
+          write_end[s] = cycle;
+        end
+        wait_aged(8, 400);
+        missing = 0;
+        outside = 0;
+        earliest = -1;
+        latest = -1;
+        for (int k = 0; k < 8; k++) begin
+          slice = k % 4;
+          if (group_seen[k] == 1) begin
+            if (earliest < 0 || group_cycle[k] - write_start[slice] < earliest) earliest = group_cycle[k] - write_start[slice];
+            if (group_cycle[k] - write_start[slice] > latest) latest = group_cycle[k] - write_start[slice];
+          end
+          if (group_seen[k] != 1) begin
+            missing++;
+          end else if (group_cycle[k] < write_start[slice] || group_cycle[k] > write_end[slice] + 40) begin
+            outside++;
+            $display("entry %0d retired %0d cycles after its request; its slice's limit was written from %0d to %0d cycles after it",
+                     k, group_cycle[k] - observed_sent[aged_requests[k]], write_start[slice] - observed_sent[aged_requests[k]],
+                     write_end[slice] - observed_sent[aged_requests[k]]);
+          end
+        end
+        if (earliest >= 0)
+          $display("AGE_LIMIT %0d, then SLICE_AGE_LIMIT 1 over entries at least %0d cycles old: retired %0d to %0d cycles after their slice's write began",
+                   round == 0 ? 0 : 3, write_start[0] - opened, earliest, latest);
+        if (missing + outside > 0)
+          fail($sformatf("AGE_LIMIT %0d, then SLICE_AGE_LIMIT 1 over older entries: %0d of 8 entries not retired, %0d not retired right after the write",
+                         round == 0 ? 0 : 3, missing, outside));
+        close_aged_entries();
+        check_tables($sformatf("SLICE_AGE_LIMIT 1 over older entries, round %0d", round));
+      end
+
+      // Entries open while disabled age out under the limit written then
+      disable_checker();
+      reg_write_ok(AGE_LIMIT, 0);
+      enable_checker(window_base);
+      clear_counters();
+      for (int k = 0; k < 6; k++) open_aged_entry(slice_line(k % 4, 150 + k), 7 - k, k);
+      drain(2000);
+      disable_checker();
+      write_start[0] = cycle;
+      reg_write_ok(AGE_LIMIT, 1);
+      write_end[0] = cycle;
+      wait_aged(6, 600);
+      missing = 0;
+      outside = 0;
+      for (int k = 0; k < 6; k++) begin
+        sent = observed_sent[aged_requests[k]];
+        earliest = sent + 256 > write_start[0] ? sent + 256 : write_start[0];
+        latest = (sent + 256 > write_end[0] ? sent + 256 : write_end[0]) + 40;
+        if (group_seen[k] == 1)
+          $display("entry %0d opened before the disable retired %0d cycles after its request; AGE_LIMIT 1 was written from %0d to %0d cycles after it",
+                   k, group_cycle[k] - sent, write_start[0] - sent, write_end[0] - sent);
+        if (group_seen[k] != 1) begin
+          missing++;
+        end else if (group_cycle[k] < earliest || group_cycle[k] > latest) begin
+          outside++;
+        end
+      end
+      if (missing + outside > 0)
+        fail($sformatf("AGE_LIMIT 1 written while disabled: %0d of 6 open entries not retired, %0d retired at the wrong time", missing, outside));
+      close_aged_entries();
+
+      // A longer limit written to each slice 60 to 120 cycles after its entries opened
+      reg_write_ok(AGE_LIMIT, 1);
+      enable_checker(window_base);
+      clear_counters();
+      for (int s = 0; s < 4; s++) begin
+        limits[s] = 2 + s % 3;
+        for (int n = 0; n < 2; n++) open_aged_entry(slice_line(s, 170 + n), 2 * s + n, 2 * s + n);
+        wait_traced(aged_lines[2 * s + 1], aged_agents[2 * s + 1]);
+        sent = observed_sent[aged_requests[2 * s]];
+        while (cycle < sent + $urandom_range(60, 120)) @(posedge clk_core);
+        reg_write_ok(SLICE_BASE + 12'h100 * s + SLICE_AGE_LIMIT, limits[s]);
+        if (cycle > sent + 230) fail($sformatf("bench: SLICE_AGE_LIMIT of slice %0d written %0d cycles after its entries opened", s, cycle - sent));
+      end
+      wait_aged(8, 5 * 256);
+      missing = 0;
+      outside = 0;
+      for (int k = 0; k < 8; k++) begin
+        slice = k / 2;
+        age = int'(group_cycle[k] - observed_sent[aged_requests[k]]);
+        if (group_seen[k] == 1)
+          $display("entry %0d in slice %0d retired %0d cycles after its request, limit %0d x 256 written after it opened", k, slice,
+                   age, limits[slice]);
+        if (group_seen[k] != 1) begin
+          missing++;
+        end else if (age < limits[slice] * 256 || age > limits[slice] * 256 + 40) begin
+          outside++;
+        end
+      end
+      if (missing + outside > 0)
+        fail($sformatf("SLICE_AGE_LIMIT raised from 1 over younger entries: %0d of 8 entries not retired, %0d retired outside the new limit",
+                       missing, outside));
+      close_aged_entries();
+      check_tables("age limit in force");
+      check_counts("age limit in force");
     endtask
 
     function automatic void judge_place_ages(int slice, int round, int limit, int place_lines[$], int place_agents[$],
@@ -3305,8 +3743,13 @@ module emuwren_csb_tb;
       reg_expect(DATA_DISCARDED, 0, '1, "DATA_DISCARDED for traffic while disabled");
       if (records_seen != 0) fail("traffic while disabled made records");
 
+      // The entry left open in slice 2 is older than the new limit, so it ages out at once
       reg_write_ok(WINDOW_BASE, base2);
+      expect_age_record(line3, 2, txn_number[line3][2], -1);
       reg_write_ok(AGE_LIMIT, 1);
+      settle("entry older than the new limit");
+      close_transaction(line3, 2);
+      clear_counters();
       enable_checker(base2);
       check_tables("after the window moved");
 
