@@ -116,8 +116,9 @@ dispatch at the earliest. The pulse of a message comes after cycle 3 for one of 
   for the same slice leaves the other channel's buffer in the same cycle.
 - An older message for the same slice waits in the other channel's buffer. Older means sent in an
   earlier cycle, or sent on channel 0 in the same cycle.
-- Channel 0 is throttled (see `Pending-table throttle`_), which holds channel 0 credits back after
-  dispatch. The held credits then go out one a cycle.
+- Channel 0 is throttled (see `Pending-table throttle`_). While ``CONTROL.enable`` is 1 this holds back
+  the credits of channel 0 messages, those discarded at decode as well as those dispatched. The held
+  credits then go out one a cycle.
 - A credit is due in the same cycle as another of the same channel, for example for a message discarded
   at decode while an older message is dispatched, and waits one cycle.
 - An older message of the same channel waited for one of these reasons, and the message waits behind it
@@ -252,8 +253,9 @@ Every other code, and a code of one channel sent on the other, is an unexpected 
 
 An address is in the window when its bits 47:16 equal ``WINDOW_BASE``. The line number is address bits
 15:6, from 0 to 1023. A message outside the window, or sent while the checker is not active, is discarded
-at decode and its credit is returned as for a dispatched message, with the pulse in cycle 3. Discards outside the window while active are counted in
-``MSG_DISCARDED``.
+at decode and its credit is returned as for a dispatched message, with the pulse in cycle 3, except that
+while ``CONTROL.enable`` is 1 a channel 0 credit waits for the pending-table throttle like any other.
+Discards outside the window while active are counted in ``MSG_DISCARDED``.
 
 Data beats and tags
 ~~~~~~~~~~~~~~~~~~~
@@ -421,14 +423,21 @@ record.
 
 A snoop marks ``target`` outstanding on its entry. A snoop response clears it and applies the kept
 state: an owner that keeps S leaves the line in S with itself as the only sharer, an owner that keeps I
-leaves it in I, and a sharer that keeps I leaves the sharers (I when none is left).
+leaves it in I, a sharer that keeps I leaves the sharers (I when none is left), a sharer that keeps S
+stays a sharer, and a response from an agent that no longer holds the line changes nothing.
 
-An entry that has been open for ``AGE_LIMIT`` x 256 cycles is retired with record 9 ``NO_COMPLETION``
-and frees its table place. The slice retires an entry in a cycle in which its state check stage is free,
-and holds its input queue for one cycle to make one when needed, so an age-out can delay the checks of
-later messages by a cycle but never drops one. An entry is never retired in a cycle in which a message that matches it is
-anywhere between the slice's queue and the state write, so a completion in flight and the age limit
-never both free one entry. ``AGE_LIMIT`` of 0 turns ageing off.
+An entry is retired with record 9 ``NO_COMPLETION``, and frees its table place, once the age limit in
+force in its slice (``SLICE_AGE_LIMIT``) is not 0 and the entry has been open for that limit x 256
+cycles. The limit in force applies to every open entry, so a limit written while entries are open applies
+to them at once. An entry opened while ageing was off ages from when it opened, and raising the limit
+delays its retirement. A limit of 0 turns ageing off. The slice retires an entry in a cycle in which its
+state check stage is free. It holds its input queue until stages I, R and X have emptied and the entry
+is retired, which under steady traffic stops the queue for five cycles, and for one more for each further
+entry due at once. An age-out therefore delays the checks of later messages but never drops one. An entry is not retired in a cycle
+in which a message that matches it is in stage I, R or X of the state pipeline (Emuwren-CSB
+specification, Slice pipeline), so a completion there and the age limit never both free one entry. A
+matching message still in the slice's queue, or further back, is checked after the retirement and finds
+no entry.
 
 Examples
 ~~~~~~~~
@@ -442,7 +451,8 @@ writeback data must be sent with kind 4.
 
 A request overtaking its own permission. Agent 3 receives ``COMP`` for ``RD_UNIQUE`` on line 9 and then
 sends ``WRITEBACK`` for line 9. Rule 3 of the ordering contract makes the sender trace the ``COMP`` in an
-earlier cycle than the ``WRITEBACK``. A sender that breaks the rule makes record 2.
+earlier cycle than the ``WRITEBACK``. A sender that breaks the rule makes record 3, because the
+``WRITEBACK`` finds agent 3's ``RD_UNIQUE`` entry still open.
 
 Data shadow
 ~~~~~~~~~~~
@@ -541,13 +551,15 @@ out every cycle.
      - observed word
    * - 127:96
      - ``stamp``
-     - slice cycle count when the record was made
-     - slice cycle count when the record was made
+     - ``clk_core`` cycles since the slice left reset, when the record was made
+     - ``clk_core`` cycles since the slice left reset, when the record was made
 
 Owner is 0 unless the line is in M, and sharers are 0 unless it is in S. The ``snoops`` field holds the
-vector of the entry that the message matched (on line and agent for a request, on line, agent and txn for
-channel 1), and 0 where none matched. A ``NO_COMPLETION`` record carries the entry's line, agent, txn and
-snoops, and 0 in every other field up to the stamp.
+vector of the entry that the message matched (on line and agent for a channel 0 message, on line, agent
+and txn for a channel 1 message, unexpected ones included), and 0 where none matched. A
+``NO_COMPLETION`` record carries the entry's line, agent, txn and snoops, the slice number, and 0 in every
+other field up to the stamp. The stamp count is the same in every slice, and neither an initialization
+nor a ``clear`` restarts it.
 
 For data records, bits 63:32 hold the expected word of the shadow whole; the table splits it only to
 show that the fields overlap. For kind 11 both words are 0 and bits 21:19 are 0.
@@ -563,11 +575,14 @@ Pending-table throttle
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each slice has ``PENDING_DEPTH`` = 24 entries. A channel 0 message never waits inside a slice for an entry.
-The top counts, for each slice, the entries in use or reserved. A channel 0 credit is returned to the
-sender only while every slice has more free entries than the channel 0 credits that the sender holds plus
-the channel 0 messages that the checker has accepted and not yet dispatched. Channel 1 is never held
-back by this rule. A slice can therefore hold ``PENDING_DEPTH`` - 5 = 19 open transactions before
-channel 0 is throttled in the worst case.
+The top counts, for each slice, the entries in use or reserved. While ``CONTROL.enable`` is 1, a channel 0
+credit, that of a message discarded at decode included, is returned to the sender only while every slice
+has more free entries than the channel 0 credits that the sender holds plus the channel 0 messages that
+the checker has accepted and not yet dispatched. The rule holds through a ``SLICE_CONTROL`` ``init`` too,
+because the other slices keep their entries. While ``enable`` is 0 the rule holds back no credit, since
+every message is then discarded at decode. Channel 1 is never held back by this rule. A slice can
+therefore hold ``PENDING_DEPTH`` - 5 = 19 open transactions before channel 0 is throttled in the worst
+case.
 
 Register port
 -------------
@@ -588,10 +603,10 @@ Acknowledge latency
 We count ``clk_reg`` rising edges from edge 0, the first edge on which the port samples ``reg_req`` high.
 The port passes the request to the core on edge 1. The core answers on its Nth ``clk_core`` rising edge
 after edge 1, with N from the table below, and ``reg_ack`` rises on the third ``clk_reg`` edge after that
-``clk_core`` edge. This holds when ``tr_ready`` has been high and both resets released for at least five
-``clk_reg`` cycles before edge 0. The figures are exact when no synchronizer samples its input as it
-changes. A synchronizer that does may take one more cycle of its own clock, so each of the two crossings
-can add one cycle, but the acknowledge never comes earlier.
+``clk_core`` edge. This holds with ``clk_reg`` at 200 MHz or slower, when ``tr_ready`` has been high and
+both resets released for at least five ``clk_reg`` cycles before edge 0. The figures are exact when no
+synchronizer samples its input as it changes. A synchronizer that does may take one more cycle of its own
+clock, so each of the two crossings can add one cycle, but the acknowledge never comes earlier.
 
 .. list-table:: Core answer after edge 1
    :header-rows: 1
@@ -609,15 +624,38 @@ can add one cycle, but the acknowledge never comes earlier.
      - 11
    * - ``SLICE_CONTROL`` ``init`` while the checker is active and no message is in flight
      - 12
-   * - an initialization while messages are in flight
-     - the figure above, or 12 edges after the last message that the checker captured while active,
-       whichever is later, as long as no slice queue is full
+   * - an initialization while messages for the window are in flight
+     - the figure above, or 8 edges after the edge on which a slice takes the last message for the
+       window that the checker captured while active, whichever is later
+
+Each slice takes the messages for it from its queue one a cycle, in the order of capture. It takes each
+on the fourth ``clk_core`` edge after the one that captured it, or on the edge after the one that took
+the message ahead of it, whichever is later. A lone message therefore gives 12 edges after its capture,
+and a burst to one slice adds an edge for each message still queued ahead of the last. Messages outside
+the window are discarded at decode and do not count, and neither do data beats. The figure assumes that
+no entry ages out in the slice meanwhile, because an age-out holds the slice's queue.
 
 With the clocks at 850 MHz and 200 MHz, ``reg_ack`` therefore rises on edge 4 for a top register, on
 edge 5 or 6 for a slice register, depending on the phase of the two clocks, and on edge 6 for an
 initialization with no message in flight. An access that the port refuses because it has already seen
-the core not ready is acknowledged on edge 1. An access cut by ``rst_core_n`` is acknowledged on the first
-``clk_reg`` edge after the reset is asserted.
+the core not ready is acknowledged on edge 1.
+
+The port sees ``rst_core_n`` through one ``clk_reg`` flop and acts on it at the second ``clk_reg`` edge
+after the reset is asserted, or at the third when that flop samples the reset as it falls. An access cut
+by ``rst_core_n`` is acknowledged with ``reg_error`` on the edge given below, or one edge later in that
+case.
+
+.. list-table:: Acknowledge of an access cut by the core reset
+   :header-rows: 1
+
+   * - ``rst_core_n`` asserted
+     - ``reg_ack`` rises on
+   * - before edge 0
+     - edge 1
+   * - between edge 0 and edge 1
+     - edge 2
+   * - after edge 1
+     - the second ``clk_reg`` edge after the assertion
 
 An access is performed in the core only when the core is ready, which is after ``rst_core_n`` and the
 slices' initialization. An access while the core is not ready ends with ``reg_error`` set and has no
@@ -651,7 +689,8 @@ resets to 0 unless the table says otherwise.
    * - 0x008
      - ``STATUS``
      - RO
-     - bit 0 ``link_ready`` (as ``tr_ready``); bit 1 ``init_busy``; bit 2 ``active``; bit 3
+     - bit 0 ``link_ready`` (as ``tr_ready``); bit 1 ``init_busy`` (a slice is initializing, after
+       ``rst_core_n``, after an enable or during a ``SLICE_CONTROL`` ``init``); bit 2 ``active``; bit 3
        ``tables_empty``
    * - 0x00C
      - ``WINDOW_BASE``
@@ -680,7 +719,8 @@ resets to 0 unless the table says otherwise.
    * - 0x100 to 0x1BC
      - ``LOG``
      - RO
-     - record n of the log at 0x100 + 16n, word k (bits 32k+31:32k) at + 4k
+     - record n of the log at 0x100 + 16n, word k (bits 32k+31:32k) at + 4k; 0 for n at or beyond
+       ``LOG_COUNT``
    * - 0x400 + 0x100 s
      - slice s
      - see below
@@ -691,8 +731,8 @@ clears its known bits, its pending table and its counters, and then the checker 
 write is acknowledged when initialization has started; ``init_busy`` is set until it ends (about 140
 cycles). While ``active`` is low every message and data beat is discarded. Window lines must be idle and
 uncached by the interconnect's agents from the enabling write until ``active`` is set. Clearing
-``enable`` makes the checker discard traffic from the next message on; transactions then open stay
-in the tables until the next enable clears them.
+``enable`` makes the checker discard traffic from the next message on. Transactions then open stay, and
+still age out, until the next enable clears them.
 
 The log keeps the first 12 records driven on ``rpt_*`` since reset or the last ``clear``, in order.
 
@@ -714,7 +754,8 @@ The log keeps the first 12 records driven on ``rpt_*`` since reset or the last `
    * - 0x08
      - ``DATA_COUNT``
      - RO
-     - data beats handled
+     - data beats in the window taken while the checker is active, of every kind, cancelled writeback
+       data and unexpected kinds included
    * - 0x0C
      - ``RECORD_MADE``
      - RO
@@ -731,7 +772,7 @@ The log keeps the first 12 records driven on ``rpt_*`` since reset or the last `
    * - 0x18
      - ``SLICE_AGE_LIMIT``
      - RW
-     - bits 7:0, as ``AGE_LIMIT``; reset value 0x40
+     - bits 7:0, the slice's age limit in force, as ``AGE_LIMIT``; reset value 0x40
 
 A write to the top's ``AGE_LIMIT`` is also written to every slice's ``SLICE_AGE_LIMIT``, and ``clear``
 and ``enable`` reach every slice's ``SLICE_CONTROL``. The slice acknowledges an ``init`` write once its
@@ -746,8 +787,8 @@ Counters wrap at 2\ :sup:`32`.
 Resets
 ------
 
-Both resets are asserted asynchronously and released synchronously inside the design. Both clocks must run
-during a reset.
+Both resets are asserted asynchronously and released synchronously inside the design. ``clk_core`` must
+run during a reset. ``clk_reg`` may stop between accesses, but not during a reset.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -767,12 +808,13 @@ during a reset.
 A reset of one domain alone has these outcomes:
 
 - ``rst_core_n`` alone: the trace link goes down and comes back with five credits per channel, and the
-  checker is disabled. A register access in progress ends with ``reg_error`` and has no lasting effect.
-  The register port sees the reset on its next ``clk_reg`` edge, so an access whose ``reg_ack`` rises on
-  that edge may end either way.
-  Accesses during the reset and the initialization that follows end with ``reg_error``. The register
-  port learns that the core is ready two ``clk_reg`` cycles after ``tr_ready`` rises, so an access that
-  starts within those two cycles may still end with ``reg_error``.
+  checker is disabled. A register access in progress ends with ``reg_error`` on the edge that
+  `Acknowledge latency`_ gives, and has no lasting effect. An access whose answer the port takes on its
+  first ``clk_reg`` edge after the reset is asserted ends with that answer or with ``reg_error``, because
+  the core raised the answer before the reset and the core's error flag resets high. Accesses during the
+  reset and the initialization that follows end with ``reg_error``. The register port learns that the
+  core is ready two ``clk_reg`` cycles after ``tr_ready`` rises, so an access that starts within those two
+  cycles may still end with ``reg_error``.
 - ``rst_reg_n`` alone: the core and the trace link run on. An access cut by the reset may or may not be
   performed in the core, so its outcome is unknown to the requester. The first access after the reset
   ends is served normally.
@@ -793,7 +835,8 @@ Where requests meet
    * - back-to-back messages for one line
      - each is checked against the state that the previous one left
    * - a completion and the age limit on one entry
-     - the completion is checked; the entry is not aged out while a message for it is in flight
+     - the entry is not aged out while the completion is in stage I, R or X, and a completion still in
+       the slice's queue or further back is checked after the retirement and makes record 4
    * - a state record and a data record in one cycle with one FIFO place
      - the state record is kept, the data record is dropped and counted
    * - records from several slices in one cycle
@@ -801,7 +844,7 @@ Where requests meet
    * - read data and writeback data for one line in consecutive beats
      - data-channel order
    * - a register access and ``rst_core_n``
-     - ``reg_error``, no lasting effect
+     - ``reg_error``, or an answer that the core gave before the reset, with no lasting effect
    * - a register access and ``rst_reg_n``
      - outcome unknown to the requester
    * - a write to ``WINDOW_BASE`` or ``AGE_LIMIT`` while enabled
