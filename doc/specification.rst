@@ -111,7 +111,9 @@ completions that would free entries. The top reserves an entry for each channel 
 releases it on the slice's ``pt_release`` count. A channel 0 credit goes back to the sender only while every
 slice has more free entries than the channel 0 credits that the sender holds plus the channel 0 messages
 accepted and not yet dispatched. Every channel 0 message that can reach a slice is then already covered by a
-free entry, whatever slice it is for. The credits that the sender holds and the messages not yet dispatched
+free entry, whatever slice it is for. While the checker is disabled every new message is discarded at
+decode, so the throttle then holds nothing. It still holds through a single slice's initialization,
+because the other slices keep their entries. The credits that the sender holds and the messages not yet dispatched
 never add up to more than five, so a slice has at least ``PENDING_DEPTH`` - 5 open transactions before
 throttling starts. The architects accept depths from 8 to 24. The first synthesis gave about 13,300 mapped
 cells per slice at a depth of 16, well short of the planned 24,000, so the depth is set to 24, the value
@@ -196,6 +198,9 @@ The register port crosses between the clocks with a four-phase handshake. A ``cl
 The core acts only on a rising edge of the synchronized request seen after its own reset, so a request
 that was already raised when the core left reset is never performed. Request, acknowledge and core-ready
 cross through two-stage synchronizers, and address and data are held stable while the request is up.
+The core reset reaches the machine through a ``clk_reg`` reset synchronizer that asserts with the pin,
+and the machine reads that through one more flop, so all of its registers act on the same value of it
+when ``rst_core_n`` falls near a ``clk_reg`` edge.
 
 Clock gates (``csb_clock_gate``, ICG cells) enable the buffers, queue, table, log and pipeline registers.
 Scan is full: mux-D flops are swapped in and stitched by location, eight chains per slice and eight at the
