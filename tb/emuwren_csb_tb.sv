@@ -644,8 +644,8 @@ module emuwren_csb_tb;
   logic [127:0]     log_copy[$];
   int               records_seen = 0;
   int               records_by_slice [4] = '{0, 0, 0, 0};
-  int               group_seen [64];
-  longint           group_cycle [64];
+  int               group_seen [128];
+  longint           group_cycle [128];
   longint           first_record_cycle = -1;
   longint           last_record_cycle = -1;
   int               record_cycles = 0;
@@ -3183,6 +3183,7 @@ module emuwren_csb_tb;
       age_under_traffic(limit);
       age_under_full_load(limit);
       age_limit_in_force();
+      age_long_limit(8'h81);
     endtask
 
     // Entries left open for the age limit, one record group each
@@ -3353,6 +3354,67 @@ module emuwren_csb_tb;
       close_aged_entries();
       check_tables("age limit in force");
       check_counts("age limit in force");
+    endtask
+
+    // A limit above 128 needs the top bit of each entry's age. Every slice holds 20 entries at once,
+    // as many as the channel 0 throttle lets all four slices hold, so that the wait is paid once.
+    task automatic age_long_limit(int limit);
+      localparam int HELD = 20;
+      int line;
+      int agent;
+      int age;
+      int missing;
+      int outside;
+      int youngest;
+      int oldest;
+      disable_checker();
+      reg_write_ok(AGE_LIMIT, limit);
+      for (int s = 0; s < 4; s++) reg_expect(SLICE_BASE + 12'h100 * s + SLICE_AGE_LIMIT, limit, 32'hFF, "SLICE_AGE_LIMIT after AGE_LIMIT");
+      enable_checker(window_base);
+      clear_counters();
+
+      // Slices in turn, so that none runs ahead of the throttle
+      for (int n = 0; n < HELD; n++) begin
+        for (int s = 0; s < 4; s++) begin
+          line = slice_line(s, (29 * n + 7 * s + 19) % 256);
+          agent = (n + 3 * s) % 8;
+          for (int tries = 0; tries < 8 && !(request_is_legal(line, agent, RD_SHARED) && agent_may_request(line, agent)); tries++)
+            agent = (agent + 1) % 8;
+          open_aged_entry(line, agent, 4 * n + s);
+        end
+      end
+      foreach (aged_lines[k]) wait_traced(aged_lines[k], aged_agents[k]);
+      core_cycles(20);
+      check_tables($sformatf("%0d entries open in every slice, AGE_LIMIT %0d", HELD, limit));
+
+      wait_aged(4 * HELD, limit * 256 + 400);
+      missing = 0;
+      outside = 0;
+      youngest = -1;
+      oldest = -1;
+      for (int k = 0; k < 4 * HELD; k++) begin
+        age = int'(group_cycle[k] - observed_sent[aged_requests[k]]);
+        if (group_seen[k] != 1) begin
+          missing++;
+          $display("slice %0d place %0d: no NO_COMPLETION record %0d cycles after it, AGE_LIMIT %0d",
+                   k % 4, k / 4, cycle - observed_sent[aged_requests[k]], limit);
+        end else begin
+          if (youngest < 0 || age < youngest) youngest = age;
+          if (age > oldest) oldest = age;
+          if (age < limit * 256 || age > limit * 256 + 40) begin
+            outside++;
+            $display("slice %0d place %0d aged out %0d cycles after its request, AGE_LIMIT %0d x 256", k % 4, k / 4, age, limit);
+          end
+        end
+      end
+      $display("AGE_LIMIT %0d with %0d entries open in every slice: aged out %0d to %0d cycles after their requests",
+               limit, HELD, youngest, oldest);
+      if (missing + outside > 0)
+        fail($sformatf("AGE_LIMIT %0d: %0d of %0d entries not retired, %0d retired outside %0d to %0d cycles", limit, missing,
+                       4 * HELD, outside, limit * 256, limit * 256 + 40));
+      close_aged_entries();
+      check_tables($sformatf("AGE_LIMIT %0d", limit));
+      check_counts($sformatf("AGE_LIMIT %0d", limit));
     endtask
 
     function automatic void judge_place_ages(int slice, int round, int limit, int place_lines[$], int place_agents[$],
