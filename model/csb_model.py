@@ -48,7 +48,7 @@ NO_COMPLETION = 9
 DATA_MISMATCH = 10
 UNEXPECTED_DATA = 11
 
-PENDING_DEPTH = 16
+PENDING_DEPTH = 24
 AGE_LIMIT_RESET = 0x40
 AGE_UNIT = 256
 LINES = 1024
@@ -310,9 +310,11 @@ class Checker:
 
     Messages and beats are given in trace order, channel 0 first within a cycle. Each call
     returns the records that it made. Entries age on the trace cycle: before a message is
-    checked, every entry that has reached AGE_LIMIT x 256 cycles is retired, except the entry
-    that the message itself matches (line and agent on channel 0, line, agent and txn on
-    channel 1).
+    checked or discarded, every entry that has been open for at least age_limit x 256 cycles
+    is retired, except the entry that the message itself matches (line and agent on channel 0,
+    line, agent and txn on channel 1). The limit in force at that moment applies, so a new
+    limit also applies to entries that are already open, and entries left open while the
+    checker is not active still age out.
     """
 
     window_base: int = 0
@@ -365,7 +367,7 @@ class Checker:
         if not self.active or message.address >> 16 != self.window_base:
             if self.active:
                 self.msg_discarded += 1
-            return []
+            return self.advance(cycle)
         line = message.line
         matched = self._match(channel, line, message)
         records = self.advance(cycle, keep=matched)
@@ -478,7 +480,7 @@ class Checker:
             entry.snoops &= ~(1 << target)
             if owner:
                 kept = shared_by(1 << target) if message.result == KEEP_S else INVALID
-            elif state.state == STATE_S:
+            elif state.state == STATE_S and message.result == KEEP_I:
                 kept = state.without(target)
             else:
                 kept = state

@@ -225,6 +225,67 @@ def test_owner_keeps_shared_copy():
     assert model.line_state(LINE) == LineState(STATE_S, 0, 1 << 4 | 1 << 0)
 
 
+def test_former_owner_keeping_s_stays_a_sharer():
+    model = owned_by(0, txn=1)
+    records = feed(model, [
+        (0, request(RD_SHARED, 1, 2)),
+        (0, request(RD_SHARED, 2, 3)),
+        (1, snoop(SNP_SHARED, 1, 2, target=0)),
+        (1, snoop(SNP_SHARED, 2, 3, target=0)),
+        (1, response(1, 2, target=0, result=KEEP_S, data=1)),
+        (1, response(2, 3, target=0, result=KEEP_S, data=0)),
+        (1, completion(1, 2, GRANT_S, 1)),
+        (1, completion(2, 3, GRANT_S, 1)),
+    ])
+    assert records == []
+    assert model.line_state(LINE) == LineState(STATE_S, 0, 0b111)
+    assert kinds(model.message(0, request(RD_SHARED, 0, 5))) == [ILLEGAL_REQUEST]
+
+    records = feed(model, [
+        (0, request(EVICT, 0, 4)),
+        (1, completion(0, 4, GRANT_NONE, 0)),
+    ])
+    assert records == []
+    assert model.line_state(LINE) == LineState(STATE_S, 0, 0b110)
+    assert model.message(0, request(RD_SHARED, 0, 6)) == []
+
+
+def test_sharer_keeping_i_leaves_the_sharers():
+    model = owned_by(0, txn=1)
+    records = feed(model, [
+        (0, request(RD_SHARED, 1, 2)),
+        (0, request(RD_SHARED, 2, 3)),
+        (1, snoop(SNP_SHARED, 1, 2, target=0)),
+        (1, snoop(SNP_SHARED, 2, 3, target=0)),
+        (1, response(1, 2, target=0, result=KEEP_S, data=1)),
+        (1, response(2, 3, target=0, result=KEEP_I, data=0)),
+    ])
+    assert records == []
+    assert model.line_state(LINE) == LineState(STATE_I)
+
+    assert feed(model, [
+        (1, completion(1, 2, GRANT_S, 1)),
+        (1, completion(2, 3, GRANT_S, 1)),
+    ]) == []
+    assert model.line_state(LINE) == LineState(STATE_S, 0, 0b110)
+    assert kinds(model.message(0, request(EVICT, 0, 4))) == [ILLEGAL_REQUEST]
+
+
+def test_response_from_an_agent_without_the_line_changes_nothing():
+    model = owned_by(0, txn=1)
+    records = feed(model, [
+        (0, request(RD_SHARED, 1, 2)),
+        (0, request(RD_SHARED, 2, 3)),
+        (1, snoop(SNP_SHARED, 1, 2, target=0)),
+        (1, snoop(SNP_SHARED, 2, 3, target=0)),
+        (1, response(1, 2, target=0, result=KEEP_I, data=1)),
+        (1, completion(1, 2, GRANT_S, 1)),
+        (1, response(2, 3, target=0, result=KEEP_S, data=0)),
+    ])
+    assert records == []
+    assert model.line_state(LINE) == LineState(STATE_S, 0, 1 << 1)
+
+
 # One case for every check
 
 def test_unexpected_opcode():
@@ -368,6 +429,30 @@ def test_age_limit_zero_turns_ageing_off():
     model = checker(age_limit=0)
     model.message(0, request(RD_SHARED, 1, 1), cycle=0)
     assert model.advance(1 << 30) == []
+
+
+def test_age_limit_written_while_entries_are_open():
+    model = checker(age_limit=0)
+    model.message(0, request(RD_SHARED, 1, 1), cycle=0)
+    model.message(0, request(RD_SHARED, 2, 1), cycle=100)
+    model.active = False
+    model.age_limit = 1
+    assert model.message(0, request(RD_SHARED, 3, 1), cycle=255) == []
+    records = model.message(0, request(RD_SHARED, 3, 2), cycle=256)
+    assert records == [Record(NO_COMPLETION, slice=slice_of(LINE), line=LINE, agent=1, txn=1)]
+    records = model.message(0, request(RD_SHARED, 3, 3), cycle=356)
+    assert records == [Record(NO_COMPLETION, slice=slice_of(LINE), line=LINE, agent=2, txn=1)]
+    assert model.entries(LINE) == []
+
+
+def test_raising_the_age_limit_delays_retirement():
+    model = checker(age_limit=1)
+    model.message(0, request(RD_SHARED, 1, 1), cycle=0)
+    model.active = False
+    model.age_limit = 2
+    assert model.message(0, request(RD_SHARED, 3, 1), cycle=256) == []
+    assert model.message(0, request(RD_SHARED, 3, 2), cycle=511) == []
+    assert kinds(model.message(0, request(RD_SHARED, 3, 3), cycle=512)) == [NO_COMPLETION]
 
 
 def test_data_mismatch():

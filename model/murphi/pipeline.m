@@ -9,12 +9,20 @@
 -- report formatter are left out because they do not touch the line state or the pending table.
 -- Transaction numbers are left out, so channel 0 and channel 1 messages both match an entry on
 -- line and agent. An entry may age out in any cycle that the age-out rule allows, which covers
--- every AGE_LIMIT.
+-- every AGE_LIMIT and every change of it, with the checker enabled or not.
+--
+-- The sender may also send channel 0 messages outside the window. They are discarded at decode
+-- and owe their credit to the bank like dispatched ones. The checker may be disabled once, in a
+-- cycle in which every accepted message has left stage X but the bank still owes channel 0
+-- credits, because that is where a bank that kept throttling would hold them for good. The sender
+-- then stops, since every later message would be discarded. Disabling with messages in flight,
+-- enabling again and SLICE_CONTROL init are left out.
 --
 -- To finish in minutes a run sends at most MESSAGES messages and ages out at most AGE_OUTS
--- entries, so longer traces are left out. Drain is checked as a bound: while traffic waits,
--- no more than STALL_LIMIT cycles may pass in which nothing is dispatched, leaves the queue,
--- leaves stage X, frees an entry or returns a credit.
+-- entries, so longer traces are left out, among them a snoop response in which a sharer keeps S.
+-- Drain is checked as a bound: while traffic waits, no more than STALL_LIMIT cycles may pass in
+-- which nothing is dispatched, leaves the queue, leaves stage X, frees an entry or returns a
+-- credit.
 --
 -- Stage X writes the pending table on its own clock edge and W writes the state memory one edge
 -- later. Stage I compares with the table and reads the state memory, stage R reads the entry
@@ -113,6 +121,8 @@ var
   aged_out: 0 .. AGE_OUTS;
   stalled: 0 .. STALL_LIMIT;
   credits: array [0 .. 1] of 0 .. CREDITS;
+  enabled: boolean;
+  discard: boolean;
 
   -- Top: both ingress buffers as one list in arrival order, channel 0 first within a cycle
   ingress: array [0 .. 2 * CREDITS - 1] of Message;
@@ -268,7 +278,7 @@ begin
           line.state := S;
           line.sharers[m.target] := true;
         end;
-      else
+      elsif m.result = KEEP_I then
         drop_sharer(line, m.target);
       end;
 
@@ -521,13 +531,14 @@ begin
   table[slot] := entry;
 end;
 
--- Once the budgets are spent, only entries left open may keep a channel 0 credit
+-- Once the budgets are spent, only entries left open may keep a channel 0 credit, and only
+-- while the checker is enabled
 function drained(): boolean;
 begin
   return ingress_count = 0 & queue_count = 0 & credits[1] = CREDITS
          & !dispatch[0].valid & !stage_i.message.valid & !stage_r.message.valid
          & !stage_x.message.valid
-         & (credits_owed = 0 | PENDING_DEPTH - occupancy() <= credits[0]);
+         & (credits_owed = 0 | (enabled & PENDING_DEPTH - occupancy() <= credits[0]));
 end;
 
 -- One clock edge; aged is the slot that ages out in this cycle, PENDING_DEPTH for none
@@ -553,7 +564,8 @@ var
 begin
   -- Credit bank, from the counts at the start of the cycle
   bank_open := credits_owed > 0
-               & PENDING_DEPTH - pending_count_top > credits[0] + undispatched_channel_0();
+               & (!enabled
+                  | PENDING_DEPTH - pending_count_top > credits[0] + undispatched_channel_0());
 
   -- Stage I compare and state read, before this edge writes
   if stage_i.message.valid then
@@ -671,6 +683,10 @@ begin
     pending_count_top := pending_count_top + channel_0_dispatched;
     credits_owed := credits_owed + channel_0_dispatched;
   end;
+  if discard then
+    credits_owed := credits_owed + 1;
+    discard := false;
+  end;
 
   -- Channel 0 credit return
   if bank_open then
@@ -696,6 +712,8 @@ begin
   clear_model(reference);
   credits[0] := CREDITS;
   credits[1] := CREDITS;
+  enabled := true;
+  discard := false;
   for k: 0 .. 2 * CREDITS - 1 do clear_message(ingress[k]); end;
   ingress_count := 0;
   for k: 0 .. 1 do clear_message(dispatch[k]); end;
@@ -720,7 +738,7 @@ end;
 
 ruleset opcode: Opcode; a: Agent; l: Line do
   rule "send channel 0"
-    phase = SEND_0 & credits[0] > 0 & sent < MESSAGES
+    phase = SEND_0 & enabled & credits[0] > 0 & sent < MESSAGES
     & (opcode = RD_SHARED | opcode = RD_UNIQUE | opcode = WRITEBACK)
   ==>
   var m: Message; kind: RecordKind;
@@ -739,6 +757,16 @@ ruleset opcode: Opcode; a: Agent; l: Line do
   end;
 end;
 
+rule "send channel 0 to be discarded"
+  phase = SEND_0 & enabled & credits[0] > 0 & sent < MESSAGES
+==>
+begin
+  credits[0] := credits[0] - 1;
+  sent := sent + 1;
+  discard := true;
+  phase := SEND_1;
+end;
+
 rule "no channel 0 message"
   phase = SEND_0
 ==>
@@ -746,10 +774,21 @@ begin
   phase := SEND_1;
 end;
 
+rule "disable the checker"
+  phase = SEND_0 & enabled & credits_owed > 0 & ingress_count = 0 & !dispatch[0].valid
+  & queue_count = 0 & !stage_i.message.valid & !stage_r.message.valid & !stage_x.message.valid
+==>
+begin
+  enabled := false;
+  undefine sender;
+  sent := MESSAGES;
+end;
+
 -- Channel 1 kind: 0 snoop, 1 response keeping I, 2 response keeping S, 3 completion
 ruleset action: 0 .. 3; a: Agent; t: Agent; l: Line; aged: 0 .. PENDING_DEPTH do
   rule "send channel 1 and clock"
-    phase = SEND_1 & credits[1] > 0 & sent < MESSAGES & a != t & sender.entries[l][a].open
+    phase = SEND_1 & enabled & credits[1] > 0 & sent < MESSAGES & a != t
+    & sender.entries[l][a].open
     & may_age(aged)
   ==>
   var m: Message; kind: RecordKind; line: LineRecord; entry: Open;

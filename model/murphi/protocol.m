@@ -7,7 +7,9 @@
 -- completions reach an agent in the order the home sent them. Data is one bit and a line is one
 -- beat. Transaction numbers are left out because one line and one open request per agent make
 -- the agent alone a unique key. Ageing is off. The home observes nothing more while LOG_DEPTH
--- messages wait to be traced, so the trace lags the home by three messages at most.
+-- messages wait to be traced, so the trace lags the home by three messages at most. Since the
+-- home serves one transaction at a time, an owner is never asked twice for a shared copy and no
+-- sharer answers a snoop by keeping S.
 
 const
   AGENTS: 3;
@@ -337,7 +339,7 @@ begin
       line_state := S;
       line_sharers[e.target] := true;
     end;
-  else
+  elsif e.result = KEEP_I then
     drop_sharer(e.target);
   end;
 end;
@@ -649,7 +651,7 @@ ruleset a: Agent do
       else
         home_state := I;
       end;
-    else
+    elsif message.result = KEEP_I then
       home_drop_sharer(a);
     end;
     pop_up(a);
