@@ -3184,6 +3184,7 @@ module emuwren_csb_tb;
       age_under_full_load(limit);
       age_limit_in_force();
       age_long_limit(8'h81);
+      age_held_at_top();
     endtask
 
     // Entries left open for the age limit, one record group each
@@ -3415,6 +3416,82 @@ module emuwren_csb_tb;
       close_aged_entries();
       check_tables($sformatf("AGE_LIMIT %0d", limit));
       check_counts($sformatf("AGE_LIMIT %0d", limit));
+    endtask
+
+    // An entry's age holds at 255 rather than wrapping, so entries left open with ageing off for more
+    // than 256 x 256 cycles are all retired at once when SLICE_AGE_LIMIT 255 is written over them.
+    task automatic age_held_at_top();
+      localparam int HELD = 20;
+      localparam int OPEN_CYCLES = 70000;
+      longint write_start [4];
+      longint write_end [4];
+      longint opened;
+      int line;
+      int agent;
+      int slice;
+      int missing;
+      int outside;
+      int earliest;
+      int latest;
+      disable_checker();
+      reg_write_ok(AGE_LIMIT, 0);
+      for (int s = 0; s < 4; s++) reg_expect(SLICE_BASE + 12'h100 * s + SLICE_AGE_LIMIT, 0, 32'hFF, "SLICE_AGE_LIMIT after AGE_LIMIT 0");
+      enable_checker(window_base);
+      clear_counters();
+
+      for (int n = 0; n < HELD; n++) begin
+        for (int s = 0; s < 4; s++) begin
+          line = slice_line(s, (37 * n + 11 * s + 5) % 256);
+          agent = (n + 5 * s) % 8;
+          for (int tries = 0; tries < 8 && !(request_is_legal(line, agent, RD_SHARED) && agent_may_request(line, agent)); tries++)
+            agent = (agent + 1) % 8;
+          open_aged_entry(line, agent, 4 * n + s);
+        end
+      end
+      foreach (aged_lines[k]) wait_traced(aged_lines[k], aged_agents[k]);
+      core_cycles(20);
+      check_tables($sformatf("%0d entries open in every slice, ageing off", HELD));
+
+      // Past 256 x 256 cycles, where an age that wrapped would be small again
+      opened = last_aged_request();
+      while (cycle < opened + OPEN_CYCLES) @(posedge clk_core);
+      for (int k = 0; k < 4 * HELD; k++)
+        if (group_seen[k] != 0) fail($sformatf("slice %0d place %0d retired with ageing off", k % 4, k / 4));
+      for (int s = 0; s < 4; s++) begin
+        write_start[s] = cycle;
+        reg_write_ok(SLICE_BASE + 12'h100 * s + SLICE_AGE_LIMIT, 8'hFF);
+        write_end[s] = cycle;
+      end
+      wait_aged(4 * HELD, 400);
+
+      missing = 0;
+      outside = 0;
+      earliest = -1;
+      latest = -1;
+      for (int k = 0; k < 4 * HELD; k++) begin
+        slice = k % 4;
+        if (group_seen[k] != 1) begin
+          missing++;
+          $display("slice %0d place %0d: no NO_COMPLETION record after SLICE_AGE_LIMIT 255, open %0d cycles",
+                   slice, k / 4, cycle - observed_sent[aged_requests[k]]);
+        end else begin
+          if (earliest < 0 || group_cycle[k] - write_start[slice] < earliest) earliest = int'(group_cycle[k] - write_start[slice]);
+          if (group_cycle[k] - write_start[slice] > latest) latest = int'(group_cycle[k] - write_start[slice]);
+          if (group_cycle[k] < write_start[slice] || group_cycle[k] > write_end[slice] + 40) begin
+            outside++;
+            $display("slice %0d place %0d retired %0d cycles after its slice's write of SLICE_AGE_LIMIT 255 began", slice, k / 4,
+                     group_cycle[k] - write_start[slice]);
+          end
+        end
+      end
+      $display("SLICE_AGE_LIMIT 255 over %0d entries open %0d cycles in every slice: retired %0d to %0d cycles after their slice's write began",
+               HELD, write_start[0] - opened, earliest, latest);
+      if (missing + outside > 0)
+        fail($sformatf("SLICE_AGE_LIMIT 255 over entries open %0d cycles: %0d of %0d entries not retired, %0d not retired right after the write",
+                       write_start[0] - opened, missing, 4 * HELD, outside));
+      close_aged_entries();
+      check_tables("SLICE_AGE_LIMIT 255 over entries past the top age");
+      check_counts("SLICE_AGE_LIMIT 255 over entries past the top age");
     endtask
 
     function automatic void judge_place_ages(int slice, int round, int limit, int place_lines[$], int place_agents[$],
