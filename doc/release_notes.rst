@@ -1,8 +1,106 @@
 Emuwren-CSB release notes
 ==========================
 
-Release 1.1 (built, not yet released)
--------------------------------------
+Repaired design (built and signed off, not released)
+----------------------------------------------------
+
+The repaired design mends four behaviours at the ports that broke the interface specification, and adds
+a check of the SLVT share. Its layout, run D1 (``runs/``), is both levels built again from RTL to GDS with
+the 1.1 flow on the RTL of 2a2c870, and signed off at 1d7a7d0: both levels pass the sign-off command
+(SIGNOFF PASS, the slice 29 checks and the top 30), flat timing is met in every mode and corner, and
+the credit loop check and the project's own checks pass. No ``make release`` has been run on it, so it is
+not a release. The hand-off notes (Emuwren-CSB hand-off) give its files.
+
+What changes at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - case
+     - 1.0 and 1.1
+     - repaired
+   * - a sharer answers ``SNP_SHARED`` with result S
+     - it leaves the sharers, so a later ``EVICT`` from it makes record 2 and its ``COMP`` record 4, and
+       a later ``RD_SHARED`` from it passes
+     - it stays a sharer; a response from an agent that no longer holds the line changes nothing
+   * - ``AGE_LIMIT`` or ``SLICE_AGE_LIMIT`` written while entries are open
+     - each entry keeps the limit under which it opened, so an entry opened with ageing off never ages
+       out
+     - the limit in force applies to every open entry, and entries open while the checker is disabled
+       still age out
+   * - the checker disabled while a slice's table is full
+     - the channel 0 credits held by the throttle stay held until the next enable or an age-out
+     - no credit is held while ``CONTROL.enable`` is 0
+   * - ``rst_core_n`` asserted during a register access
+     - the port read the reset unsynchronized, so its flops could take different branches: a stuck
+       request, a hung handshake or a wrong value acknowledged as good
+     - the port reads the reset through one ``clk_reg`` flop and acknowledges with ``reg_error`` on edge
+       1, edge 2 or the second edge after the assertion (interface specification, Acknowledge latency)
+
+The interface specification states the four rules, and twelve more of its passages were made true or
+complete without a change to the design. ``make check-vt-synth`` (in CI) and ``make check-vt-final`` (in
+``make signoff``) count the SLVT share of each level, 0% in D1.
+
+Figures of the repaired design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - figure
+     - measured
+     - against 1.0 (V2)
+   * - setup at SS (1.176 ns, 850 MHz)
+     - slice +72.8 ps, top +94.2 ps, flat +72.8 ps; TNS 0
+     - +73.7, +117.8 and +73.7 ps
+   * - hold, SS / TT / FF
+     - slice +14.2 / +9.7 / +5.2 ps, top +7.9 / +5.3 / +1.5 ps, flat +15.2 / +9.3 / +5.2 ps
+     - slice +14.1 / +10.5 / +3.2, top +7.6 / +6.8 / +0.9, flat +13.3 / +8.6 / +3.0 ps
+   * - scan shift at 100 MHz, setup
+     - slice +3.671 ns, top +5.299 ns
+     - +3.665 and +5.223 ns
+   * - static IR drop
+     - slice 0.50%, top 1.23% (estimate: SRAM power is the stated figure)
+     - 0.51% and 1.24%
+   * - power on the workload at TT
+     - slice 54.50 mW, top with its slices 225.25 mW (estimate, as above)
+     - 54.74 and 226.59 mW
+   * - clock
+     - the top's registers spread over 71.2 ps at SS in flat timing (aim 60 ps), each slice over 56.5 ps
+     - 66.7 and 59.1 ps
+   * - cells
+     - slice 18,456 at synthesis and 26,376 placed, top 18,162 and 30,484
+     - 17,435 and 26,189, 18,081 and 30,892
+   * - hold buffers
+     - slice 1,308 (aim under 1,000), top 2,243 (aim under 2,000)
+     - 1,756 and 2,718
+   * - SLVT share
+     - 0% at both levels
+     - 0% (not checked by a script then)
+   * - DRC, LVS, throughput, coverage
+     - both levels clean; 1,998 messages per 1,000 cycles; slice 100% of lines and 98.2% of branches, top
+       99.7% and 98.8%
+     - the same
+
+The slice's hold ECO in D1 routed every net again after its first held route (1 h 20 min); the top's
+fix round took 27 minutes. ``runs/d1_repair_run.rst`` has the stages and the table against V3.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- A release: no ``make release`` has been run on the repaired design.
+- The ECO aims: the slice's ECO routed every net again in D1 (aim 15 minutes); the top's fix round
+  reroutes every net, and its reroute left 38 untouched endpoints under the round's margins (aim none),
+  all met. The top's hold at FF is +1.5 ps in its sign-off.
+- The top's registers' arrival spread, 71.2 ps at SS (aim 60 ps), and the hold buffers (aims 1,000 in a
+  slice and 2,000 at the top).
+- ``signoff/pending`` holds these as the project's own rows.
+
+Release 1.1 (built, not released)
+---------------------------------
 
 Release 1.1 is the flow of f63e914 on the frozen RTL of 1.0. Its build, V3 (``runs/``), is ``make -j4
 release`` in a clean clone of f63e914 with an empty build folder, 4 h 00 min 38 s on this machine. Both

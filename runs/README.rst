@@ -349,3 +349,13 @@ their slack figures are estimates. Hold at placement is with ideal clocks.
        hold +0.4 ps at FF); credit loops and ``make checks`` pass; with V3's record (1d45ba5), ``--release``
        on V3's build: SIGNOFF PASS at both levels (29 and 30 checks)
      - `V3 release run (release 1.1) <v3_release_run.rst>`_
+   * - D1
+     - 2a2c870 (RTL of the build), e7448cf (records), 1d7a7d0 (sign-off)
+     - both levels built again for the repaired RTL: ``make -j4 top-final slice-final slice-views netlists
+       flat-timing`` in a clean clone with an empty build folder, 12:52:17 to 15:56:59 UTC (3 h 04 min 42
+       s), exit status 0; ``signoff run --record`` at both levels; ``make -j4 signoff`` on that build
+     - **SIGNOFF PASS** at both levels (slice 29 checks, top 30, the record check passing on D1's record);
+       slice setup +72.8 ps, hold +5.2 ps (FF), its ECO routing every net again after one held route; top
+       setup +94.2 ps, hold +7.9 ps (SS), +1.5 ps (FF); flat timing met in every mode and corner (setup
+       +72.8 ps, hold +5.2 ps at FF); credit loops, the SLVT share and ``make checks`` pass
+     - `D1 layout of the repaired design <d1_repair_run.rst>`_
