@@ -9,33 +9,37 @@ both levels by mode with the slice budgets, the south-edge pin order, and the fl
 both levels. Ports, registers and resets are specified in the interface specification (Emuwren-CSB
 interface), and the structure, floorplan and budgets in the specification (Emuwren-CSB specification).
 
-Every file below is rebuilt from a checkout by the make target given. The files that are handed over come
-from the release run V2 (``runs/``): ``make -j4 release`` (``make signoff`` with both sign-off runs under
-``--release``, then ``make handoff``) in a clean clone of db01c0a with an empty build folder, which passed
-in one run of 4 h 14 min 54 s on this machine. Both levels pass the sign-off command under its release
-bars in that run, flat timing is met in every mode and corner, and the project's own checks pass. Open
-items stand in the README's list of open items and in ``signoff/pending``, whose three rows are the
-project's own (the incremental ECO and two closure aims), which the sign-off command does not judge.
+Every file below is rebuilt from a checkout by the make target given. The files that are handed over come from
+run D1 (``runs/``), the RTL of 2a2c870 built with the flow of release 1.1: ``make -j4 top-final slice-final
+slice-views netlists flat-timing`` in a clean clone with an empty build folder, 3 h 04 min 42 s from synthesis
+to flat timing. Both levels were then signed off on that build, first by ``signoff run --record`` at each
+level, whose figures make up the record committed at 1d7a7d0, and then by ``make -j4 signoff`` in a clean
+clone of 1d7a7d0 with the build folder linked, which found every flow stage up to date. In that run both
+levels pass the sign-off command (SIGNOFF PASS, the slice ``csb_slice`` with 29 checks and the top
+``emuwren_csb`` with 30, the comparison with D1's record among them), flat timing is met in every mode and
+corner, and the credit loop check and the project's own checks pass. Open items stand in the README's list of
+open items and in ``signoff/pending``, whose three rows are the project's own (the incremental ECO and two
+closure aims), which the sign-off command does not judge.
 
-These notes give release 1.0's files. The flow after it (release 1.1: a slice ECO that keeps its wires,
-slew limits on the slice views' input pins, the macros' input pin slew in each final stage) built both
-levels in V3, a clean-clone ``make -j4 release`` of f63e914, whose top sign-off failed only on the record
-check against a 1.0-era record (``runs/v3_release_run.rst``); 1.1's files replace these once a clean-clone
-release run of the commit holding V3's record passes. The files of V3's build, with their SHA-256, are
-listed in its record.
+D1 is built and signed off, but it is not a release: no ``make release`` was run on it, and neither
+sign-off ran under ``--release``. Release 1.0 stays the last release, and its files are rebuilt from
+db01c0a as the release notes say (Emuwren-CSB release notes, Release 1.0). The flow that built D1 is
+that of 1.1, which was built as V3 and never released. It gives the slice views' input pins a slew limit
+and reports the macros' input pin slew in each final stage, and its slice ECO keeps its wires when its held
+routes end clean. In D1 they did not, so the slice's ECO routed every net again.
 
-The flow of that run fixes every stage's thread count (14, with 8 for the slice's ECO and 7 for the top's
-tree and routing, which run beside it); the top's tree and routing read the views of the routed slice
-before its ECO (``build/csb_slice/5_route/views/``), and only the fix round and later stages read the final
-views; the top runs no hold ECO of its own, its one fix round taking those hold misses with two buffers in
-series where one would not do. The slice it built equals that of R4 figure for figure, and its LEF,
-Liberty views, clock file and netlist are byte-equal to R4's.
+The flow fixes every stage's thread count (14, with 8 for the slice's ECO and 7 for the top's tree and
+routing, which run beside it); the top's tree and routing read the views of the routed slice before its
+ECO (``build/csb_slice/5_route/views/``), and only the fix round and later stages read the final views; the
+top runs no hold ECO of its own, its one fix round taking those hold misses with two buffers in series
+where one would not do. The slice's outline and pins are fixed at the floorplan, so its LEF is byte-equal
+to that of release 1.0.
 
 Slice views
 -----------
 
 Each table names the run and commit that made each file. The SHA-256 of every file are listed after the
-top's table; they are those of the release run V2.
+top's table; they are those of D1's build.
 
 .. list-table:: Slice files
    :header-rows: 1
@@ -49,31 +53,32 @@ top's table; they are those of the release run V2.
      - layout of the routed slice with the kit's cells, in which the six SRAMs stand as empty cells because
        the kit has no layout for them
      - ``make slice-final``
-     - V2 at db01c0a, signed off under the release bars in the same run
+     - D1, RTL of 2a2c870, signed off at 1d7a7d0
    * - ``build/csb_slice/views/csb_slice.lef``
      - abstract of 115.344 x 150.660 um with 773 signal pins on the east edge on M4 and M6, supply pins on
        M6 and obstructions over the whole outline on M1 to M6. It is written from the placed slice, whose
        outline and pins are fixed at the floorplan.
      - ``make slice-views``
-     - V2 at db01c0a
+     - D1, RTL of 2a2c870
    * - ``build/csb_slice/views/csb_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing model of the routed slice with its extracted parasitics and the functional constraints, one
-       corner a file, written without a driver on ``clk_core``
+       corner a file, written without a driver on ``clk_core`` and with a slew limit of 320 ps on every
+       input pin
      - ``make slice-views``
-     - V2 at db01c0a
+     - D1, RTL of 2a2c870
    * - ``build/csb_slice/views/csb_slice_clock.txt``
      - mean clock arrival at the slice's registers and SRAMs (in the present flow the top's tree balances
        against the same file of the slice before its ECO, in ``build/csb_slice/5_route/views/``)
      - ``make slice-views``
-     - V2 at db01c0a
+     - D1, RTL of 2a2c870
    * - ``build/flat/csb_slice.v``
      - gate-level netlist of the routed slice
      - ``make netlists``
-     - V2 at db01c0a
+     - D1, RTL of 2a2c870
    * - ``build/flat/csb_slice.spef``
      - parasitics of the routed slice, extracted with the kit's rules
      - ``make netlists``
-     - V2 at db01c0a
+     - D1, RTL of 2a2c870
    * - ``constraints/csb_slice.func.sdc``, ``constraints/csb_slice.shift.sdc``
      - the slice's constraints in the functional and scan shift modes
      - committed
@@ -205,7 +210,7 @@ to north in the order of the table's edge column, so the spine taps both copies 
      - 0
 
 Flat timing measures the margin across the boundary, over the four instances, in the functional mode
-(release run V2; ps):
+(D1; ps):
 
 .. list-table:: Worst slack of the paths through each group of slice ports
    :header-rows: 1
@@ -216,50 +221,50 @@ Flat timing measures the margin across the boundary, over the four instances, in
      - setup at FF
      - hold at FF
    * - data
-     - +554.1
-     - +98.3
-     - +817.9
-     - +30.4
+     - +523.8
+     - +91.5
+     - +785.8
+     - +39.1
    * - report
-     - +463.0
-     - +50.8
-     - +737.1
-     - +35.3
+     - +538.6
+     - +60.9
+     - +781.1
+     - +36.5
    * - reset
-     - +754.3
-     - +167.7
-     - +927.8
-     - +82.7
+     - +638.2
+     - +208.0
+     - +873.8
+     - +103.0
    * - queue credit
-     - +531.1
-     - +240.3
-     - +759.4
-     - +137.7
+     - +670.6
+     - +158.2
+     - +854.2
+     - +95.2
    * - release count
-     - +629.8
-     - +173.0
-     - +838.5
-     - +90.1
+     - +588.9
+     - +201.2
+     - +796.9
+     - +113.6
    * - message
-     - +653.7
-     - +105.8
-     - +884.7
-     - +39.7
+     - +634.6
+     - +80.5
+     - +838.8
+     - +25.5
    * - register bus
-     - +301.6
-     - +92.4
-     - +594.9
-     - +46.2
+     - +266.4
+     - +84.1
+     - +564.6
+     - +44.8
    * - scan
-     - not timed in func (+5,184.4 in shift)
-     - +228.1
+     - not timed in func (+5,223.0 in shift)
+     - +204.8
      - not timed in func
-     - +138.6
+     - +137.5
 
-On the slice's side alone its sign-off (V2, as S7) has +73.7 ps of setup at SS and +3.2 ps of hold at FF
-over all its paths, port paths included. At the top, on the slice's views, the report group's hold is the
-tightest: +0.9 ps at FF on ``record[113]`` of ``u_report_merger.g_slice[2].g_entry[3]`` in V2, against
-+35.3 ps for the group in flat timing.
+On the slice's side alone its sign-off (D1) has +72.8 ps of setup at SS and +5.2 ps of hold at FF over all
+its paths, port paths included. At the top, on the slice's views, the report group's hold is the tightest:
++1.5 ps at FF on ``record[121]`` of ``u_report_merger.g_slice[2].g_entry[2]``, from
+``u_slice2/rp_data[121]``, in D1, against +36.5 ps for the group in flat timing.
 
 The top's own ports carry the budgets of the requirements, counted in the same way from the mean clock
 arrival at the top's registers, with the same driver and load.
@@ -338,23 +343,24 @@ Top level
    * - ``build/emuwren_csb/6_final/final.gds``
      - layout of the routed top with the slice's GDS and the kit's cells
      - ``make top-final``
-     - V2 at db01c0a, signed off under the release bars in the same run
+     - D1, RTL of 2a2c870, signed off at 1d7a7d0
    * - ``build/flat/emuwren_csb.v``
      - gate-level netlist of the routed top, with the four slices as instances of ``csb_slice``
      - ``make netlists``
-     - V2 at db01c0a
+     - D1, RTL of 2a2c870
    * - ``build/flat/emuwren_csb.spef``
      - parasitics of the routed top, the slices excluded
      - ``make netlists``
-     - V2 at db01c0a
+     - D1, RTL of 2a2c870
    * - ``constraints/emuwren_csb.func.sdc``, ``constraints/emuwren_csb.shift.sdc``
      - the top's constraints in the functional and scan shift modes
      - committed
      - f6cb86e (func), b899576 (shift)
 
-The SHA-256 of every hand-off file, as ``make handoff`` lists them (``build/handoff/manifest.txt``),
-written with ``python3 scripts/handoff_manifest.py --out build/handoff/manifest.txt --rst
-doc/handoff_files.rst`` from the build of the release run V2, whose sign-off runs read these files.
+The SHA-256 of every hand-off file, as ``make handoff`` lists them (``build/handoff/manifest.txt``), were
+written by ``scripts/handoff_manifest.py`` with ``--rst doc/handoff_files.rst`` in a clean clone of 1d7a7d0
+on D1's build, whose sign-off runs read these files. ``make handoff`` in the same clone, after its
+``make -j4 signoff``, wrote ``build/handoff/manifest.txt`` with the same 16 sizes and SHA-256.
 
 .. include:: handoff_files.rst
 
@@ -475,12 +481,12 @@ M6.
 
 ``clk_core`` enters on the west edge in the channel between the west slices and is built as one tree from
 the spine's centre to the top's registers and the four slice clock pins, balanced against the slice's mean
-arrival in ``csb_slice_clock.txt``. In the tree stage of the released top (V2, as T6) the repair added
-2,404 hold buffers. In flat timing of the released layouts (V2) at SS, the top's registers are clocked
-531.6 to 598.3 ps after the clock pin (mean 560.2 ps, spread 66.7 ps), and each slice's registers over
-59.1 ps, from 530.6 ps (``u_slice3``) to 608.2 ps (``u_slice2``); the slice's own tree has 59.1 ps of
-skew over its register and SRAM clock pins (V2, as R4). The top's sign-off reads 558.4 ps of insertion
-delay and 66.2 ps of skew at its registers (V2).
+arrival in ``csb_slice_clock.txt``. In the tree stage of D1's top the repair added 1,991 hold buffers.
+In flat timing of D1's layouts at SS, the top's registers are clocked 488.3 to 559.4 ps after the clock pin
+(mean 511.0 ps, spread 71.2 ps), and each slice's registers over 56.5 ps, from 498.7 ps (``u_slice2``) to
+564.4 ps (``u_slice0``). The four slices' means lie within 9.2 ps of each other (518.4 to 527.6 ps).
+The slice's own tree has 56.5 ps of skew over its register and SRAM clock pins, and the top's sign-off
+reads 510.4 ps of insertion delay and 68.5 ps of skew at its registers (D1).
 
 South-edge pin order
 --------------------
@@ -515,7 +521,7 @@ to east.
 
 ``make check-top-floorplan`` runs ``scripts/check_top_floorplan.py`` on the placed top (or on
 ``CHECK_TOP_DB``), compares every south pin with the file position by position, and measures the plain
-channels between the slices. On the released top (V2) it passed: 680 south pins in the file's order, plain
+channels between the slices. On D1's final top it passed: 680 south pins in the file's order, plain
 channels of 11.964 um. The table below is written by
 ``python3 scripts/handoff_tables.py``, which reads the pins from the placed top database and stops when they
 differ from the file.
@@ -535,34 +541,38 @@ the kit's libraries of that corner, with the SRAMs' typical view at every corner
 total negative slack, and the spread of clock arrival over the register and SRAM clock pins of the top and
 of each slice instance.
 Each session also reports every pin over the Liberty slew and capacitance limits, across both levels. Each
-level's sign-off reads the other through its views, and the slice's views of this release carry no slew
-limit on its pins, so a long top wire into a slice pin shows only here, at the slice's cells behind the
-pin (views written by ``flow/abstract.tcl`` after this release give each input pin its limit, E2). Pins on nets that
-a tie cell drives are counted apart, since those nets never switch.
+level's sign-off reads the other through its views. The slice's views give each input pin the slew limit
+under which the slice was signed off (E2), so the top's repair and sign-off limit a long top wire into a
+slice pin, and flat timing checks that wire again at the slice's cells behind the pin. Pins on nets that a
+tie cell drives are counted apart, since those nets never switch.
 ``scripts/flat_summary.py`` collects them in ``build/flat/summary.txt`` and fails on negative slack, a
 slew or capacitance violation, a missing figure, a session error or a register that sees no clock.
 
-The released layouts (V2, ``runs/v2_release_run.rst``) give, in ps:
+D1's layouts (``runs/d1_repair_run.rst``) give, in ps (estimates, since the SRAMs' timing view is typical
+only):
 
 ::
 
     report        setup WNS   setup TNS   hold WNS    hold TNS
-    func_SS            73.7         0.0       13.3         0.0
-    func_TT           258.8         0.0        8.6         0.0
-    func_FF           321.2         0.0        3.0         0.0
-    shift_SS         5184.4         0.0       13.3         0.0
-    shift_TT         5315.2         0.0        8.6         0.0
-    shift_FF         5391.6         0.0        3.0         0.0
+    func_SS            72.8         0.0       15.2         0.0
+    func_TT           301.6         0.0        9.3         0.0
+    func_FF           351.9         0.0        5.2         0.0
+    shift_SS         5223.0         0.0       15.2         0.0
+    shift_TT         5361.9         0.0        9.3         0.0
+    shift_FF         5445.5         0.0        5.2         0.0
 
-Setup, hold, slew and capacitance are met in every mode and corner, with no pin over a Liberty limit. The
-33 tie-net pins are the top's loads of each slice's ``pt_release[1]``, which the slice ties low. The
-slices' worst input pin slew on V2's layout, read after the release with both corners loaded (E2), is
-163.8 ps on ``u_slice3/scan_in[7]`` (S11 read 159.3 ps on ``u_slice3/cfg_wdata[23]``).
+Setup, hold, slew and capacitance are met in every mode and corner, with no pin over a Liberty limit, on a
+tie net or elsewhere. The top's final stage reads the slices' worst input pin slew, 78.1 ps at SS on
+``u_slice2/scan_in[3]``, over 1,608 data input pins with the 784 on tie nets left out (limit 320 ps). The
+slice's final stage reads the SRAMs' worst input pin slew, 88.2 ps on ``fakeram_256x128`` (``addr_in[2]``
+of ``u_data_path.g_shadow[2]``) and 35.7 ps on ``fakeregfile_128x64`` (``ren_in`` of
+``u_state_pipe.u_state_bank1``), against the 227 ps limit of their typical-only view (estimates).
 
-The worst setup path at SS is the slice's own, ``u_state_pipe.i_message[22]`` to ``record[24]`` (+73.7 ps
-in each instance). The worst hold path at FF is inside ``u_slice2``, ``u_regs.init_address[2]`` to
-``u_state_pipe.x_message[21]`` (+3.0 ps); at SS it is from ``scan_in[35]`` to
-``u_msg_ingress1.capture_address[5]`` at the top (+13.3 ps). The full reports are remade by ``make flat-timing`` into ``build/flat/``.
+The worst setup path at SS is the slice's own, ``u_state_pipe.i_message[5]`` to ``record[13]`` (+72.8 ps in
+each instance). The worst hold path at FF is the slice's own too, ``u_data_path.d2_tag[9]`` to
+``u_data_path.record[24]`` (+5.2 ps in each instance). At SS it is at the top, from
+``u_data_ingress.capture_data[44]`` to ``u_data_ingress.g_pair[0].data[44]`` (+15.2 ps). The full reports
+are remade by ``make flat-timing`` into ``build/flat/``.
 
 Scan
 ----
@@ -598,7 +608,7 @@ chain. Each slice has eight chains, which the top brings out to ``scan_in[31:0]`
      - ``rst_core_n`` and ``rst_reg_n`` reach only the unscanned synchronizers. Held high through test,
        they keep the synchronized resets released in capture as well.
    * - chain order
-     - by placement, so it changes with every placement. Patterns take it from the release database's
+     - by placement, so it changes with every placement. Patterns take it from the final database's
        netlist, where each flop's scan input is driven by the one before it.
    * - chain ends
      - no chain ends on the first stage of a synchronizer (``SCAN_END_EXCLUDE``)
@@ -631,8 +641,8 @@ The shift simulation is ``make check-scan-slice`` for the slice and ``make check
 (``mk/checks.mk``). It writes the netlist of the placed database, or of ``CHECK_SLICE_DB`` and
 ``CHECK_TOP_DB``, shifts a random pattern through every chain in Icarus at 100 MHz with ``scan_en`` and the
 resets held high, and checks each chain's length and data against the chain list. On the final databases
-(V2) it passed: 8 chains and 4,404 flops in the slice, 40 chains and 23,391 flops at the top, 941 cycles at
-100 MHz.
+(D1, in its ``make signoff`` at 1d7a7d0) it passed: 8 chains and 4,404 flops in the slice, 40 chains and
+23,392 flops at the top, 941 cycles at 100 MHz.
 
 Power and IR drop
 -----------------
@@ -640,10 +650,11 @@ Power and IR drop
 Power and the static IR drop come from the sign-off command's power and ir checks at each level
 (``make signoff-slice``, ``make signoff-top``), on the testbench's workload run (``+test=workload``) in the
 functional mode at the typical corner. The slice's power is that of ``u_slice0`` in the top's workload. Power per level, and
-the drop with its worst point: the slice 54.74 mW and 0.51% (V2, as S7); the top with its four slices 226.59 mW and
-1.24% (8.68 mV) on VSS at (213.2, 251.0) um in ``u_slice3`` and 1.15% (8.07 mV) on VDD at (57.9, 88.7) um in
-``u_slice0``, near each slice's centre (V2, as S11, the sign-off command's ``ir/VSS.voltage.csv`` and
-``ir/VDD.voltage.csv``); the drop maps in ``runs/`` are of S8's layout, whose figures were the same.
+the drop with its worst point: the slice 54.50 mW and 0.50% (D1); the top with its four slices 225.25 mW
+and 1.23% (8.64 mV) on VSS at (213.2, 251.0) um in ``u_slice3`` and 1.15% (8.03 mV) on VDD at (57.9, 88.7)
+um in ``u_slice0``, near each slice's centre (D1, the sign-off command's ``ir/VSS.voltage.csv`` and
+``ir/VDD.voltage.csv``). The drop maps in ``runs/`` are of S8's layout, whose worst points lie at the same
+places (1.24% and 1.15%).
 The drop may reach 1.0% of the supply in the slice, fed at its M6 pins, and 2.0% at the top, fed at its M9
 pins, because the two drops add within the 3% of each rail.
 
@@ -701,15 +712,11 @@ without that condition, as the sign-off command does in its own sessions. The fl
 functional mode only, and the slice's Liberty views are written from the functional constraints, so shift
 timing across the slice boundary is judged by flat timing.
 
-The slice's Liberty views of this release carry no slew limit on the slice's input pins, so neither the
-top's repair nor its sign-off limits the slew of a top wire into a slice. (``flow/abstract.tcl`` after the
-release gives each input pin the limit under which the slice was signed off, 320 ps, and the top's
-sign-off reads it: E2.) The slice was signed off with a BUFx2 driving each
-input. The top's fix round puts a chain of repeaters, one every 100 um, on every slice data pin more than
-100 um from its driver and on any data pin over 300 ps at SS, and flat timing checks the slice's cells
-behind the pins: in V2 none is over its limit (the worst slice input pin is at 163.8 ps, E2). A design-wide
-``set_max_transition`` in the top's constraints, or a limit on the view's input pins, would let the top's
-repair and sign-off see these wires too; neither is in the released layouts.
+The slice was signed off with a BUFx2 driving each input. Its Liberty views give each input pin the slew
+limit under which it was signed off, 320 ps at every corner, and the top's repair and sign-off read it. The
+top's fix round also puts a chain of repeaters, one every 100 um, on every slice data pin more than 100 um
+from its driver and on any data pin over 300 ps at SS, and flat timing checks the slice's cells behind the
+pins: in D1 none is over its limit, and the worst slice input pin is at 78.1 ps at SS.
 
 The kit has no layout for its SRAMs, so both GDS files hold them as empty cells. Neither ``make slice-final``
 nor ``make top-final`` writes a netlist; ``make netlists`` writes them from the final databases.
