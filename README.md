@@ -33,8 +33,8 @@ limit, which the top's repair and sign-off read (E2,
 [runs/e2_view_slew_limits.rst](runs/e2_view_slew_limits.rst)); and each level's final stage reports the
 worst slew at its macros' input pins. The top's fix round reroutes every net (E1, E3,
 [runs/e3_top_crossing_route.rst](runs/e3_top_crossing_route.rst)). The probes of E1 and E3
-(`scripts/eco_route_probe.py`, `scripts/eco_violations.py`) ran on V2's databases at 53d53c5 and are
-outside the build and CI; no script or patch of an ECO or metal change is specific to a layout.
+(`scripts/eco_route_probe.py`, `scripts/eco_violations.py`) ran on V2's databases, E1's at e9f1338 and
+d886cd2 and E3's at 9241ca0 and 53d53c5, and are outside the build and CI; no script or patch of an ECO or metal change is specific to a layout.
 
 The slice is built from synthesis with clock trees balanced across their gates, global routing with hold
 repair and one hold ECO; the top is built on the slice's views with a denser M8 and M9 mesh, its tree and
