@@ -105,10 +105,12 @@ lines (``build/signoff/*/report.json``, the make log):
 The record check compared each level with D1's own record, written before by ``signoff run --record`` on
 the same build in a clone of e7448cf (both SIGNOFF PASS, 28 and 29 checks with the record check not
 applicable). Between those runs and this one only the bench changed (0d72638, the age held at 255), so the
-mutant draws differ: the record runs left two age mutants alive at the slice and one at the top, which
-0d72638 and 8a37ac6 catch, and this run leaves one survivor at the slice (the state write-back, 30 of 30
-and 19 of 20 caught) and two at the top (``pipe_empty`` and the register port's ``ready_seen``, 30 of 30
-and 18 of 20), each proved to change no port behaviour (``make check-mutant-proofs``).
+slice's mutant results differ: its record run left two age mutants alive (the age held at 254, and the
+age wrapping past 255), which 0d72638 catches. A function run at the top on 2a2c870's bench had left a
+third (an entry's age bit 7 stuck at 0), which 8a37ac6 catches. This run leaves one survivor at the
+slice (the state write-back, 30 of 30 and 19 of 20 caught) and two at the top (``pipe_empty`` and the
+register port's ``ready_seen``, 30 of 30 and 18 of 20), each proved to change no port behaviour (``make
+check-mutant-proofs``).
 
 Sign-off figures: slice setup +72.8 / +226.8 / +266.3 ps and hold +14.2 / +9.7 / +5.2 ps at SS / TT /
 FF, shift setup +3.671 ns, clock skew 56.5 ps, port skew 19.7 ps, IR drop 0.50%, 54.50 mW; top setup +94.2
