@@ -4,8 +4,8 @@ D1 layout of the repaired design
 The repaired RTL (2a2c870: a sharer that answers a snoop with S stays a sharer, the age limit in force
 applies to every open entry, no channel 0 credit is held while the checker is disabled, and the register
 port reads the core reset through one ``clk_reg`` flop) changes both levels, so both were built again from
-synthesis to GDS with the 1.1 flow. The build ran in a clean clone of a56be88 with the RTL and the top's
-crossing entry of 2a2c870 copied in, which are the only inputs of the flow that 2a2c870 changed, with an
+synthesis to GDS with the 1.1 flow. The build ran in a clean clone of a56be88 with the RTL of 2a2c870 copied in, the only input of
+the flow that 2a2c870 changed (its crossing entry, which the sign-off reads, was copied too), with an
 empty build folder: ``make -j4 top-final slice-final slice-views netlists flat-timing`` from 12:52:17 to
 15:56:59 UTC (3 h 04 min 42 s), exit status 0, at the flow's pinned thread counts (14, the slice's ECO 8,
 the top's tree and routing 7). The sign-off runs then read that build from clones of later commits, whose
@@ -245,5 +245,6 @@ What was not run or is left
 - No ``make release`` was run on D1, and no ``--release`` sign-off.
 - The slice's ECO routed every net again (above), and the top's fix round reroutes every net by design; the
   fix round left 38 endpoints under its own margins, all met.
-- The top's register arrival spread (71.2 ps) is over the aim of 60 ps; the slice's hold buffers (1,308)
-  are over the aim of 1,000, the top's (1,991 from the tree and 252 from the fix round, 2,243 in all) over the aim of 2,000.
+- The top's register arrival spread (71.2 ps) is over the aim of 60 ps. The slice's hold buffers (1,308)
+  are over the aim of 1,000, and the top's (1,991 from the tree and 252 from the fix round, 2,243 in all)
+  over the aim of 2,000.
