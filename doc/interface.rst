@@ -625,7 +625,7 @@ clock, so each of the two crossings can add one cycle, but the acknowledge never
    * - ``SLICE_CONTROL`` ``init`` while the checker is active and no message is in flight
      - 12
    * - an initialization while messages for the window are in flight
-     - the figure above, or 8 edges after the edge on which a slice takes the last message for the
+     - the figure above, or 8 edges after the last edge on which a slice takes a message for the
        window that the checker captured while active, whichever is later
 
 Each slice takes the messages for it from its queue one a cycle, in the order of capture. It takes each

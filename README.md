@@ -120,7 +120,8 @@ Open:
   the flow repairs only in func, and its own shift figures would miss the same registers.
 - the bench's check of the acknowledge latency of an initialization judges only single timed messages,
   by the figure for one message; the interface specification's figure for messages in flight was
-  checked by a separate simulation (38,700 initializations), not by the bench.
+  checked by a separate simulation (38,700 initializations, each predicted from the last take of a
+  message by any slice), not by the bench.
 - the bench holds entries past 128 age units only in table places 0 to 19 of each slice.
 
 ## Tools
